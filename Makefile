@@ -47,6 +47,17 @@ PLACED_NETLIST ?= $(FLOW_RESULTS)/place/place.v
 FINAL_DEF     ?= $(FLOW_RESULTS)/final/final.def
 FINAL_GDS     ?= $(FLOW_RESULTS)/final/final.gds
 
+# Content stamps: a stage depends on the stamps of its inputs, and a stamp is rewritten only when its
+# file's content changes, so a stage is redone when an input's content changes, not its date.
+STAMPS = $(BUILD)/stamps
+stamp  = $(patsubst %,$(STAMPS)/%.md5,$(1))
+$(STAMPS)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cut -d' ' -f1 | cmp -s - $@ 2>/dev/null || md5sum $< | cut -d' ' -f1 > $@
+.PHONY: FORCE
+FORCE:
+.PRECIOUS: $(STAMPS)/%.md5
+
 # Own checks of a sign-off run, added by the make files that define them
 SIGNOFF_EXTRA ?=
 
@@ -80,7 +91,7 @@ cases:
 # Synthesis at the slow corner
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT) design.json
+$(SYNTH_NETLIST): $(call stamp,$(RTL_FILES) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT) design.json)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/synth.log

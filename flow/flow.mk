@@ -12,9 +12,9 @@ FLOW_ENV      = FLOW_RESULTS=$(abspath $(FLOW_RESULTS)) \
 floorplan: $(FLOW_RESULTS)/pdn/pdn.odb
 place: $(FLOW_RESULTS)/place/place.odb
 
-# One stage: its script, the stage before and the settings
+# One stage: its script, the stage before and the settings, by content
 define flow_stage
-$(FLOW_RESULTS)/$(1)/$(1).odb: flow/$(1).tcl $(FLOW_COMMON) $(2)
+$(FLOW_RESULTS)/$(1)/$(1).odb: $(call stamp,flow/$(1).tcl $(FLOW_COMMON) $(2))
 	mkdir -p $$(@D)
 	$(FLOW_ENV) /usr/bin/time -f '$(1) %e s' -o $$(@D)/time.txt $(PNR_RUN) flow/$(1).tcl > $$(@D)/$(1).log 2>&1 \
 	    || { tail -20 $$(@D)/$(1).log; false; }
@@ -68,11 +68,11 @@ SEAL_SCRIPT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
 DIE_SIZE   := $(shell sed -n 's/^set die_area {0 0 \(.*\)}/\1/p' flow/settings.tcl)
 
 # The kit's seal ring script draws its width along y, so the die's height goes in as the width
-$(FLOW_RESULTS)/final/sealring.gds: flow/settings.tcl
+$(FLOW_RESULTS)/final/sealring.gds: $(call stamp,flow/settings.tcl)
 	KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 klayout -n sg13g2 -zz -r $(SEAL_SCRIPT) \
 	    -rd width=$(word 2,$(DIE_SIZE)) -rd height=$(word 1,$(DIE_SIZE)) -rd output=$@ > $(@D)/sealring.log 2>&1
 
-$(FINAL_GDS): $(FINAL_DEF) $(FLOW_RESULTS)/final/sealring.gds scripts/gds_merge.py
+$(FINAL_GDS): $(call stamp,$(FINAL_DEF) $(FLOW_RESULTS)/final/sealring.gds scripts/gds_merge.py scripts/utilization.py)
 	python3 scripts/gds_merge.py $(FINAL_DEF) $@ --seal $(FLOW_RESULTS)/final/sealring.gds \
 	    --threads $(THREADS) 2>&1 | grep -v '^Warning' | tee $(FLOW_RESULTS)/final/gds.log
 
