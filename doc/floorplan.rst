@@ -561,14 +561,40 @@ rule M1.b.
 ``scripts/gds_merge.py`` reads the final DEF with the kit's LEF files and
 layer map, takes every cell from the kit's GDS (standard cells, pads, bond
 pads and the three SRAMs), places the kit's seal ring at the origin and adds
-metal fill in the design's top cell. The fill is a grid of squares, 5 um on
-Metal1 to Metal5 and 10 um on TopMetal1 and TopMetal2, which covers about
-half of the free area. The squares keep 1.2 um (3 um on the top metals) from
-any shape of their layer, and they stay off the outlines of standard cells
-on Metal1 and Metal2, of SRAMs up to Metal4 and of pads on every layer. The
-kit's own fill script did not finish its metal step in ten minutes, and
+fill in the design's top cell, in tiles, inside the seal ring's inner edge:
+
+* Metal fill: a grid of squares, 5 um on Metal1 to Metal5 and 10 um on
+  TopMetal1 and TopMetal2, which covers about half of the free area. The
+  squares keep 1.2 um (3 um on the top metals) from any shape of their
+  layer. They stay off the outlines of standard cells on Metal1, where the
+  rails and pins leave no room, and of SRAMs up to Metal4, which carry their
+  own; pads, bond pads, vias and the seal ring are read by their shapes, so
+  the free parts of the pad ring are filled too (the I/O fillers have no
+  Metal2).
+* Gap fill on Metal2 to Metal4: a second grid of 2 um squares, 0.6 um from
+  every shape of the layer, the first grid's squares included, which fills
+  the gaps that the routing leaves over the logic. It is there for the
+  800 um windows over the small SRAMs and the logic of slot S1, whose
+  routing layers sat closest to the 25% window minimum.
+* Active fill: a 4.3 um GatPoly filler square with a 3.9 um Activ filler
+  square centred in it, on a 5.2 um grid, wherever no standard cell, SRAM or
+  pad lies within 2 um (the cells' NWell reaches 0.39 um beyond their
+  outline) and no drawn Activ, GatPoly, Cont, implant, well, TRANS or block
+  mark lies within 1.2 um. It lands in the notch, the halos and the
+  margins around the core and the pad ring. The sizes keep the filler
+  rules (Activ filler width 1 to 5 um and space 0.42 um, GatPoly filler
+  width 0.7 to 5 um and space 0.8 um, GatPoly over Activ filler 0.18 um, 1.1
+  um to drawn diffusion, poly and contacts, 1.0 um to NWell). The standard
+  cells' own filler cells carry diffusion and poly, so the rows need none;
+  without this fill the die's Activ and GatPoly stayed under the kit's
+  global minimums of 35% and 15%, because the notch and the margins are
+  empty.
+
+The kit's own fill script did not finish its metal step in ten minutes, and
 reading every cell's shapes on Metal1 was as slow, so the outlines stand in
-for them. Activ and GatPoly are not filled.
+for them. Reading the pads' shapes for the Active fill was as slow (their
+contact arrays), so the pads' outlines keep it away. The whole merge takes
+about five minutes on 8 threads.
 
 Checks
 ------

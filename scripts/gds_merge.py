@@ -11,8 +11,8 @@ import klayout.db as db
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from utilization import read_settings  # noqa: E402
 
-# Fill squares by layer: GDS layer, fill datatype, square size, gap to the
-# next square and keep-out from other shapes of the layer, all in um. The
+# Metal fill squares by layer: GDS layer, fill datatype, square size, gap to
+# the next square and keep-out from other shapes of the layer, all in um. The
 # squares cover about half of the free area that they land in, so that no
 # window gets near the kit's maximum densities.
 FILL = {
@@ -25,19 +25,56 @@ FILL = {
     "TopMetal2": (134, 22, 10.0, 4.0, 3.0),
 }
 
-# Instances whose whole outline keeps fill away, by layer
-BLOCKING = {
-    "Metal1": ("cell", "macro", "pad"),
-    "Metal2": ("cell", "macro", "pad"),
-    "Metal3": ("macro", "pad"),
-    "Metal4": ("macro", "pad"),
-    "Metal5": ("pad",),
-    "TopMetal1": ("pad",),
-    "TopMetal2": ("pad",),
+# A second pass fills the gaps that the routing leaves between the first
+# pass's squares with smaller ones: GDS layer, fill datatype, square size,
+# gap and keep-out (Metal fill: width 1.0 to 5.0 um, space 0.42 um). It
+# lifts the 800 um windows over logic and the small SRAMs on the routing
+# layers, whose minimum is 25%.
+GAP_FILL = {
+    "Metal2": (10, 22, 2.0, 0.6, 0.6),
+    "Metal3": (30, 22, 2.0, 0.6, 0.6),
+    "Metal4": (50, 22, 2.0, 0.6, 0.6),
 }
 
-# Layers whose drawn shapes, pins and obstructions keep fill away
-KEEP_OUT_DATATYPES = (0, 2, 4)
+# Instances whose whole outline keeps fill away, by layer. On the metals,
+# pads and the seal ring are read by their shapes, so metal fill also lands
+# in the free parts of the pad ring (the I/O fillers carry no Metal2).
+BLOCKING = {
+    "Metal1": ("cell", "macro"),
+    "Metal2": ("macro",),
+    "Metal3": ("macro",),
+    "Metal4": ("macro",),
+    "Metal5": (),
+    "TopMetal1": (),
+    "TopMetal2": (),
+    # The pads' diffusion, wells and contacts leave little room, and their
+    # contact arrays made reading them by shape far too slow
+    "Active": ("cell", "macro", "pad"),
+}
+
+# Drawn shapes, pins, obstructions and no-fill marks keep fill away
+KEEP_OUT_DATATYPES = (0, 2, 4, 23)
+
+# Active fill: a GatPoly square with an Activ square centred in it, on one
+# grid, so that both layers reach the kit's minimum global densities (35%
+# Activ, 15% GatPoly) where the die has no cells: the notch, the halos and
+# the margins around the core and the pad ring. Sizes keep the fill rules:
+# Activ square 3.9 um (1.0 to 5.0), Activ space 1.3 um (0.42), GatPoly
+# square 4.3 um (0.7 to 5.0), GatPoly space 0.9 um (0.8), GatPoly over
+# Activ 0.2 um (0.18).
+ACTIVE_PITCH = 5.2
+ACTIVE_POLY = (5, 22, 4.3)
+ACTIVE_ACTIV = (1, 22, 3.9)
+# GatPoly filler keeps 1.1 um from Activ, GatPoly, Cont, pSD, nSD:block,
+# SalBlock, NWell, nBuLay and TRANS, and Activ filler keeps 1.1 um from
+# Cont and GatPoly, 1.0 um from NWell and TRANS: the layers' drawn shapes
+# keep 1.2 um.
+ACTIVE_KEEP_OUT_LAYERS = (1, 5, 6, 7, 14, 28, 31, 32, 26, 44, 46)
+ACTIVE_KEEP_OUT = 1.2
+# Their block marks (nSD, nBuLay and PWell:block) keep fill away too
+ACTIVE_KEEP_OUT_DATATYPES = KEEP_OUT_DATATYPES + (21,)
+# Cells' NWell reaches 0.39 um beyond their outline, so outlines keep 2.0 um
+ACTIVE_OUTLINE_KEEP_OUT = 2.0
 
 
 def read_design(def_file, map_file, lefs, cell_gds):
@@ -79,11 +116,15 @@ def add_seal_ring(layout, top, seal_gds):
 
 
 class FillReceiver(db.TileOutputReceiver):
-    """Keeps the squares of a tile that stay clear of the layer's own shapes."""
+    """Keeps the squares of a tile that stay clear of the taken area.
 
-    def __init__(self, cell, layer, size, pitch):
+    Each kept square goes on the first layer at full size, and on every
+    further layer shrunk by that layer's inset, centred in it.
+    """
+
+    def __init__(self, cell, layers, size, pitch):
         self.cell = cell
-        self.layer = layer
+        self.layers = layers  # (layer index, inset in dbu)
         self.size = size
         self.pitch = pitch
         self.count = 0
@@ -98,22 +139,15 @@ class FillReceiver(db.TileOutputReceiver):
                 y = bottom + row * self.pitch
                 squares.insert(db.Box(x, y, x + self.size, y + self.size))
         kept = squares.not_interacting(taken)
-        self.cell.shapes(self.layer).insert(kept)
+        for layer, inset in self.layers:
+            self.cell.shapes(layer).insert(kept.sized(-inset) if inset else kept)
         self.count += kept.count()
 
 
-def add_fill(layout, top, region_box, threads):
-    """Squares on each metal wherever the layer is free, tile by tile."""
-    dbu = layout.dbu
-    counts = {}
-
-    # Instances keep fill off their whole outline on the layers that they
-    # use, because reading the cells' own shapes took far too long on
-    # Metal1, and rows leave no room for a square anyway. Standard cells use
-    # Metal1 and Metal2, SRAMs Metal1 to Metal4, and pads every layer.
+def instance_outlines(top):
+    """Outlines and cell indices of the standard cells, macros and pads."""
     outlines = {kind: db.Region() for kind in ("cell", "macro", "pad")}
     members = {kind: set() for kind in outlines}
-    # Vias and the seal ring are read by their shapes.
     for instance in top.each_inst():
         name = instance.cell.name
         if name.startswith("RM_IHPSG13"):
@@ -126,44 +160,92 @@ def add_fill(layout, top, region_box, threads):
             continue
         outlines[kind].insert(instance.bbox())
         members[kind].add(instance.cell.cell_index())
+    for region in outlines.values():
+        region.merge()
+    return outlines, members
+
+
+def run_fill(layout, top, region_box, threads, name, receiver, blocking, outline_keep_out,
+             keep_out_layers, keep_out, datatypes=KEEP_OUT_DATATYPES):
+    """Squares wherever the blocking outlines and the keep-out layers leave room."""
+    dbu = layout.dbu
+    outlines, members = instance_outlines.cache
+    processor = db.TilingProcessor()
+    processor.frame = region_box.to_dtype(dbu)
+    processor.dbu = dbu
+    processor.threads = threads
+    # Tiles are a whole number of squares wide, so squares line up across tiles
+    processor.tile_size(receiver.pitch * 40 * dbu, receiver.pitch * 40 * dbu)
+    processor.tile_origin(region_box.left * dbu, region_box.bottom * dbu)
+    placed = db.Region()
+    placed_cells = set()
+    for kind in blocking:
+        placed += outlines[kind]
+        placed_cells |= members[kind]
+    placed.merge()
+    processor.input("placed", placed)
+    terms = ["placed.sized(outline_keep_out)"]
+    for number in keep_out_layers:
+        for datatype in datatypes:
+            index = layout.find_layer(number, datatype)
+            if index is None:
+                continue
+            shapes = top.begin_shapes_rec(index)
+            shapes.unselect_cells(list(placed_cells))
+            processor.input(f"drawn_{number}_{datatype}", shapes)
+            terms.append(f"drawn_{number}_{datatype}.sized(keep_out)")
+    # Outside the fill frame counts as taken, so no square crosses it
+    terms.append("(_tile - _frame).sized(keep_out)")
+    processor.output("taken", receiver)
+    processor.var("keep_out", int(round(keep_out / dbu)))
+    processor.var("outline_keep_out", int(round(outline_keep_out / dbu)))
+    processor.queue(f"_output(taken, ({' + '.join(terms)}) & _tile.sized(outline_keep_out), false)")
+    processor.execute(f"fill {name}")
+    top.insert(db.CellInstArray(receiver.cell.cell_index(), db.Trans()))
+    return receiver.count
+
+
+def add_fill(layout, top, region_box, threads):
+    """Metal squares on each metal, then Active fill, wherever there is room."""
+    dbu = layout.dbu
+    counts = {}
+    # Standard cells keep fill off their whole outline on Metal1, where
+    # their rails and pins leave no room for a square, and macros on
+    # Metal1 to Metal4, which they fill themselves. Everything else, vias,
+    # pads and the seal ring included, is read by its shapes.
+    instance_outlines.cache = instance_outlines(top)
 
     for name, (number, datatype, size, gap, keep_out) in FILL.items():
         cell = layout.create_cell(f"fill_{name}")
         pitch = int(round((size + gap) / dbu))
-        receiver = FillReceiver(cell, layout.layer(number, datatype), int(round(size / dbu)), pitch)
+        receiver = FillReceiver(cell, [(layout.layer(number, datatype), 0)], int(round(size / dbu)), pitch)
+        keep_out_layers = [number] + ([160] if name.startswith(("Metal", "TopMetal")) else [])
+        counts[name] = run_fill(layout, top, region_box, threads, name, receiver, BLOCKING[name],
+                                keep_out, keep_out_layers, keep_out)
+        print(f"fill {name}: {counts[name]} squares", flush=True)
 
-        processor = db.TilingProcessor()
-        processor.frame = region_box.to_dtype(dbu)
-        processor.dbu = dbu
-        processor.threads = threads
-        # Tiles are a whole number of squares wide, so squares line up across tiles
-        processor.tile_size(pitch * 40 * dbu, pitch * 40 * dbu)
-        processor.tile_origin(region_box.left * dbu, region_box.bottom * dbu)
-        kinds = BLOCKING[name]
-        placed = db.Region()
-        placed_cells = set()
-        for kind in kinds:
-            placed += outlines[kind]
-            placed_cells |= members[kind]
-        placed.merge()
-        inputs = ["placed"]
-        processor.input("placed", placed)
-        for kept in KEEP_OUT_DATATYPES:
-            index = layout.find_layer(number, kept)
-            if index is not None:
-                shapes = top.begin_shapes_rec(index)
-                shapes.unselect_cells(list(placed_cells))
-                processor.input(f"drawn{kept}", shapes)
-                inputs.append(f"drawn{kept}")
-        # Outside the die's frame counts as taken, so no square crosses it
-        inputs.append("(_tile - _frame)")
-        processor.output("taken", receiver)
-        processor.var("keep_out", int(round(keep_out / dbu)))
-        processor.queue(f"_output(taken, ({' + '.join(inputs)}).sized(keep_out) & _tile.sized(keep_out), false)")
-        processor.execute(f"fill {name}")
+    # The first pass's squares are read too, so that the gap squares keep
+    # their space to them
+    for name, (number, datatype, size, gap, keep_out) in GAP_FILL.items():
+        cell = layout.create_cell(f"fill_gap_{name}")
+        pitch = int(round((size + gap) / dbu))
+        receiver = FillReceiver(cell, [(layout.layer(number, datatype), 0)], int(round(size / dbu)), pitch)
+        counts[f"gap {name}"] = run_fill(layout, top, region_box, threads, f"gap {name}", receiver,
+                                         BLOCKING[name], keep_out, [number, 160], keep_out,
+                                         KEEP_OUT_DATATYPES + (datatype,))
+        print(f"fill gaps {name}: {counts[f'gap {name}']} squares", flush=True)
 
-        top.insert(db.CellInstArray(cell.cell_index(), db.Trans()))
-        counts[name] = receiver.count
+    cell = layout.create_cell("fill_Active")
+    poly_number, poly_datatype, poly_size = ACTIVE_POLY
+    activ_number, activ_datatype, activ_size = ACTIVE_ACTIV
+    inset = int(round((poly_size - activ_size) / 2 / dbu))
+    receiver = FillReceiver(cell, [(layout.layer(poly_number, poly_datatype), 0),
+                                   (layout.layer(activ_number, activ_datatype), inset)],
+                            int(round(poly_size / dbu)), int(round(ACTIVE_PITCH / dbu)))
+    counts["Active"] = run_fill(layout, top, region_box, threads, "Active", receiver, BLOCKING["Active"],
+                                ACTIVE_OUTLINE_KEEP_OUT, ACTIVE_KEEP_OUT_LAYERS, ACTIVE_KEEP_OUT,
+                                ACTIVE_KEEP_OUT_DATATYPES)
+    print(f"fill Active: {counts['Active']} squares", flush=True)
     return counts
 
 
@@ -204,8 +286,7 @@ def main():
         margin = 60.0
         box = db.Box(*[int(round(v / layout.dbu)) for v in
                        (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)])
-        for name, count in add_fill(layout, top, box, args.threads).items():
-            print(f"fill {name}: {count} squares")
+        add_fill(layout, top, box, args.threads)
 
     options = db.SaveLayoutOptions()
     options.write_context_info = False
