@@ -177,6 +177,9 @@ def run_fill(layout, top, region_box, threads, name, receiver, blocking, outline
     # Tiles are a whole number of squares wide, so squares line up across tiles
     processor.tile_size(receiver.pitch * 40 * dbu, receiver.pitch * 40 * dbu)
     processor.tile_origin(region_box.left * dbu, region_box.bottom * dbu)
+    # Each tile reads the shapes up to the keep-out beyond its edge, or a
+    # wire just across a tile line would go unseen by the squares next to it
+    processor.tile_border(outline_keep_out, outline_keep_out)
     placed = db.Region()
     placed_cells = set()
     for kind in blocking:
