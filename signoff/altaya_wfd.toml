@@ -1,6 +1,12 @@
 include = "signoff/altaya_wfd.limits.toml"
 design = "design.json"
 
+# The kit's density deck runs on one core. On this 4.1 x 2.8 mm die its
+# Metal1 area step took 20 minutes and each 800 um metal window rule over
+# 30, so it needs an estimated six hours in all, over the three hours that
+# the decks get on a large die. Patience 3 triples every tool's time-out.
+patience = 3
+
 # The layout folder can be another build's, as in signoff run -D layout=build/flow_outline
 [vars]
 layout = "build/flow"
