@@ -62,3 +62,18 @@ standard-cell area without macros and pads.
      - 0
      - drc not finished; lvs clean
      - 0.446
+   * - 006 fill and decks
+     - fc38aea
+     - GDS of run 004 with Active and gap fill; every check but drc
+       (so_all), drc alone (so_drc3)
+     - +0.658
+     - 0
+     - +0.080
+     - 0
+     - front, well and back-end decks clean but the kit's Pad.fR; density
+       deck not finished; lvs clean
+     - 0.446
+
+``signoff.csv`` is generated: ``signoff run signoff/altaya_wfd.toml --record``
+wrote it in run 006 (so_all, every check but drc), and the record check of
+later whole runs holds their main figures to it.

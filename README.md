@@ -16,17 +16,21 @@ named in each row; open items are listed in `signoff/pending`.
 
 ## Status
 
-Layout figures are from commit 4dc62d7 (run 004 in `runs/`, `build/flow_outline`)
-and its whole sign-off run (`signoff run -D layout=build/flow_outline`);
-bench, mutant and CI figures from a clean checkout of the same commit through
-`make ci` (864 s). The RTL is frozen at commit e50d59b.
+Layout figures are from commit fc38aea (run 006 in `runs/`): the routed
+layout of run 004 with the fill of commits 2ecc556 and fc38aea, judged by a
+sign-off run of every check but drc (`--only`, build/so_all, which also wrote
+`runs/signoff.csv`) and a drc run of its own (build/so_drc3). The project's
+own layout checks (IR, current density, clock arrival, layers) are from run
+004, whose routed DEF is the same. Bench, mutant and CI figures are from a
+clean checkout of the final commit through `make ci`. The RTL is frozen at
+commit e50d59b.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | decode rate, sustained 12x | at least 1050 Mbit/s | 1050.05 | bench run `test=workload` |
 | testbench, RTL and both netlists | every run passes | 11 of 11; gate simulation 22 of 22 | sign-off bench, gatesim |
-| coverage, lines and branches | 90% | passes | sign-off coverage |
-| mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 14 of 20 | `make mutants` |
+| coverage, lines and branches | 90% | 97.9% and 97.5% | sign-off coverage |
+| mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 14 of 20 | sign-off mutants, `make mutants` |
 | logic cells at 12 channel bits | about 32,000 planned | 15,432 (planned size corrected, `runs/001`) | synthesis |
 | equivalence and RTL match of the routed netlist | proved | pass | sign-off equiv, rtl |
 | setup, every mode, slow corner, extracted | no negative slack | +0.658 ns | sign-off slack |
@@ -42,7 +46,7 @@ bench, mutant and CI figures from a clean checkout of the same commit through
 | outputs known after reset (four-state) | none unknown | pass on RTL and netlist | `make check-reset` |
 | router markers, antennas | none | 0, 0 | sign-off routing, antenna |
 | LVS | clean | 25 of 25 items pass | sign-off lvs |
-| DRC with density | clean | back-end rules: only the kit's bond-pad Pad.fR markers, which sign-off does not count; density not finished in the run (pending) | sign-off drc |
+| DRC with density | clean | front-end, well and back-end decks: no marker but the kit's 974 bond-pad Pad.fR markers, which sign-off does not count; density deck not finished (an estimated six hours on one core; pending) | sign-off drc |
 
 ## Building and testing
 
@@ -62,6 +66,10 @@ the floorplan and scan checks and the scan shift simulation.
 | `make signoff` | every stage to GDS, the whole sign-off run and the project's own checks |
 
 `build/` may be a link to a cache folder; a clean checkout starts empty.
+Each layout stage, synthesis and the GDS merge is redone when the content of
+one of its inputs changes, not its date (checksums in `build/stamps/`).
+A whole `signoff run` takes hours on this die, most of it in the kit's
+density deck, which runs on one core (`patience = 3` in the configuration).
 
 ## Tools
 
