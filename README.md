@@ -20,8 +20,9 @@ Layout figures are from commit fc38aea (run 006 in `runs/`): the routed
 layout of run 004 with the fill of commits 2ecc556 and fc38aea, judged by a
 sign-off run of every check but drc (`--only`, build/so_all, which also wrote
 `runs/signoff.csv`) and a drc run of its own (build/so_drc3). The project's
-own layout checks (IR, current density, clock arrival, layers) are from run
-004, whose routed DEF is the same. Bench, mutant and CI figures are from a
+own layout checks (IR, current density, clock arrival, layers) were run
+again at commit 7b9b532 on that routed DEF, which is run 004's, with the
+same figures. Bench, mutant and CI figures are from a
 clean checkout of the final commit through `make ci`. The RTL is frozen at
 commit e50d59b.
 
