@@ -75,7 +75,8 @@
       "+test=adip",
       "+test=seek",
       "+test=overflow",
-      "+test=ring"
+      "+test=ring",
+      "+test=break"
     ]
   },
   "spec": "doc/specification.rst",

@@ -282,6 +282,19 @@ task automatic check_last_adip();
     $display("last ADIP word: address %h count %0d", {high[7:0], low}, high[15:8]);
 endtask
 
+// OFFERED read twice while entries flow must have grown in between
+task automatic check_offered_moves(input string what);
+  logic [31:0] earlier;
+  logic [31:0] later;
+
+  ring_read_wide(ADDR_OFFERED_HI, earlier);
+  ring_idle(8);
+  ring_read_wide(ADDR_OFFERED_HI, later);
+  $display("%s: OFFERED %0d then %0d", what, earlier, later);
+  if (later <= earlier)
+    fail($sformatf("%s: OFFERED went from %0d to %0d while entries flowed", what, earlier, later));
+endtask
+
 // Read channel faster than the core can take
 task automatic run_overflow();
   load_case("workload");
@@ -295,6 +308,87 @@ task automatic run_overflow();
   expect_status(FIFO_OVERFLOW, 1'b0, "overflow cleared by read-channel reset");
   rc_soft_reset(1'b0);
   wait_status(FIFO_OVERFLOW, 1'b1, 8, "overflow after read-channel reset");
+  check_offered_moves("slow core");
+
+  // The snapshot is a handshake, so it must keep up at any clock ratio. A
+  // core clock of exactly twice the ring period samples a free-running
+  // toggle at the same phase every time, which would freeze it.
+  core_period_ns = 2.0 * ring_period_ns;
+  core_cycles(4);
+  check_offered_moves("core_clk at twice the ring period");
+endtask
+
+// Read-channel breaks near a row end
+// In the workload case the sync of row r of cluster 0x400 lies in entry
+// 89837 - 161 x (496 - r). A row is complete once its code and one entry of
+// lookahead have reached the decoder, so a break that drops the entry after
+// that still keeps it, and one a further entry on brings the next row's sync
+// in with the first entry after the break. +break_entry=N runs one break.
+localparam int CLUSTER_END_ENTRY = 89837;
+localparam int BREAK_ENTRY = CLUSTER_END_ENTRY - 161 * (495 - 5) + 1;
+localparam int BREAK_CHECK_BYTES = 2 * 248;
+
+bit break_check = 1'b0;
+int break_bytes = 0;
+int break_row = 0;
+int break_entry_taken = 0;
+
+// LDC codewords 0 and 1 visit rows 0, 2, 4 ... and 1, 3, 5 ... in turn
+always @(negedge out_clk) begin
+  int row;
+
+  if (break_check && rst_n === 1'b1 && out_valid === 1'b1 && break_bytes < BREAK_CHECK_BYTES) begin
+    row = 2 * (break_bytes % 248) + break_bytes / 248;
+    if (out_kind !== 1'b0 || out_erasure !== (row >= break_row))
+      fail($sformatf("break at entry %0d, byte %0d of cluster 0x400, row %0d: out_erasure %b out_kind %b, rows from %0d on are erased",
+                     break_entry_taken, break_bytes, row, out_erasure, out_kind, break_row));
+    break_bytes++;
+  end
+end
+
+
+// The read channel stops on the entry where the break falls, so the two
+// entries already in the soft reset's synchronizer are the last that the core
+// takes. The drive then seeks, and the first field of the new track names
+// another cluster, which closes cluster 0x400 with the rows before the cut.
+task automatic break_at(input int break_entry);
+  break_entry_taken = break_entry;
+  break_row = 495 - (CLUSTER_END_ENTRY + 1 - break_entry) / 161;
+  $display("break at entry %0d, rows from %0d on are erased", break_entry, break_row);
+
+  load_case("workload");
+  compare_enable = 1'b0;
+  stim_index = 0;
+  stim_running = 1'b1;
+  wait (stim_index >= break_entry);
+  rc_clk_enable = 1'b0;
+  ring_write(ADDR_CONTROL, 16'h0002);
+  rc_clk_enable = 1'b1;
+  wait_status(RC_IN_RESET, 1'b1, 4, "read-channel reset at the break");
+
+  rc_clk_enable = 1'b0;
+  load_case("seek");
+  stim_index = 0;
+  ring_write(ADDR_CONTROL, 16'h0000);
+  rc_clk_enable = 1'b1;
+  break_bytes = 0;
+  break_check = 1'b1;
+  wait (break_bytes >= BREAK_CHECK_BYTES);
+  break_check = 1'b0;
+  expect_no_overflow("break near a row end");
+endtask
+
+task automatic run_break();
+  int break_entry;
+
+  if ($value$plusargs("break_entry=%d", break_entry)) begin
+    break_at(break_entry);
+  end else begin
+    break_at(BREAK_ENTRY + 1);
+    stim_running = 1'b0;
+    power_on_reset();
+    break_at(BREAK_ENTRY + 2);
+  end
 endtask
 
 // Values expected in CONTROL, IRQ_ENABLE, FLYWHEEL, NCO_INC and LOOP_GAIN

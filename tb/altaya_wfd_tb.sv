@@ -395,6 +395,7 @@ module altaya_wfd_tb;
       "seek":       run_seek();
       "overflow":   run_overflow();
       "ring":       run_ring();
+      "break":      run_break();
       default:      fail({"unknown test ", test_name});
     endcase
 
