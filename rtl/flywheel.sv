@@ -253,7 +253,8 @@ module flywheel (
       held_frame_number_valid <= 1'b0;
     end else if (stream_valid) begin
       held_bits               <= stream_bits;
-      held_start              <= accept;
+      // A sync in the first entry after a break starts no row, since lock drops there
+      held_start              <= accept && !broken;
       held_alignment          <= sync_alignment;
       held_frame_number       <= next_number;
       held_frame_number_valid <= next_number_valid;
