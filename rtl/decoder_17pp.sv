@@ -217,12 +217,15 @@ module decoder_17pp (
         end
 
         // The 30-bit sync moves the data start 6 bits past the sync alignment.
+        // A lost mark cuts the row one entry later than the next row would
+        // start, because the row before it is complete once its lookahead
+        // entry is in.
         if (mark_start || mark_lost) begin
           if (mark_alignment >= 4'd7) begin
-            countdown      <= 3'd4;
+            countdown      <= mark_lost ? 3'd5 : 3'd4;
             pending_offset <= mark_alignment - 4'd6;
           end else begin
-            countdown      <= 3'd3;
+            countdown      <= mark_lost ? 3'd4 : 3'd3;
             pending_offset <= mark_alignment + 4'd6;
           end
           pending_lost         <= mark_lost;
