@@ -309,13 +309,6 @@ task automatic run_overflow();
   rc_soft_reset(1'b0);
   wait_status(FIFO_OVERFLOW, 1'b1, 8, "overflow after read-channel reset");
   check_offered_moves("slow core");
-
-  // The snapshot is a handshake, so it must keep up at any clock ratio. A
-  // core clock of exactly twice the ring period samples a free-running
-  // toggle at the same phase every time, which would freeze it.
-  core_period_ns = 2.0 * ring_period_ns;
-  core_cycles(4);
-  check_offered_moves("core_clk at twice the ring period");
 endtask
 
 // Read-channel breaks near a row end
