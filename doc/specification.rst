@@ -153,7 +153,10 @@ replaced by the predicted position (coasting) up to the number of missed
 syncs programmed in ``FLYWHEEL.coast``; one more loses lock. Lock is also
 lost whenever the FIFO's read side leaves ``RUN``, because entries may have
 been dropped and the bit count no longer holds. The row in progress is then
-abandoned, and no byte of it is stored. The frame number
+abandoned, and no byte of it is stored. A row is complete, and kept, once its
+code and the one entry after it (its lookahead) have arrived before the break.
+A sync that arrives with the first entry after the break starts nothing, and
+lock is found again from two new syncs. The frame number
 within its address unit comes from the sync ID sequence (format notes, frame
 sync).
 
@@ -370,6 +373,25 @@ After it an RTL change needs a reason from a report, a review or a failing
 test. At freeze the bench passes all eleven runs, coverage meets 90% of lines
 and branches, the mutant bars are met, and the sign-off command proves the
 routed netlist equal to the RTL.
+
+Changes after freeze, each called for by a failing test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - failing test
+   * - 9613fe7
+     - ``flywheel``: a sync in the first entry after a read-channel break
+       starts no row
+     - bench run ``break`` at entry 10950: lock loss was cancelled, and rows
+       of the new track were stored into cluster 0x400 with no erasure flag
+   * - c76ed72
+     - ``decoder_17pp``: a lost mark cuts the row one entry later than a row
+       start would
+     - bench run ``break`` at entry 10949: a row whose code and lookahead had
+       arrived before the break read out erased
 
 The outline follows from the routed cell area and the 52% utilization
 target. Only the two channels between the macro rows can give area: row S's
