@@ -314,9 +314,10 @@ endtask
 // Read-channel breaks near a row end
 // In the workload case the sync of row r of cluster 0x400 lies in entry
 // 89837 - 161 x (496 - r). A row is complete once its code and one entry of
-// lookahead have reached the decoder, so a break that drops the entry after
-// that still keeps it, and one a further entry on brings the next row's sync
-// in with the first entry after the break. +break_entry=N runs one break.
+// lookahead have reached the decoder. The run breaks one, two and three
+// entries after row 5's end: the first drops the lookahead, the second keeps
+// the row, and the third brings the next row's sync in with the first entry
+// after the break. +break_entry=N runs one break.
 localparam int CLUSTER_END_ENTRY = 89837;
 localparam int BREAK_ENTRY = CLUSTER_END_ENTRY - 161 * (495 - 5) + 1;
 localparam int BREAK_CHECK_BYTES = 2 * 248;
@@ -377,10 +378,13 @@ task automatic run_break();
   if ($value$plusargs("break_entry=%d", break_entry)) begin
     break_at(break_entry);
   end else begin
-    break_at(BREAK_ENTRY + 1);
-    stim_running = 1'b0;
-    power_on_reset();
-    break_at(BREAK_ENTRY + 2);
+    for (int late = 0; late < 3; late++) begin
+      if (late > 0) begin
+        stim_running = 1'b0;
+        power_on_reset();
+      end
+      break_at(BREAK_ENTRY + late);
+    end
   end
 endtask
 
