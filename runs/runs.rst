@@ -74,6 +74,29 @@ standard-cell area without macros and pads.
        deck not finished; lvs clean
      - 0.446
 
+   * - 007 whole sign-off
+     - e66e731
+     - whole sign-off run of run 004's layout with the fill of run 006
+     - +0.658
+     - 0
+     - +0.080
+     - 0
+     - clean, density deck included (Pad.fR of the kit's pads not
+       counted); lvs clean
+     - 0.446
+   * - 008 break fixes
+     - 05b912c
+     - RTL fixes for read-channel breaks, layout rebuilt to GDS; every
+       check but drc and lvs
+     - +0.773
+     - 0
+     - +0.042
+     - 0
+     - 0 router markers; drc and lvs not run
+     - 0.452
+
 ``signoff.csv`` is generated: ``signoff run signoff/altaya_wfd.toml --record``
-wrote it in run 006 (so_all, every check but drc), and the record check of
-later whole runs holds their main figures to it.
+wrote it in run 006 (so_all, every check but drc), again with the same
+figures in run 007, and in run 008 (so_rec, every check but mutants, drc and
+lvs) for the rebuilt layout. The record check of later whole runs holds
+their main figures to it.

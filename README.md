@@ -16,38 +16,44 @@ named in each row; open items are listed in `signoff/pending`.
 
 ## Status
 
-Layout figures are from commit fc38aea (run 006 in `runs/`): the routed
-layout of run 004 with the fill of commits 2ecc556 and fc38aea, judged by a
-sign-off run of every check but drc (`--only`, build/so_all, which also wrote
-`runs/signoff.csv`) and a drc run of its own (build/so_drc3). The project's
-own layout checks (IR, current density, clock arrival, layers) were run
-again at commit 7b9b532 on that routed DEF, which is run 004's, with the
-same figures. Bench, mutant and CI figures are from a
-clean checkout of the final commit through `make ci`. The RTL is frozen at
-commit e50d59b.
+Figures are from commit 05b912c (run 008 in `runs/`): the layout rebuilt
+after the read-channel break fixes of commits 9613fe7 and c76ed72, judged by
+a sign-off run of every check but mutants, drc and lvs (so_rec, which also
+wrote `runs/signoff.csv`), a run of the mutants (so_mut4), and the
+project's own checks (run at 60da16c, whose RTL, constraints and layout are
+the same). Neither drc nor lvs has been run on this layout yet.
+
+The layout before the fixes (run 004, commit e66e731) went through a whole
+sign-off run, run 007. Every check passed, the kit's density deck included,
+but routing's top_layer item (a tool row). Its verdict read FAIL only
+because `signoff/pending` still listed drc, and that row is gone now.
+
+CI figures are from a clean checkout of the final commit through `make ci`.
+The RTL was frozen at commit e50d59b and changed after it only where a
+failing test called for it (listed in the specification).
 
 | target | specification | measured | source |
 |---|---|---|---|
 | decode rate, sustained 12x | at least 1050 Mbit/s | 1050.05 | bench run `test=workload` |
-| testbench, RTL and both netlists | every run passes | 11 of 11; gate simulation 22 of 22 | sign-off bench, gatesim |
-| coverage, lines and branches | 90% | 97.9% and 97.5% | sign-off coverage |
-| mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 14 of 20 | sign-off mutants, `make mutants` |
-| logic cells at 12 channel bits | about 32,000 planned | 15,432 (planned size corrected, `runs/001`) | synthesis |
+| testbench, RTL and both netlists | every run passes | 12 of 12; gate simulation 24 of 24 | sign-off bench, gatesim |
+| coverage, lines and branches | 90% | 98.2% and 97.5% | sign-off coverage |
+| mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 15 of 20 | sign-off mutants, `make mutants` |
+| logic cells at 12 channel bits | about 32,000 planned | 15,406 (planned size corrected, `runs/001`) | synthesis |
 | equivalence and RTL match of the routed netlist | proved | pass | sign-off equiv, rtl |
-| setup, every mode, slow corner, extracted | no negative slack | +0.658 ns | sign-off slack |
-| hold, every mode and corner | no negative slack | +0.080 ns (fast corner) | sign-off slack |
+| setup, every mode, slow corner, extracted | no negative slack | +0.773 ns | sign-off slack |
+| hold, every mode and corner | no negative slack | +0.042 ns (fast corner) | sign-off slack |
 | clock-domain crossings, constraints, exceptions | every one listed and bounded | pass | sign-off crossings, sdc, constrained, exceptions |
-| utilization of the area free of macros, halos and notch | 52% | 51.5% | `scripts/utilization.py` |
-| static IR drop at 1.25 x peak, BIST on all 13 macros | at most 24 mV per rail | VDD 14.9, VSS 7.6 mV | `make check-ir` |
-| static IR drop at 1.25 x peak, sustained read | at most 24 mV per rail | VDD 2.4, VSS 1.5 mV | `make check-ir` |
+| utilization of the area free of macros, halos and notch | 52% | 52.1% | `scripts/utilization.py` |
+| static IR drop at 1.25 x peak, BIST on all 13 macros | at most 24 mV per rail | VDD 15.0, VSS 7.4 mV | `make check-ir` |
+| static IR drop at 1.25 x peak, sustained read | at most 24 mV per rail | VDD 2.5, VSS 1.6 mV | `make check-ir` |
 | supply current density, both workloads | under 70% of the DC limit | worst 23.1% of that bar | `make check-em` |
-| port-register clock arrival | 3% or 500 ps of the mean (with macros) | worst 0.324 ns core_clk, 0.936 ns ring_clk (bar 1.2) | `make check-skew` |
+| port-register clock arrival | 3% or 500 ps of the mean (with macros) | worst 0.347 ns core_clk, 1.059 ns ring_clk (bar 1.2) | `make check-skew` |
 | signal layers | Metal1 to Metal5 | pass; sign-off's top_layer item counts the bond-pad ports (tool row) | `make check-layers` |
 | scan chains | 8, balanced, shift through each | 8 of 456 to 457 flops, shift passes | `make check-scan` |
 | outputs known after reset (four-state) | none unknown | pass on RTL and netlist | `make check-reset` |
 | router markers, antennas | none | 0, 0 | sign-off routing, antenna |
-| LVS | clean | 25 of 25 items pass | sign-off lvs |
-| DRC with density | clean | front-end, well and back-end decks: no marker but the kit's 974 bond-pad Pad.fR markers, which sign-off does not count; density deck not finished (an estimated six hours on one core; pending) | sign-off drc |
+| LVS | clean | not run on this layout; 25 of 25 items pass on run 007's layout | sign-off lvs |
+| DRC with density | clean | not run on this layout; on run 007's layout no marker in the front-end, well, back-end and density decks but the kit's 974 bond-pad Pad.fR markers, which sign-off does not count (Activ 39.1%, GatPoly 22.6%, Metal1 to Metal5 41.3 to 51.8%) | sign-off drc |
 
 ## Building and testing
 
@@ -69,8 +75,9 @@ the floorplan and scan checks and the scan shift simulation.
 `build/` may be a link to a cache folder; a clean checkout starts empty.
 Each layout stage, synthesis and the GDS merge is redone when the content of
 one of its inputs changes, not its date (checksums in `build/stamps/`).
-A whole `signoff run` takes hours on this die, most of it in the kit's
-density deck, which runs on one core (`patience = 3` in the configuration).
+A whole `signoff run` takes about four hours on this die (run 007), three
+of them in the kit's density deck, which runs on one core (`patience = 3` in
+the configuration).
 
 ## Tools
 
