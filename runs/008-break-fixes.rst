@@ -118,9 +118,15 @@ Runs
 Commit 60da16c differs from 05b912c only in the testbench, so the layout
 and every check of so_rest but bench, coverage and gatesim hold for both.
 
-Not run on this layout: lvs and drc. Both first hold the GDS to the
-database, a step that took about 24 GB while the whole run of run 007 was
-holding as much, so they wait for a whole run on this commit.
+lvs and drc first hold the GDS to the database, a step of about 24 GB
+that could not run beside run 007, which held as much. They ran once run
+007 had ended (so_decks2, ``--only lvs,drc -j 8``, on this
+layout): the database step took 58 minutes, lvs passed 25 of 25 items,
+the front-end and well decks gave no marker and the back-end deck only the
+kit's 974 bond-pad Pad.fR markers (572 on Metal2, 72 on each of Metal3 to
+TopMetal1, 114 on TopMetal2), as on run 007's layout. The run was stopped
+in the density deck, which needs about three hours, so sign-off gave no
+drc verdict for this layout.
 
 The survivors left are a high counter bit (bit 14 of the clusters-out
 count), the BIST compare of one BIS macro, which only a faulty macro shows,

@@ -92,7 +92,8 @@ standard-cell area without macros and pads.
      - 0
      - +0.042
      - 0
-     - 0 router markers; drc and lvs not run
+     - 0 router markers; front-end, well and back-end decks clean but
+       the kit's Pad.fR; density deck not run to the end; lvs clean
      - 0.452
 
 ``signoff.csv`` is generated: ``signoff run signoff/altaya_wfd.toml --record``

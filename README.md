@@ -21,7 +21,9 @@ after the read-channel break fixes of commits 9613fe7 and c76ed72, judged by
 a sign-off run of every check but mutants, drc and lvs (so_rec, which also
 wrote `runs/signoff.csv`), a run of the mutants (so_mut4), and the
 project's own checks (run at 60da16c, whose RTL, constraints and layout are
-the same). Neither drc nor lvs has been run on this layout yet.
+the same). A run of lvs and drc on this layout (so_decks2) passed lvs and
+gave the front-end, well and back-end decks' reports, and was stopped in
+the density deck, which needs three more hours.
 
 The layout before the fixes (run 004, commit e66e731) went through a whole
 sign-off run, run 007. Every check passed, the kit's density deck included,
@@ -52,8 +54,8 @@ failing test called for it (listed in the specification).
 | scan chains | 8, balanced, shift through each | 8 of 456 to 457 flops, shift passes | `make check-scan` |
 | outputs known after reset (four-state) | none unknown | pass on RTL and netlist | `make check-reset` |
 | router markers, antennas | none | 0, 0 | sign-off routing, antenna |
-| LVS | clean | not run on this layout; 25 of 25 items pass on run 007's layout | sign-off lvs |
-| DRC with density | clean | not run on this layout; on run 007's layout no marker in the front-end, well, back-end and density decks but the kit's 974 bond-pad Pad.fR markers, which sign-off does not count (Activ 39.1%, GatPoly 22.6%, Metal1 to Metal5 41.3 to 51.8%) | sign-off drc |
+| LVS | clean | 25 of 25 items pass (so_decks2; also on run 007's layout) | sign-off lvs |
+| DRC with density | clean | this layout: front-end and well decks no marker, back-end deck only the kit's 974 bond-pad Pad.fR markers, density deck stopped unfinished (so_decks2, drc not judged); on run 007's layout no marker in the front-end, well, back-end and density decks but the kit's 974 bond-pad Pad.fR markers, which sign-off does not count (Activ 39.1%, GatPoly 22.6%, Metal1 to Metal5 41.3 to 51.8%) | sign-off drc |
 
 ## Building and testing
 
