@@ -21,8 +21,12 @@ rc = "min"
 [limits]
 ir_drop_pct = 2.0
 
+# Routing layers
+# The chip's ports are its bond pads on TopMetal2, and this check counts
+# ports, so the signal limit sits at TopMetal2. Signal wires and vias are
+# held to Metal1 to Metal5 by the project's own layer check.
 [routing]
-top_layer = "Metal5"
+top_layer = "TopMetal2"
 top_supply_layer = "TopMetal2"
 
 [decks]

@@ -50,7 +50,7 @@ failing test called for it (listed in the specification).
 | static IR drop at 1.25 x peak, sustained read | at most 24 mV per rail | VDD 2.5, VSS 1.6 mV | `make check-ir` |
 | supply current density, both workloads | under 70% of the DC limit | worst 23.1% of that bar | `make check-em` |
 | port-register clock arrival | 3% or 500 ps of the mean (with macros) | worst 0.347 ns core_clk, 1.059 ns ring_clk (bar 1.2) | `make check-skew` |
-| signal layers | Metal1 to Metal5 | pass; sign-off's top_layer item counts the bond-pad ports (tool row) | `make check-layers` |
+| signal layers | Metal1 to Metal5 (sign-off's routing limit is TopMetal2, since it counts the ports, which are TopMetal2 bond pads) | pass | `make check-layers`, part of `make signoff` |
 | scan chains | 8, balanced, shift through each | 8 of 456 to 457 flops, shift passes | `make check-scan` |
 | outputs known after reset (four-state) | none unknown | pass on RTL and netlist | `make check-reset` |
 | router markers, antennas | none | 0, 0 | sign-off routing, antenna |
