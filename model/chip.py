@@ -4,6 +4,13 @@ The model finds syncs, runs the flywheel, decodes 17PP rows, aligns them to
 clusters from the address field and reads each finished cluster out in
 codeword order. It works on whole frames rather than cycles, and it times
 clusters only to the extent needed to decide which half a cluster gets.
+
+The core takes one or two entries a cycle, as the FIFO offers them, and the
+model never forms those pairs. Its bytes, flags and counts depend only on the
+order of the entries, not on how they were paired into core cycles, so they
+hold for any core clock at which the FIFO does not overflow. Only the cluster
+timing (read-out start and end, and the half that a cluster gets) follows the
+core period given to ``Chip``.
 """
 
 import channel_code
@@ -13,7 +20,7 @@ CORE_PERIOD = 11.428
 RC_PERIOD = 15.151
 READ_CYCLES = 76880
 CLEAR_CYCLES = 496
-PIPELINE_NS = 200.0
+PIPELINE_CYCLES = 18
 MARGIN_NS = 20000.0
 SYNC_WINDOW = 2
 
@@ -223,8 +230,8 @@ class ClusterImage:
         return result
 
 
-def bit_time(position):
-    return (position // 12 + 1) * RC_PERIOD + PIPELINE_NS
+def bit_time(position, core_period):
+    return (position // 12 + 1) * RC_PERIOD + PIPELINE_CYCLES * core_period
 
 
 def address_unit_number(rows):
@@ -260,8 +267,9 @@ def splice(nrz, breaks):
 class Chip:
     """Cluster alignment, buffer halves and read-out over the flywheel's rows."""
 
-    def __init__(self, coast=3):
+    def __init__(self, coast=3, core_period=CORE_PERIOD):
         self.coast = coast
+        self.core_period = core_period
         self.clusters = []
         self.dropped = []
         self.illegal_runs = 0
@@ -341,7 +349,7 @@ class Chip:
 
     def begin(self, position, number):
         position = self.source_position(position)
-        start = bit_time(position)
+        start = bit_time(position, self.core_period)
         half = self.free_half(start)
         if half is None:
             self.dropped.append(number)
@@ -355,11 +363,11 @@ class Chip:
     def finish(self, image, position):
         position = self.source_position(position)
         image.end = position
-        image.end_time = bit_time(position)
+        image.end_time = bit_time(position, self.core_period)
         reader_free = max([cluster.read_end for cluster in self.clusters if cluster.read_start is not None] + [0.0])
-        image.read_start = max(image.end_time, reader_free) + 4 * CORE_PERIOD
-        image.read_end = image.read_start + READ_CYCLES * CORE_PERIOD
-        image.free_time = image.read_end + CLEAR_CYCLES * CORE_PERIOD
+        image.read_start = max(image.end_time, reader_free) + 4 * self.core_period
+        image.read_end = image.read_start + READ_CYCLES * self.core_period
+        image.free_time = image.read_end + CLEAR_CYCLES * self.core_period
 
     def free_half(self, time):
         for half in (0, 1):

@@ -107,11 +107,12 @@ def write_expected(path, name, clusters):
             handle.write("".join("%03x\n" % pack_output(*map(int, item)) for item in cluster.output()))
 
 
-def parameters(case, model, clusters, settings):
-    words = case.adip_words
+def parameters(case, model, clusters, settings, entries=None):
+    entries = case.entries if entries is None else entries
+    words = [word for word in case.adip_words if word[1] <= 12 * entries]
     first_sync = min(record.start for record in case.records if record.start >= 0)
     values = [
-        ("stimulus entries", case.entries),
+        ("stimulus entries", entries),
         ("output bytes", len(clusters) * chip.READ_CYCLES),
         ("clusters out", len(clusters)),
         ("clusters dropped", len(model.dropped)),
@@ -135,7 +136,7 @@ def parameters(case, model, clusters, settings):
         else:
             values.append(("cluster %d number" % index, 0))
             values.append(("cluster %d entry that ends its fill" % index, 0))
-    listed = case.all_adip_words[:LISTED_WORDS]
+    listed = [word for word in case.all_adip_words if word[1] <= 12 * entries][:LISTED_WORDS]
     for index in range(LISTED_WORDS):
         if index < len(listed):
             address, end = listed[index]
@@ -208,6 +209,49 @@ def build_reset_rc(directory):
     return values
 
 
+# The slow run streams the erasure case with the core at 25.25 ns, five
+# thirds of the read-channel period, and stops the stream right after the
+# lookahead entry of the second cluster's last row. The expected bytes are
+# those of the erasure case, so only the parameters are written. The
+# testbench may send up to 16 entries of zeros after the stream while it
+# drains the FIFO, and these must not change the output either.
+SLOW_CORE_PERIOD = 25.25
+SLOW_FLUSH_ENTRIES = 16
+
+
+def build_slow(directory):
+    name = "slow"
+    settings = erasure()
+    case = stimulus.Stimulus(**settings)
+    reference = [cluster.output() for cluster in chip.Chip(coast=3).run(case.nrz).output_clusters()]
+
+    # The next sync starts where the last row's code ends, and less than its
+    # 24-bit body may reach the decoder, or a third cluster could begin
+    full = chip.Chip(coast=3, core_period=SLOW_CORE_PERIOD).run(case.nrz)
+    end = full.output_clusters()[1].end
+    entries = -(-(end + 12) // 12)
+    if 12 * entries - end >= 24:
+        raise SystemExit("%s: the stream would end after the next sync body" % name)
+
+    model = chip.Chip(coast=3, core_period=SLOW_CORE_PERIOD).run(case.nrz[:12 * entries])
+    clusters = model.output_clusters()
+    if [cluster.output() for cluster in clusters] != reference or model.dropped:
+        raise SystemExit("%s: the stopped stream does not give the erasure case's two clusters" % name)
+    flushed = chip.Chip(coast=3, core_period=SLOW_CORE_PERIOD).run(case.nrz[:12 * entries] + "0" * (12 * SLOW_FLUSH_ENTRIES))
+    if [cluster.output() for cluster in flushed.output_clusters()] != reference or flushed.illegal_runs != model.illegal_runs:
+        raise SystemExit("%s: entries of zeros after the stream change the output" % name)
+    check_round_trip(name, case, clusters)
+
+    values = parameters(case, model, clusters, settings, entries)
+    values[0] = ("stimulus entries, from the erasure case, up to the lookahead of cluster 1's last row", entries)
+    values += [("not used by this case", 0)] * (44 - len(values))
+    values += [("core period assumed, ps", round(1000 * SLOW_CORE_PERIOD))]
+    values += [("last entry with code of cluster %d's last row" % index, (cluster.end - 1) // 12)
+               for index, cluster in enumerate(clusters)]
+    write_parameters(os.path.join(directory, name + "_parameters.hex"), name, values)
+    return values
+
+
 def build(name, directory):
     settings = SCENARIOS[name]()
     case = stimulus.Stimulus(**settings)
@@ -226,13 +270,15 @@ def main():
     parser = argparse.ArgumentParser(description="Generate the test cases in tests/cases.")
     default = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
     parser.add_argument("directory", nargs="?", default=default)
-    parser.add_argument("--only", nargs="*", choices=sorted(SCENARIOS) + ["reset_rc"])
+    parser.add_argument("--only", nargs="*", choices=sorted(SCENARIOS) + ["reset_rc", "slow"])
     arguments = parser.parse_args()
 
     os.makedirs(arguments.directory, exist_ok=True)
-    for name in arguments.only or list(SCENARIOS) + ["reset_rc"]:
+    for name in arguments.only or list(SCENARIOS) + ["reset_rc", "slow"]:
         if name == "reset_rc":
             values = build_reset_rc(arguments.directory)
+        elif name == "slow":
+            values = build_slow(arguments.directory)
         else:
             values = build(name, arguments.directory)
         summary = ", ".join("%s %d" % (label, value) for label, value in values[:10])
