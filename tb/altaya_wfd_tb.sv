@@ -170,14 +170,16 @@ module altaya_wfd_tb;
     $display("case %s: %0d stimulus lines, %0d expected bytes", name, stim_count, expect_count);
   endtask
 
-  // Read-channel stimulus, launched just after rc_clk rises
+  // Read-channel stimulus, launched on the falling edge of rc_clk. A launch
+  // of its own just after the rising edge costs a time step per entry, about
+  // a tenth of a run's time.
   bit stim_running = 1'b0;
   int stim_index = 0;
 
   initial begin
     forever begin
       @(posedge rc_clk);
-      #1;
+      @(negedge rc_clk);
       if (stim_running && stim_index < stim_count) begin
         {rc_data, rc_wobble} = stimulus[stim_index];
         stim_index++;
