@@ -66,10 +66,9 @@
     ],
     "plusargs": [
       "+test=workload",
+      "+test=slow +core_period_ns=25.25",
       "+test=bist",
-      "+test=reset_core",
-      "+test=reset_rc",
-      "+test=reset_ring",
+      "+test=reset +core_period_ns=25.25",
       "+test=erasure",
       "+test=coast",
       "+test=adip",

@@ -3,6 +3,7 @@
 task automatic set_watchdog();
   case (test_name)
     "workload":   watchdog_ns = 6.5e6;
+    "slow":       watchdog_ns = 7.0e6;
     "ring":       watchdog_ns = 5.0e5;
     "overflow":   watchdog_ns = 1.0e6;
     default:      watchdog_ns = 5.0e6;
@@ -24,7 +25,9 @@ task automatic run_workload();
   finish_stream("workload");
   check_last_adip();
 
-  // Stop the read channel so that both counters settle before they are read
+  // Stop the read channel so that both counters settle before they are read.
+  // A core cycle at 11.428 ns never holds two rc_clk edges, so the FIFO never
+  // offers a pair here and the two counters must agree.
   rc_clk_enable = 1'b0;
   core_cycles(64);
   ring_idle(16);
@@ -73,121 +76,6 @@ task automatic run_bist();
   expect_status(BIST_FAIL_ANY, 1'b0, "BIST end");
   ring_expect(ADDR_BIST_FAIL, 16'h0000, "BIST fail flags");
   wait_status(CORE_IN_RESET, 1'b0, 4, "datapath released after BIST");
-endtask
-
-// Core datapath reset during the read-out of cluster 0 and the fill of
-// cluster 1. A BIST request just before it is refused without touching the
-// output, and a BIST run inside it must leave both halves ready. Clusters 0
-// and 1 are lost, and the next true row 0 starts cluster 2.
-task automatic run_reset_core();
-  int bytes_at_request;
-
-  stream_case("workload", 2 * CLUSTER_BYTES + 4000);
-
-  wait_bytes(1000);
-  bytes_at_request = expect_index;
-  ring_write(ADDR_COMMAND, 16'h0001);
-  expect_status(BIST_REFUSED, 1'b1, "BIST request in traffic");
-  expect_status(BIST_BUSY, 1'b0, "BIST request in traffic");
-  wait_bytes(bytes_at_request + 2000);
-
-  core_soft_reset(1'b1);
-  expect_status(FIFO_OVERFLOW, 1'b0, "core reset");
-  ring_write(ADDR_COMMAND, 16'h0001);
-  wait_status(BIST_DONE, 1'b1, 200, "BIST in core reset");
-  expect_status(BIST_FAIL_ANY, 1'b0, "BIST in core reset");
-  expect_index = 2 * CLUSTER_BYTES;
-  core_soft_reset(1'b0);
-  wait_status(CORE_IN_RESET, 1'b0, 4, "core reset released");
-
-  finish_stream("reset_core");
-  expect_no_overflow("after core reset");
-  ring_expect(ADDR_CLUSTERS_DROPPED, 16'h0000, "clusters dropped after core reset");
-endtask
-
-// Read-channel reset in the middle of the fill of cluster 0. The case gives
-// the lines at which the reset and its release start and by which they must
-// have taken effect, and its expected bytes hold wherever in those windows
-// they fall. The row being decoded at the cut must read out erased, and
-// every byte without an erasure flag must equal the model's.
-task automatic run_reset_rc();
-  stream_case("reset_rc", 10000, "workload");
-
-  wait_line(int'(params[PARAM_BREAK_FIRST]));
-  ring_write(ADDR_CONTROL, 16'h0002);
-  $display("read-channel reset at line %0d", command_line);
-  if (command_line > int'(params[PARAM_BREAK_LAST]))
-    fail($sformatf("read-channel reset at line %0d, after line %0d that the case assumes", command_line, params[PARAM_BREAK_LAST]));
-  wait_status(RC_IN_RESET, 1'b1, 4, "read-channel reset");
-  expect_status(FIFO_OVERFLOW, 1'b0, "read-channel reset");
-
-  if (stim_index >= int'(params[PARAM_RESUME_FIRST]))
-    fail("read-channel reset too long for the case");
-  wait_line(int'(params[PARAM_RESUME_FIRST]));
-  ring_write(ADDR_CONTROL, 16'h0000);
-  $display("read-channel reset released at line %0d", command_line);
-  if (command_line > int'(params[PARAM_RESUME_LAST]))
-    fail($sformatf("read-channel reset released at line %0d, after line %0d that the case assumes", command_line, params[PARAM_RESUME_LAST]));
-  wait_status(RC_IN_RESET, 1'b0, 4, "read-channel reset released");
-
-  finish_stream("reset_rc");
-  expect_no_overflow("after read-channel reset");
-endtask
-
-// Ring domain resets in traffic. A write that starts while the domain is
-// still in reset is ignored, and a frame in the first clock after the reset
-// is taken.
-task automatic run_reset_ring();
-  logic [31:0] response;
-  logic [15:0] id;
-
-  stream_case("short", 0);
-  wait_line(30000);
-  expect_status(FRAME_LOCKED, 1'b1, "before ring reset");
-  ring_write(ADDR_IRQ_ENABLE, 16'h0001);
-  ring_write(ADDR_FLYWHEEL, 16'h0004);
-
-  ring_reset(20, 1);
-  ring_shift({1'b1, ADDR_IRQ_ENABLE, 8'h00, 16'h0002}, response);
-  ring_idle(2);
-  ring_expect(ADDR_IRQ_ENABLE, 16'h0000, "IRQ_ENABLE written during ring reset");
-  ring_expect(ADDR_FLYWHEEL, COAST_DEFAULT, "FLYWHEEL after ring reset");
-  ring_expect(ADDR_CONTROL, 16'h0000, "CONTROL after ring reset");
-  if (ring_irq !== 1'b0)
-    fail("ring_irq after ring reset");
-
-  ring_reset(20, 3);
-  ring_read(ADDR_ID, id);
-  if (id !== ID_VALUE)
-    fail($sformatf("ID %h in the first frame after a ring reset", id));
-
-  expect_status(CORE_IN_RESET, 1'b0, "ring reset");
-  expect_status(WOBBLE_LOCKED, 1'b1, "ring reset");
-  expect_status(FRAME_LOCKED, 1'b1, "ring reset");
-  expect_status(CLUSTER_ALIGNED, 1'b1, "ring reset");
-  expect_no_overflow("ring reset");
-
-  // With both gains at 2^-15 the proportional term is 0 or -1 and the
-  // integrator moves by at most 1 a sample, so the loop cannot take up a
-  // step error. An error of 2000 a sample turns the phase by 63 degrees a
-  // wobble and clears the lock. At 110 it turns by 3.5 degrees, and no 20
-  // wobbles in a row stay within the 26.6 degrees that a good wobble allows,
-  // so the lock must not come back.
-  ring_write(ADDR_LOOP_GAIN, 16'h00FF);
-  ring_write(ADDR_NCO_INC, NCO_INC_DEFAULT + 16'd2000);
-  wait_line(command_line + 600);
-  expect_status(WOBBLE_LOCKED, 1'b0, "loop gains 0xFF with NCO_INC off by 2000");
-  ring_write(ADDR_NCO_INC, NCO_INC_DEFAULT + 16'd110);
-  wait_line(command_line + 600);
-  for (int attempt = 0; attempt < 4; attempt++)
-    expect_status(WOBBLE_LOCKED, 1'b0, "loop gains 0xFF with NCO_INC off by 110");
-
-  // A ring reset alone gives the core its default config again
-  ring_reset(20, 3);
-  ring_expect(ADDR_LOOP_GAIN, LOOP_GAIN_DEFAULT, "LOOP_GAIN after ring reset");
-  ring_expect(ADDR_NCO_INC, NCO_INC_DEFAULT, "NCO_INC after ring reset");
-  wait_status(WOBBLE_LOCKED, 1'b1, 16, "wobble relock on the default config");
-  expect_status(FRAME_LOCKED, 1'b1, "wobble relock on the default config");
 endtask
 
 // Illegal runs in cluster 1 while cluster 0 is read out
@@ -295,7 +183,9 @@ task automatic check_offered_moves(input string what);
     fail($sformatf("%s: OFFERED went from %0d to %0d while entries flowed", what, earlier, later));
 endtask
 
-// Read channel faster than the core can take
+// Read channel faster than the core can take. A third of the rated core
+// clock is 29 MHz, below the 33 MHz at which two entries a cycle still keep
+// up with 66 MHz.
 task automatic run_overflow();
   load_case("workload");
   compare_enable = 1'b0;

@@ -48,6 +48,7 @@ module altaya_wfd_tb;
   localparam int PARAM_CLUSTERS_DROPPED = 3;
   localparam int PARAM_COAST = 4;
   localparam int PARAM_ILLEGAL_RUNS = 5;
+  localparam int PARAM_FILL_END = 17;
   localparam int PARAM_ADIP_WORDS = 9;
   localparam int PARAM_ADIP_LAST = 11;
   localparam int PARAM_ADIP_LAST_LINE = 12;
@@ -57,6 +58,8 @@ module altaya_wfd_tb;
   localparam int PARAM_BREAK_LAST = 41;
   localparam int PARAM_RESUME_FIRST = 42;
   localparam int PARAM_RESUME_LAST = 43;
+  localparam int PARAM_CORE_PERIOD_PS = 44;
+  localparam int PARAM_LAST_CODE_ENTRY = 45;
   localparam int LISTED_WORDS = 8;
   localparam int CLUSTER_BYTES = 76880;
 
@@ -73,7 +76,9 @@ module altaya_wfd_tb;
   bit rc_clk_enable = 1'b1;
 
   logic core_clk = 1'b0;
-  logic rc_clk = 1'b0;
+  logic rc_gated = 1'b0;
+  logic rc_train = 1'b0;
+  wire rc_clk = rc_gated | rc_train;
   logic ring_clk = 1'b0;
   logic rst_n = 1'b0;
   logic test_mode = 1'b0;
@@ -132,11 +137,46 @@ module altaya_wfd_tb;
   initial begin
     #7.3;
     forever begin
-      rc_clk = rc_clk_enable;
+      rc_gated = rc_clk_enable;
       #(rc_period_ns / 2.0);
-      rc_clk = 1'b0;
+      rc_gated = 1'b0;
       #(rc_period_ns / 2.0);
     end
+  end
+
+  // Second read-channel clock, started at a chosen time by the paired runs.
+  // Its period is 15.150 ns rather than 15.151 so that 25.25 ns is exactly
+  // five thirds of it, and the core's pairing then repeats without drift.
+  real train_period_ns = 15.15;
+  bit train_run = 1'b0;
+
+  initial begin
+    forever begin
+      wait (train_run);
+      rc_train = 1'b1;
+      #(train_period_ns / 2.0);
+      rc_train = 1'b0;
+      #(train_period_ns / 2.0);
+    end
+  end
+
+  // Entries written and core cycles that saw at least one
+  int rc_edge_count = 0;
+  int window_edges = 0;
+  int busy_windows = 0;
+  int crowded_windows = 0;
+
+  always @(posedge rc_clk) begin
+    rc_edge_count++;
+    window_edges++;
+  end
+
+  always @(posedge core_clk) begin
+    if (window_edges > 0)
+      busy_windows++;
+    if (window_edges > 2)
+      crowded_windows++;
+    window_edges = 0;
   end
 
   initial begin
@@ -157,16 +197,22 @@ module altaya_wfd_tb;
   int expect_count = 0;
   int stop_count = 0;
 
-  // A case may share its stimulus with another one
-  task automatic load_case(input string name, input string stimulus_name = "");
-    if (stimulus_name == "")
-      stimulus_name = name;
-    $readmemh({"tests/cases/", stimulus_name, "_stimulus.hex"}, stimulus);
-    $readmemh({"tests/cases/", name, "_expected.hex"}, expected);
+  // A case may share its stimulus and expected bytes with another one
+  task automatic load_expected(input string name, input string expected_name = "");
+    if (expected_name == "")
+      expected_name = name;
+    $readmemh({"tests/cases/", expected_name, "_expected.hex"}, expected);
     $readmemh({"tests/cases/", name, "_parameters.hex"}, params);
     stim_count = int'(params[PARAM_STIM_COUNT]);
     expect_count = int'(params[PARAM_EXPECT_COUNT]);
     stop_count = expect_count;
+  endtask
+
+  task automatic load_case(input string name, input string stimulus_name = "", input string expected_name = "");
+    if (stimulus_name == "")
+      stimulus_name = name;
+    $readmemh({"tests/cases/", stimulus_name, "_stimulus.hex"}, stimulus);
+    load_expected(name, expected_name);
     $display("case %s: %0d stimulus lines, %0d expected bytes", name, stim_count, expect_count);
   endtask
 
@@ -348,8 +394,9 @@ module altaya_wfd_tb;
   endtask
 
   // Stream a case, comparing its first `limit` expected bytes (0 for all)
-  task automatic stream_case(input string name, input int limit, input string stimulus_name = "");
-    load_case(name, stimulus_name);
+  task automatic stream_case(input string name, input int limit, input string stimulus_name = "",
+                             input string expected_name = "");
+    load_case(name, stimulus_name, expected_name);
     if (limit > 0 && limit < expect_count)
       stop_count = limit;
     expect_index = 0;
@@ -374,12 +421,14 @@ module altaya_wfd_tb;
   endtask
 
   `include "altaya_wfd_runs.svh"
+  `include "paired_runs.svh"
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", core_period_ns));
     if (test_name == "overflow")
       core_period_ns = 3.0 * core_period_ns;
+    void'($value$plusargs("core_period_ns=%f", core_period_ns));
     set_watchdog();
     $display("test %s, core_clk period %0.3f ns", test_name, core_period_ns);
 
@@ -388,9 +437,8 @@ module altaya_wfd_tb;
     case (test_name)
       "workload":   run_workload();
       "bist":       run_bist();
-      "reset_core": run_reset_core();
-      "reset_rc":   run_reset_rc();
-      "reset_ring": run_reset_ring();
+      "reset":      run_reset();
+      "slow":       run_slow();
       "erasure":    run_erasure();
       "coast":      run_coast();
       "adip":       run_adip();
