@@ -60,7 +60,7 @@ Testbench runs are named by their ``+test`` argument.
      - Pointers reset by ``rst_n`` only, soft resets as flushes, and a
        ready handshake that clears a pointer only while the other side
        ignores it.
-     - ``reset_core``, ``reset_rc``
+     - ``reset``
    * - R7
      - BIST started in traffic corrupted the output and broke the macro's
        enable rules, and deep addresses aliased onto the small macros.

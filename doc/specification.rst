@@ -365,6 +365,167 @@ scan inputs and ``out_data[7:0]`` as scan outputs; the output registers of
 ``out_data`` are the last flops of the chains. Every clock gate's test enable
 takes ``scan_en``.
 
+Verification
+------------
+
+The top-level testbench (``tb/altaya_wfd_tb.sv``) works at the chip's ports
+only. It drives the read channel from a case file, reads and writes registers
+through the ring, and compares every byte on the output bus with the
+reference model's expected bytes, in order. The timing of the bytes is free,
+and the data of a byte flagged as an erasure is not compared. The cases are
+written by ``model/make_cases.py`` and described with their files in
+``tests/cases/README.rst``.
+
+A run is chosen by ``+test=NAME``. The sign-off command adds
+``+period_ns=11.428``, the rated core period, to every run, so the two runs at
+a slow core clock give their own period with ``+core_period_ns=25.25``. Every
+run has a watchdog, and its last line is ``BENCH PASS`` or ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 16 64
+
+   * - run
+     - core clock
+     - stream
+     - checks
+   * - ``workload``
+     - 87.5 MHz
+     - workload
+     - every byte of clusters 0x400 to 0x402 (half 0 filled twice), the last
+       ADIP word, ILLEGAL_RUNS, CLUSTERS_OUT and CLUSTERS_DROPPED, no overflow
+       or overrun, OFFERED equal to ACCEPTED and at most 128 below the
+       entries driven, and the decode rate
+   * - ``slow``
+     - 39.6 MHz
+     - erasure, stopped after cluster 0x622
+     - every byte of both clusters, ILLEGAL_RUNS and illegal_run_seen, the
+       cluster counts, no overflow or overrun, the last ADIP word, and the
+       entry counters at every pause of the stream
+   * - ``bist``
+     - 87.5 MHz
+     - none
+     - BIST started under the core soft reset, a second start refused, the
+       datapath held after the soft reset is released during the run, no
+       fail flag
+   * - ``reset``
+     - 39.6 MHz
+     - workload
+     - a read-channel reset in the fill of cluster 0x400, checked on its
+       first 12,000 bytes, a BIST request refused in traffic, a core reset
+       with a BIST run inside it during the read-out, checked on the first
+       4,000 bytes of cluster 0x402, the entry counters cleared in core
+       reset, a core register written in the first frame after the release,
+       and ring resets in the fill of cluster 0x402 (a write during the
+       reset ignored, defaults after it, a frame in its first clock, wobble
+       lock lost on bad loop settings and regained on the defaults)
+   * - ``erasure``
+     - 87.5 MHz
+     - erasure
+     - every byte and flag of both clusters with 41 illegal runs, 38 of them
+       written while the other half is read out, and ILLEGAL_RUNS
+   * - ``coast``
+     - 87.5 MHz
+     - coast
+     - the first 4,000 bytes after missed syncs, a lost lock and a relock
+   * - ``adip``
+     - 87.5 MHz
+     - adip
+     - ADIP_HI and ADIP_LO after every complete word, through slips and two
+       spoiled words
+   * - ``seek``
+     - 87.5 MHz
+     - seek
+     - the first 5,000 bytes of the cluster stored after a seek
+   * - ``overflow``
+     - 29.2 MHz
+     - workload
+     - overflow flagged, cleared by a read-channel reset and flagged again,
+       with OFFERED still moving
+   * - ``ring``
+     - 87.5 MHz
+     - none
+     - register defaults, unused addresses, writes, core registers
+       unchanged in core reset, the interrupt, soft resets in STATUS, and
+       the read-channel domain leaving reset two rc_clk edges after
+       ``rst_n`` rises
+   * - ``break``
+     - 87.5 MHz
+     - workload, then seek
+     - read-channel breaks one, two and three entries after the end of row 5
+       of cluster 0x400, with every row from the cut on read out erased
+
+The workload run alone prints ``FIGURE channel_mbps``, which is
+12 x ACCEPTED / (OFFERED x core period). It counts the channel bits taken
+over the core cycles in which the FIFO offered at least one entry, and must
+be at least 1050 Mbit/s.
+
+Entries in pairs
+~~~~~~~~~~~~~~~~
+
+The core takes every entry that the FIFO offers in a cycle, one or two. At
+the rated clocks a core cycle never holds two rc_clk edges, so pairs need a
+core clock below the read-channel clock. The slow and reset runs clock the
+core at 25.25 ns from a second rc_clk source at 15.150 ns, exactly three
+fifths of the core period, which the bench starts at a chosen time. Started
+12.5 ns after a core edge, it gives the core cycles one entry, then two,
+two, one, two, two and so on, and no rc_clk edge comes within 2.4 ns of a
+core edge. The bench can also send pairs alone, two rc_clk edges in one core
+cycle and none in the next.
+
+The bench counts rc_clk edges and the core cycles that saw at least one.
+Once the FIFO runs, every edge writes exactly one entry, whatever the FIFO's
+input latency. At each pause of the stream the bench lets the FIFO drain and
+reads both counters. ACCEPTED must have grown by the edges since the last
+pause and OFFERED by the core cycles that saw an edge. This shows that no
+entry was lost or repeated and that both entries of a pair were taken in
+one cycle.
+
+The ports do not show which lane an entry took, so the lane cases below are
+placed by the bench's clocks. Those marked by count hold however the FIFO's
+input latency shifts the stream against the pairing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - case
+     - run
+     - placement
+   * - row end, segment end, frame sync in lane 1
+     - slow, reset
+     - by count: rows are 161 entries apart, one more than a multiple of
+       five, so two rows in every five put these in lane 1
+   * - wobble wrap in lane 1
+     - slow, reset
+     - by count: one wrap every 5.75 entries
+   * - illegal run length in lane 1
+     - slow
+     - by pairing: about 16 of the 41 runs, which ones depending on the
+       input latency
+   * - cluster end in lane 1
+     - slow
+     - deterministic: eight pairs over each cluster's last row end, stopped
+       one entry later for cluster 0x622, so in one cluster the last code
+       entry and its lookahead share a cycle and in the other the last code
+       entry is the second of its pair
+   * - one entry, then two
+     - slow, reset
+     - deterministic: every restart after a pause
+   * - each domain's reset with a pair in flight
+     - reset
+     - by pairing: any three cycles before the reset take two pairs, but the
+       cycle in which the reset lands is set by its synchronizer
+   * - access in the first cycle after a reset
+     - reset
+     - deterministic for the ring (a frame in the first ring clock) and the
+       read channel (every rc_clk edge carries an entry). The core's FIFO
+       needs its handshake after the release, so the first frame after the
+       release writes a core register instead
+
+Deterministic placement of each event in each lane is left to the unit
+benches.
+
 Outline and RTL freeze
 ----------------------
 
