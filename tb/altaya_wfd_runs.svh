@@ -19,28 +19,49 @@ endtask
 task automatic run_workload();
   logic [31:0] offered;
   logic [31:0] accepted;
+  logic [31:0] offered_start;
+  logic [31:0] accepted_start;
+  int edges_start;
   real figure;
 
   stream_case("workload", 0);
+
+  // A pause once the FIFO runs. A core cycle at 11.428 ns never holds two
+  // rc_clk edges, so pairs can only come from the backlog of the FIFO's first
+  // handshake, which it cannot hold more than 16 of. After the pause the
+  // core is never behind, and the counters must grow alike.
+  wait_line(2000);
+  rc_clk_enable = 1'b0;
+  core_cycles(64);
+  ring_idle(16);
+  ring_read_wide(ADDR_OFFERED_HI, offered_start);
+  ring_read_wide(ADDR_ACCEPTED_HI, accepted_start);
+  edges_start = rc_edge_count;
+  $display("after the FIFO's first handshake: offered %0d accepted %0d", offered_start, accepted_start);
+  if (accepted_start < offered_start || accepted_start > offered_start + 32'd16)
+    fail($sformatf("ACCEPTED %0d against OFFERED %0d after the first handshake", accepted_start, offered_start));
+  rc_clk_enable = 1'b1;
+
   finish_stream("workload");
   check_last_adip();
 
-  // Stop the read channel so that both counters settle before they are read.
-  // A core cycle at 11.428 ns never holds two rc_clk edges, so the FIFO never
-  // offers a pair here and the two counters must agree.
+  // Stop the read channel so that both counters settle before they are read
   rc_clk_enable = 1'b0;
   core_cycles(64);
   ring_idle(16);
   ring_read_wide(ADDR_OFFERED_HI, offered);
   ring_read_wide(ADDR_ACCEPTED_HI, accepted);
   $display("offered %0d accepted %0d of %0d lines driven", offered, accepted, stim_index);
-  if (accepted !== offered)
-    fail($sformatf("ACCEPTED %0d differs from OFFERED %0d", accepted, offered));
+  if (accepted - accepted_start !== 32'(rc_edge_count - edges_start))
+    fail($sformatf("ACCEPTED grew by %0d for %0d rc_clk edges", accepted - accepted_start, rc_edge_count - edges_start));
+  if (offered - offered_start !== accepted - accepted_start)
+    fail($sformatf("OFFERED grew by %0d and ACCEPTED by %0d at the rated clocks", offered - offered_start,
+                   accepted - accepted_start));
 
   // Only the lines before the FIFO's first handshake and the one driven as
   // the clock stopped may be missing
-  if (offered > 32'(stim_index) || offered + 32'd128 < 32'(stim_index))
-    fail($sformatf("OFFERED %0d for %0d lines driven", offered, stim_index));
+  if (accepted > 32'(stim_index) || accepted + 32'd128 < 32'(stim_index))
+    fail($sformatf("ACCEPTED %0d for %0d lines driven", accepted, stim_index));
   if (offered == 0) begin
     fail("OFFERED is zero");
   end else begin

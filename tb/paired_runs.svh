@@ -142,6 +142,10 @@ task automatic run_slow();
   pairs_at_cluster_end(cluster_end[0] - 5, "cluster 0 end", 1'b1);
   wait_line(130000);
   pause_and_check("cluster 1 fill");
+  wait_line(131000);
+  expect_status(WOBBLE_LOCKED, 1'b1, "slow core");
+  expect_status(FRAME_LOCKED, 1'b1, "slow core");
+  expect_status(CLUSTER_ALIGNED, 1'b1, "slow core");
   pairs_at_cluster_end(cluster_end[1] - 6, "cluster 1 end", 1'b0);
 
   finish_stream("slow");
