@@ -398,10 +398,12 @@ run has a watchdog, and its last line is ``BENCH PASS`` or ``BENCH FAIL``.
        entries driven, and the decode rate
    * - ``slow``
      - 39.6 MHz
-     - erasure, stopped after cluster 0x622
+     - erasure, ended by a read-channel break after the last row of
+       cluster 0x622
      - every byte of both clusters, ILLEGAL_RUNS and illegal_run_seen, the
-       cluster counts, no overflow or overrun, the last ADIP word, and the
-       entry counters at every pause of the stream
+       cluster counts, no overflow or overrun, lock and alignment
+       mid-stream, the last ADIP word, and the entry counters at every pause
+       of the stream
    * - ``bist``
      - 87.5 MHz
      - none
@@ -505,7 +507,7 @@ input latency shifts the stream against the pairing.
        input latency
    * - cluster end in lane 1
      - slow
-     - deterministic: eight pairs over each cluster's last row end, stopped
+     - deterministic: pairs alone over each cluster's last row end, started
        one entry later for cluster 0x622, so in one cluster the last code
        entry and its lookahead share a cycle and in the other the last code
        entry is the second of its pair

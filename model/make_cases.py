@@ -212,11 +212,9 @@ def build_reset_rc(directory):
 # The slow run streams the erasure case with the core at 25.25 ns, five
 # thirds of the read-channel period, and stops the stream right after the
 # lookahead entry of the second cluster's last row. The expected bytes are
-# those of the erasure case, so only the parameters are written. The
-# testbench may send up to 16 entries of zeros after the stream while it
-# drains the FIFO, and these must not change the output either.
+# those of the erasure case, so only the parameters are written.
 SLOW_CORE_PERIOD = 25.25
-SLOW_FLUSH_ENTRIES = 16
+SLOW_ZEROS_BEFORE_BREAK = 4
 
 
 def build_slow(directory):
@@ -237,9 +235,15 @@ def build_slow(directory):
     clusters = model.output_clusters()
     if [cluster.output() for cluster in clusters] != reference or model.dropped:
         raise SystemExit("%s: the stopped stream does not give the erasure case's two clusters" % name)
-    flushed = chip.Chip(coast=3, core_period=SLOW_CORE_PERIOD).run(case.nrz[:12 * entries] + "0" * (12 * SLOW_FLUSH_ENTRIES))
-    if [cluster.output() for cluster in flushed.output_clusters()] != reference or flushed.illegal_runs != model.illegal_runs:
-        raise SystemExit("%s: entries of zeros after the stream change the output" % name)
+
+    # The testbench ends the stream with a read-channel break that lets up to
+    # SLOW_ZEROS_BEFORE_BREAK entries of zeros through, and zeros follow it
+    for zeros in range(SLOW_ZEROS_BEFORE_BREAK + 1):
+        ended = case.nrz[:12 * entries] + "0" * (12 * (zeros + 300))
+        broken = chip.Chip(coast=3, core_period=SLOW_CORE_PERIOD).run(ended, breaks=[(entries + zeros, 0)])
+        if ([cluster.output() for cluster in broken.output_clusters()] != reference or broken.dropped
+                or broken.illegal_runs != model.illegal_runs):
+            raise SystemExit("%s: a break after %d entries of zeros changes the output" % (name, zeros))
     check_round_trip(name, case, clusters)
 
     values = parameters(case, model, clusters, settings, entries)

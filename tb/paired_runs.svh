@@ -33,8 +33,7 @@ task automatic pause_train();
 endtask
 
 // Pairs only, each in one core cycle and followed by a cycle without an
-// entry, so that consecutive entries are taken as (lane 0, lane 1) whatever
-// the FIFO's input latency
+// entry, so that consecutive entries are taken as (lane 0, lane 1)
 task automatic rc_pairs(input int pairs);
   for (int pair = 0; pair < pairs; pair++) begin
     @(posedge core_clk);
@@ -96,16 +95,16 @@ task automatic pause_and_check(input string what);
 endtask
 
 // Pairs over a cluster's last row end. The train stops once the entry given
-// has been driven, and eight pairs follow. The two clusters stop one entry
-// apart, so in one of them the row's last code entry and its lookahead share
-// a cycle, and in the other the last code entry is the second of its pair.
-task automatic pairs_at_cluster_end(input int last_driven, input string what, input bit resume);
+// has been driven, and pairs follow. The two clusters stop one entry apart,
+// so in one of them the row's last code entry and its lookahead share a
+// cycle, and in the other the last code entry is the second of its pair.
+task automatic pairs_at_cluster_end(input int last_driven, input int pairs, input string what, input bit resume);
   wait (stim_index > last_driven);
   pause_train();
   if (stim_index != last_driven + 1)
     fail($sformatf("%s: train stopped after line %0d, not %0d", what, stim_index - 1, last_driven));
   checkpoint({what, ", before the pairs"});
-  rc_pairs(PAIR_BURSTS);
+  rc_pairs(pairs);
   checkpoint({what, ", pairs"});
   if (resume)
     resume_train();
@@ -120,12 +119,31 @@ task automatic check_core_period(input string what);
     fail($sformatf("%s: core_clk period %0.3f ns, the case assumes %0.3f ns", what, core_period_ns, assumed));
 endtask
 
+// The decoder's pipeline moves only with new entries, so the stream ends in a
+// read-channel break, which keeps a row whose lookahead has arrived. The last
+// pairs captured the lookahead, and the read-channel reset lets through it
+// and the two entries of zeros behind it in the reset's synchronizer. A few
+// hundred more entries of zeros, without lock, then clear the pipeline.
+// Zeros in lock would let the flywheel coast into a row 0 and begin a third
+// cluster.
+task automatic end_stream();
+  ring_write(ADDR_CONTROL, 16'h0002);
+  resume_train();
+  wait_status(RC_IN_RESET, 1'b1, 4, "read-channel reset at the end of the stream");
+  ring_write(ADDR_CONTROL, 16'h0000);
+  wait_status(RC_IN_RESET, 1'b0, 4, "read-channel reset released at the end of the stream");
+  repeat (300)
+    @(posedge rc_clk);
+  pause_train();
+endtask
+
 // Two clusters of the erasure case at a slow core. Most cycles take a pair,
 // so row ends, segment ends, syncs, wobble wraps and illegal runs fall into
 // lane 1 in two of every five rows, and idle stretches restart the stream
 // with one entry and then two. Each pause is also a counter check. The
 // stream stops on the lookahead of cluster 1's last row, and the run goes
-// on until that cluster has been read out.
+// on until that cluster has been read out. The FIFO's overflow flag is read
+// before the break that ends the stream, which clears it.
 task automatic run_slow();
   int cluster_end [2];
 
@@ -139,21 +157,23 @@ task automatic run_slow();
   pause_and_check("first 20000 lines");
   wait_line(60000);
   pause_and_check("cluster 0 fill");
-  pairs_at_cluster_end(cluster_end[0] - 5, "cluster 0 end", 1'b1);
+  pairs_at_cluster_end(cluster_end[0] - 5, PAIR_BURSTS, "cluster 0 end", 1'b1);
   wait_line(130000);
   pause_and_check("cluster 1 fill");
   wait_line(131000);
   expect_status(WOBBLE_LOCKED, 1'b1, "slow core");
   expect_status(FRAME_LOCKED, 1'b1, "slow core");
   expect_status(CLUSTER_ALIGNED, 1'b1, "slow core");
-  pairs_at_cluster_end(cluster_end[1] - 6, "cluster 1 end", 1'b0);
+  pairs_at_cluster_end(cluster_end[1] - 6, 4, "cluster 1 end", 1'b0);
+  expect_no_overflow("slow core");
+  end_stream();
 
   finish_stream("slow");
   $display("%0d entries in %0d core cycles, %0d of them pairs", entries_checked, cycles_checked,
            entries_checked - cycles_checked);
   if (entries_checked - cycles_checked < cycles_checked / 2)
     fail("fewer pairs than a slow core should take");
-  expect_no_overflow("slow core");
+  expect_status(CLUSTER_OVERRUN, 1'b0, "slow core");
   expect_status(ILLEGAL_RUN_SEEN, 1'b1, "slow core");
   ring_expect(ADDR_ILLEGAL_RUNS, params[PARAM_ILLEGAL_RUNS][15:0], "illegal runs");
   ring_expect(ADDR_CLUSTERS_OUT, params[PARAM_CLUSTERS_OUT][15:0], "clusters read out");
