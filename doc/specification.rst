@@ -455,7 +455,8 @@ run has a watchdog, and its last line is ``BENCH PASS`` or ``BENCH FAIL``.
      - 87.5 MHz
      - workload, then seek
      - read-channel breaks one, two and three entries after the end of row 5
-       of cluster 0x400, with every row from the cut on read out erased
+       of cluster 0x400, with every row from the cut on read out erased, and
+       at 25.25 ns a break right after row 5's lookahead
 
 The workload run alone prints ``FIGURE channel_mbps``, which is
 12 x ACCEPTED / (OFFERED x core period). It counts the channel bits taken
@@ -511,6 +512,10 @@ input latency shifts the stream against the pairing.
        one entry later for cluster 0x622, so in one cluster the last code
        entry and its lookahead share a cycle and in the other the last code
        entry is the second of its pair
+   * - row end in lane 1 just before a break
+     - break
+     - deterministic: row 5's last code entry is the second of a pair and
+       its lookahead the next entry written before the break
    * - one entry, then two
      - slow, reset
      - deterministic: every restart after a pause

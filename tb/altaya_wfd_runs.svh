@@ -283,6 +283,43 @@ task automatic break_at(input int break_entry);
   expect_no_overflow("break near a row end");
 endtask
 
+// The same break at a core clock of 25.25 ns, with row 5's last code entry
+// (entry 10947, since syncs start at bit 5) as lane 1 of a pair and its
+// lookahead the next entry written. Four pairs capture up to the lookahead,
+// and the break lets through it and at most one entry more, so row 5 is
+// kept either way.
+task automatic break_paired();
+  int last_code;
+
+  last_code = BREAK_ENTRY - 1;
+  break_entry_taken = last_code + 2;
+  break_row = 6;
+  $display("break at 25.25 ns after entry %0d in lane 1, rows from %0d on are erased", last_code, break_row);
+
+  load_case("workload");
+  compare_enable = 1'b0;
+  stim_index = 0;
+  stim_running = 1'b1;
+  start_train();
+  wait (stim_index > last_code - 6);
+  pause_train();
+  rc_pairs(4);
+  ring_write(ADDR_CONTROL, 16'h0002);
+  resume_train();
+  wait_status(RC_IN_RESET, 1'b1, 4, "read-channel reset at the break");
+
+  pause_train();
+  load_case("seek");
+  stim_index = 0;
+  ring_write(ADDR_CONTROL, 16'h0000);
+  resume_train();
+  break_bytes = 0;
+  break_check = 1'b1;
+  wait (break_bytes >= BREAK_CHECK_BYTES);
+  break_check = 1'b0;
+  expect_no_overflow("break after a row end in lane 1");
+endtask
+
 task automatic run_break();
   int break_entry;
 
@@ -296,6 +333,10 @@ task automatic run_break();
       end
       break_at(BREAK_ENTRY + late);
     end
+    stim_running = 1'b0;
+    core_period_ns = 25.25;
+    power_on_reset();
+    break_paired();
   end
 endtask
 

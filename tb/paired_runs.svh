@@ -122,8 +122,8 @@ endtask
 // The decoder's pipeline moves only with new entries, so the stream ends in a
 // read-channel break, which keeps a row whose lookahead has arrived. The last
 // pairs captured the lookahead, and the read-channel reset lets through it
-// and the two entries of zeros behind it in the reset's synchronizer. A few
-// hundred more entries of zeros, without lock, then clear the pipeline.
+// and at most one entry of zeros behind it in the reset's synchronizer. A
+// few hundred more entries of zeros, without lock, then clear the pipeline.
 // Zeros in lock would let the flywheel coast into a row 0 and begin a third
 // cluster.
 task automatic end_stream();
