@@ -126,3 +126,73 @@ Testbench runs are named by their ``+test`` argument.
      - The sustained run lasts at least 4.6 ms, and power is taken from a
        window with one half filling while the other is read.
      - ``workload``
+
+Change to 24 channel bits per cycle
+-----------------------------------
+
+The first synthesis at 12 bits gave about half the estimated cell count, so
+the chip moved to 24 channel bits per cycle, the value nearer the estimate.
+The change was reviewed in the same way, against the requirements, the plan
+and this specification, for faults that two entries a cycle bring in ordinary
+operation, at limits and mode changes, and against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - With the core behind, the FIFO's read side takes two entries and its
+       single Gray pointer steps by two codes (00011 to 00110). The write
+       side's synchronizer can catch 00111, see room that is not there,
+       overwrite the unread entry 4, and the core reads entry 20 twice and
+       entry 4 never. A step from 1 to 3 can read as 0 and give a false
+       full. An RTL simulation samples cleanly and shows neither.
+     - serious
+     - The FIFO holds an even and an odd bank of eight entries, each with its
+       own Gray pointer pair, written in turn. A pair takes one entry from
+       each bank, so every pointer that crosses moves by at most one code a
+       clock. An assertion per pointer holds it.
+     - sign-off crossing check on the new FIFO; the FIFO's unit bench with
+       tagged entries at a 40 MHz core against 66 MHz; the slow-core bench
+       run (every byte of two clusters, offered and accepted counts)
+   * - C2
+     - At 66 MHz against 87.5 MHz the synchronized write pointer advances at
+       most once a core cycle, so in the sustained run lane 1 carries data
+       only in a cycle or two after a FIFO handshake.
+     - serious
+     - Not fixed. The requirements set channel bits per cycle between 12 and
+       24 as the sizing parameter, and 24 is nearer the estimate. Waiting
+       for pairs would put lane 1 to work but pull the throughput figure
+       under 1050 (R9). The specification states where lane 1 carries data,
+       and the tests exercise it on purpose.
+     - slow-core bench run; lane benches of the units with directed lane
+       cases; specification, section "Lanes"
+   * - C3
+     - A slow-core run at 50 MHz gives pairs in only 32% of cycles. A cluster
+       fills in 1.210 ms and reads out in 1.538 ms, so with a continuous
+       stream the third cluster finds no empty half, and a figure from that
+       run would read 792.
+     - serious
+     - The slow-core run clocks the core at about 40 MHz (pairs in about
+       two cycles of three), stops the stream after the second cluster's
+       last row and runs on until that cluster is read out. Only the 87.5 MHz
+       run prints the figure.
+     - slow-core bench run
+   * - C4
+     - Each sample needs three lookups (cosine, sine, harmonic) and three
+       8 x 8 products, because the lock detector and the ADIP correlators use
+       the sine and harmonic products. Two lookups and two mixers for two
+       samples leave lane 1 without them, and the size estimate left out the
+       wobble path, the FIFO's second read port and the two-byte write side.
+     - minor
+     - Three lookups and three products per lane, a phase adder in front of
+       lane 1's tables, and a loop filter that adds both lanes' errors. The
+       count at 24 is taken from synthesis.
+     - wobble loop latency assertions for both lanes and the lock and ADIP
+       checks with samples in both lanes (wobble unit bench, slow-core bench
+       run); the synthesized count at 24

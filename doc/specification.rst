@@ -21,16 +21,18 @@ Design level and units
 ----------------------
 
 The chip is one level, ``altaya_wfd``, laid out flat. It holds the pad ring
-and the core logic ``wfd_core``. One core cycle carries ``CHANNEL_BITS`` (12)
-channel bits, which is one byte of 17PP.
+and the core logic ``wfd_core``. One core cycle carries up to ``CHANNEL_BITS``
+channel bits, a parameter of ``wfd_core`` that may be 12 or 24 (any other
+value stops elaboration). ``altaya_wfd`` sets 24, so a core cycle takes one or
+two 12-bit entries, that is one or two bytes of 17PP.
 
-The first synthesis at 12 bits gave 15,432 logic cells (3,654 registers),
-against the 32,000 that the requirements estimate. The units that would
-double at 24 bits (sync search, flywheel, 17PP decoder and row splitter) hold
-about 3,300 of them, so 24 bits would give about 18,700. Neither value lands
-near 32,000, so the planned size is corrected to the count at 12 and
-``CHANNEL_BITS`` stays at 12. Going to 24 would add logic that the 12-bit
-input can't feed, only to come nearer an estimate.
+The requirements accept 12 to 24 channel bits per cycle and name it as the
+parameter that moves area most, and the plan takes whichever value lands
+nearer their estimate of 32,000 cells. The first synthesis at 12 bits gave
+15,432 logic cells. At 24 every unit from the FIFO's read side to the cluster
+buffer's write side handles two entries a cycle, the wobble path included, so
+the chip is built at 24. The planned size is the count at 24 (section "Outline
+and RTL freeze"), with no logic added or removed to reach any figure.
 
 .. list-table::
    :header-rows: 1
@@ -40,32 +42,36 @@ input can't feed, only to come nearer an estimate.
      - function
    * - ``rc_fifo``
      - rc_clk to core_clk
-     - 16-entry FIFO of {12 channel bits, wobble sample}, Gray pointers,
-       reset handshake between its sides, sticky overflow flag
+     - 16-entry FIFO of {12 channel bits, wobble sample} in an even and an
+       odd bank, a Gray pointer pair per bank, one or two entries a cycle on
+       the read side, reset handshake between its sides, sticky overflow flag
    * - ``wobble_loop``
      - core
-     - NCO, sine and cosine lookup, mixer, PI loop filter, lock detector
+     - NCO, two sample lanes each with cosine, sine and harmonic lookup and
+       three mixers, PI loop filter on both lanes' errors, lock detector
    * - ``adip_demod``
      - core
-     - MSK and saw-tooth (HMW) correlators per wobble
+     - MSK and saw-tooth (HMW) correlators per wobble, up to two samples a
+       cycle
    * - ``adip_assembler``
      - core
      - ADIP unit sync, unit classification, word assembly with slip
        tolerance of one wobble
    * - ``sync_search``
      - core
-     - NRZI to NRZ, frame sync body search at 12 alignments a cycle, sync ID
+     - NRZI to NRZ, frame sync body search at 24 alignments a cycle, sync ID
    * - ``flywheel``
      - core
-     - frame timing, sync window, lock and coast, frame number in its
-       address unit
+     - frame timing counted in entries by lane, sync window, lock and coast,
+       frame number in its address unit
    * - ``decoder_17pp``
      - core
-     - 17PP decoding, DC-control bit removal, run-length check
+     - 17PP decoding in two byte lanes, DC-control bit removal, run-length
+       check
    * - ``row_splitter``
      - core
-     - row into LDC segments and BIS bytes, segment erasure flags, address
-       unit number from BIS, cluster alignment
+     - up to two bytes a cycle into LDC segments and BIS bytes, segment
+       erasure flags, address unit number from BIS, cluster alignment
    * - ``cluster_buffer``
      - core
      - write side in row order, read side in codeword order, buffer swap,
@@ -100,10 +106,58 @@ latest. Channel bits are NRZI: a 1 on the disc side is a change of level.
 clock, so one sample every 12 channel bits.
 
 The FIFO registers both buses on rc_clk and writes them as one 20-bit entry.
-Its read side in the core offers one entry a cycle whenever its synchronized
-write pointer is ahead of its read pointer. The core takes every entry that is
-offered, so the decoder never stalls. An entry that finds the FIFO full is
-dropped and sets the sticky overflow flag.
+It holds 16 entries in an even and an odd bank of eight, and the write side
+fills the banks in turn. Each bank has its own Gray write and read pointers,
+each crossing through its own two-flop synchronizer. Its read side in the
+core offers, each cycle, every entry that its synchronized pointers show, up
+to two, and never waits for a pair. Two entries taken in one cycle come one
+from each bank, so every pointer that crosses a domain moves by at most one
+code per clock. A read pointer of a single 16-entry array would move by two
+codes in such a cycle (00011 to 00110), and the write side's synchronizer
+could catch 00111 and overwrite an unread entry. The core takes every entry
+that is offered, so the decoder never stalls. An entry that finds the FIFO
+full is dropped and sets the sticky overflow flag.
+
+Lanes
+~~~~~
+
+The entries taken in one cycle travel through the core side by side as lane 0
+and lane 1. Lane 0 always holds the older entry, and lane 1 is valid only
+together with lane 0. Every unit with state that spans entries (NRZI level,
+sync window, entry counter, 17PP window and code state, byte packer, row and
+cluster state) hands lane 1 the state that lane 0 leaves in the same cycle, so
+a pair gives exactly the result of the same two entries taken one after the
+other. The same holds downstream for bytes: the decoder delivers up to two
+bytes a cycle, lane 0 first in stream order.
+
+At 24 bits the core's capacity is 2.1 Gbit/s of channel data. At the rated
+clocks (core 87.5 MHz, read channel 66 MHz) the synchronized write pointer
+advances at most once per core cycle, so lane 1 carries data only in the
+cycle or two after the core has fallen behind, for instance after the FIFO's
+reset handshake. Lane 1 carries data mainly when the core clock runs below the
+read-channel clock: at a core clock of 40 MHz against 66 MHz about two cycles
+in three take a pair, and the decoder keeps pace with a 66 MHz read channel
+down to a core clock of about 33 MHz. The throughput figure printed by the
+testbench (``FIGURE channel_mbps``) keeps its definition: channel bits
+accepted, over the cycles in which the read side offered at least one entry,
+at the bench's core period. Only the sustained run at 87.5 MHz prints it.
+
+Counters and tables count entries and bytes in stream order, lane 0 before
+lane 1. ``OFFERED`` and ``ACCEPTED`` add one for each valid lane,
+``ILLEGAL_RUNS`` adds one for each flagged byte of either lane, and a frame
+boundary, sync, row end (155 is odd, so rows end in either lane), segment
+end, write-word boundary, cluster boundary or wobble wrap may fall in either
+lane.
+
+A reset of one domain treats a pair as one unit. When the core datapath
+leaves reset, the FIFO's read side first completes its handshake (at least 63
+cycles in ``STOPPED``), and in its first cycle in ``RUN`` it takes whatever is
+offered, which may already be a pair, whose lane 0 is the first entry written
+after the handshake. When the read-channel side is flushed, the read side
+leaves ``RUN`` in the cycle in which it sees the write side's ready flag
+fall, and takes nothing in that cycle, so both entries of a pair are dropped
+together and lane 1 is never taken without lane 0. A reset of the ring domain
+alone does not touch the data path.
 
 FIFO reset handshake
 ~~~~~~~~~~~~~~~~~~~~
@@ -137,12 +191,14 @@ flag.
 Decoder chain
 ~~~~~~~~~~~~~
 
-``sync_search`` converts NRZI to NRZ, keeps a window of the last 48 NRZ bits
-and tests the 24-bit sync body at all 12 bit positions of the newest entry in
-one cycle. A hit gives the alignment (0 to 11, the position of the sync's
-first bit in the entry) and the 6-bit sync ID that follows the body.
+``sync_search`` converts NRZI to NRZ, keeps a window of NRZ bits one entry
+wider than at 12 bits, and tests the 24-bit sync body at all 24 bit positions
+of the cycle's two entries at once. A hit gives the lane, the alignment (0 to
+11, the position of the sync's first bit in that lane's entry) and the 6-bit
+sync ID that follows the body.
 
-``flywheel`` counts channel bits from the last accepted sync. A recording
+``flywheel`` counts entries from the last accepted sync, one for each valid
+lane, and a frame boundary can fall in either lane. A recording
 frame is 1932 channel bits, so the next sync is expected 161 entries later at
 the same alignment (1932 = 161 x 12). The frame's data starts 30 bits after
 its sync, so the byte boundaries move by 6 bits from one frame to the next.
@@ -162,7 +218,7 @@ sync).
 
 ``decoder_17pp`` takes the NRZ bits of each frame after its 30-bit sync,
 decodes 1902 channel bits into 1268 bits, drops the 28 DC-control bits and
-delivers 155 bytes, one a cycle, with a flag on every byte whose channel bits
+delivers 155 bytes, up to two a cycle, with a flag on every byte whose channel bits
 broke the run-length rule (fewer than 1 or more than 7 zeros between ones, or
 more than six successive minimum runs). A run is charged to the bytes whose
 triples hold its closing one, so a run that straddles two bytes flags both.
@@ -211,7 +267,9 @@ macro.
      - word ``128 x half + row / 4``, bits ``4 x (row mod 4) + segment``
 
 The write side packs eight LDC bytes into one word and writes it when the
-word is full. The three BIS bytes of a row are written as one word. A
+word is full. It takes up to two bytes a cycle, and a pair may straddle two
+words (byte lane 7 of one and lane 0 of the next), so a word is written at
+most once every four cycles and never spans two rows. The three BIS bytes of a row are written as one word. A
 finished row's four erasure flags are written in the next free cycle with a
 bit mask, without a read. The BIS word holds the row's three BIS bytes in bits
 23:0 and their erasure flags in bits 26:24. The BIS word and the erasure
