@@ -3,24 +3,27 @@
 // locked. A missing sync is replaced by its predicted position for up to cfg_coast
 // frames, and one more miss loses lock. Every entry is passed on one entry late, so
 // that a sync found one entry past its predicted place can still mark the right entry.
-module flywheel (
-  input  logic        core_clk,
-  input  logic        datapath_rst_n,
-  input  logic [3:0]  cfg_coast,
-  input  logic        stream_break,
-  input  logic        stream_valid,
-  input  logic [11:0] stream_bits,
-  input  logic        sync_hit,
-  input  logic [3:0]  sync_alignment,
-  input  logic [5:0]  sync_id,
-  output logic        mark_valid,
-  output logic [11:0] mark_bits,
-  output logic        mark_start,
-  output logic        mark_lost,
-  output logic [3:0]  mark_alignment,
-  output logic        mark_coasted,
-  output logic [4:0]  mark_frame_number,
-  output logic        mark_frame_number_valid
+// With two lanes, lane 1 continues from the state that lane 0 leaves.
+module flywheel #(
+  parameter int LANES = 2
+) (
+  input  logic                   core_clk,
+  input  logic                   datapath_rst_n,
+  input  logic [3:0]             cfg_coast,
+  input  logic                   stream_break,
+  input  logic [LANES-1:0]       stream_valid,
+  input  logic [LANES-1:0][11:0] stream_bits,
+  input  logic [LANES-1:0]       sync_hit,
+  input  logic [LANES-1:0][3:0]  sync_alignment,
+  input  logic [LANES-1:0][5:0]  sync_id,
+  output logic [LANES-1:0]       mark_valid,
+  output logic [LANES-1:0][11:0] mark_bits,
+  output logic [LANES-1:0]       mark_start,
+  output logic [LANES-1:0]       mark_lost,
+  output logic [LANES-1:0][3:0]  mark_alignment,
+  output logic [LANES-1:0]       mark_coasted,
+  output logic [LANES-1:0][4:0]  mark_frame_number,
+  output logic [LANES-1:0]       mark_frame_number_valid
 );
 
   localparam logic [7:0] FRAME_ENTRIES = 8'd161;
@@ -39,67 +42,6 @@ module flywheel (
   logic        previous_id_seen;
   logic [4:0]  frame_number;
   logic        frame_number_valid;
-
-  // Distance of a hit from the prediction
-  logic signed [4:0] alignment_step;
-  logic              early_hit;
-  logic              on_time_hit;
-  logic              late_hit;
-  logic              exact_hit;
-  logic              accept;
-  logic              window_passed;
-  logic              coast;
-  logic              lose;
-
-  assign alignment_step = $signed({1'b0, sync_alignment}) - $signed({1'b0, expected_alignment});
-  assign early_hit      = entry_count == FRAME_ENTRIES - 8'd1 && alignment_step >= 5'sd10;
-  assign on_time_hit    = entry_count == FRAME_ENTRIES && alignment_step >= -5'sd2 && alignment_step <= 5'sd2;
-  assign late_hit       = entry_count == FRAME_ENTRIES + 8'd1 && alignment_step <= -5'sd10;
-  assign exact_hit      = entry_count == FRAME_ENTRIES && alignment_step == 5'sd0;
-  assign window_passed  = entry_count == FRAME_ENTRIES + 8'd1;
-
-  always_comb begin
-    accept = 1'b0;
-    if (sync_hit) begin
-      if (state == LOCKED) begin
-        accept = early_hit || on_time_hit || late_hit;
-      end else if (state == CANDIDATE) begin
-        accept = exact_hit;
-      end
-    end
-  end
-
-  // Break in the entry stream
-  // The FIFO drops entries while its read side is out of RUN, so the entry count no longer
-  // holds. Lock is dropped at the first entry after the break, and a locked row is cut there.
-  logic break_pending;
-  logic break_while_locked;
-  logic broken;
-
-  always_ff @(posedge core_clk or negedge datapath_rst_n) begin
-    if (!datapath_rst_n) begin
-      break_pending      <= 1'b0;
-      break_while_locked <= 1'b0;
-    end else if (stream_break) begin
-      break_pending      <= 1'b1;
-      break_while_locked <= break_while_locked || state == LOCKED;
-    end else if (stream_valid) begin
-      break_pending      <= 1'b0;
-      break_while_locked <= 1'b0;
-    end
-  end
-
-  assign broken = break_pending && !stream_break;
-
-  assign coast = state == LOCKED && window_passed && !accept && missed_syncs < cfg_coast && !broken;
-  assign lose  = state == LOCKED && window_passed && !accept && missed_syncs >= cfg_coast && !broken;
-
-  // Frame number of an accepted or coasted frame
-  logic       lookup_valid;
-  logic [4:0] lookup_number;
-  logic [4:0] predicted_number;
-  logic [4:0] next_number;
-  logic       next_number_valid;
 
   // Sync ID codes FS0 to FS6, 7 for an invalid ID
   function automatic logic [2:0] id_name(logic [5:0] code);
@@ -154,33 +96,272 @@ module flywheel (
     number_from_ids = number;
   endfunction
 
-  logic [2:0] current_name;
+  function automatic logic [4:0] number_after(logic [4:0] number);
+    number_after = number == 5'd30 ? 5'd0 : number + 5'd1;
+  endfunction
 
-  assign current_name = id_name(sync_id);
+  // Break in the entry stream
+  // The FIFO drops entries while its read side is out of RUN, so the entry count no longer
+  // holds. Lock is dropped at the first entry after the break, which is always lane 0, and
+  // a locked row is cut there.
+  logic break_pending;
+  logic break_while_locked;
+  logic broken;
 
-  always_comb begin
-    if (current_name == 3'd0) begin
-      lookup_valid  = 1'b1;
-      lookup_number = 5'd0;
-    end else if (previous_id_seen && previous_id == 3'd0) begin
-      lookup_valid  = 1'b1;
-      lookup_number = 5'd1;
-    end else if (previous_id_seen) begin
-      {lookup_valid, lookup_number} = number_from_ids(previous_id, current_name);
-    end else begin
-      lookup_valid  = 1'b0;
-      lookup_number = 5'd0;
+  always_ff @(posedge core_clk or negedge datapath_rst_n) begin
+    if (!datapath_rst_n) begin
+      break_pending      <= 1'b0;
+      break_while_locked <= 1'b0;
+    end else if (stream_break) begin
+      break_pending      <= 1'b1;
+      break_while_locked <= break_while_locked || state == LOCKED;
+    end else if (stream_valid[0]) begin
+      break_pending      <= 1'b0;
+      break_while_locked <= 1'b0;
     end
   end
 
-  assign predicted_number = frame_number == 5'd30 ? 5'd0 : frame_number + 5'd1;
+  assign broken = break_pending && !stream_break;
+
+  // Count windows
+  logic at_early;
+  logic at_on_time;
+  logic at_late;
+
+  assign at_early   = entry_count == FRAME_ENTRIES - 8'd1;
+  assign at_on_time = entry_count == FRAME_ENTRIES;
+  assign at_late    = entry_count == FRAME_ENTRIES + 8'd1;
+
+  // Per-lane entry terms
+  logic [LANES-1:0][2:0] current_name;
+  logic [LANES-1:0]      lookup_valid;
+  logic [LANES-1:0][4:0] lookup_number;
+  logic [LANES-1:0]      early_step;
+  logic [LANES-1:0]      on_time_step;
+  logic [LANES-1:0]      late_step;
+  logic [LANES-1:0]      exact_step;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_entry
+    logic signed [4:0] alignment_step;
+
+    assign current_name[lane] = id_name(sync_id[lane]);
+
+    // Lane 1 looks up against the registered ID as well. Its lookup only counts when it
+    // accepts, and lane 0 has then left the IDs as they were.
+    always_comb begin
+      if (current_name[lane] == 3'd0) begin
+        lookup_valid[lane]  = 1'b1;
+        lookup_number[lane] = 5'd0;
+      end else if (previous_id_seen && previous_id == 3'd0) begin
+        lookup_valid[lane]  = 1'b1;
+        lookup_number[lane] = 5'd1;
+      end else if (previous_id_seen) begin
+        {lookup_valid[lane], lookup_number[lane]} = number_from_ids(previous_id, current_name[lane]);
+      end else begin
+        lookup_valid[lane]  = 1'b0;
+        lookup_number[lane] = 5'd0;
+      end
+    end
+
+    // Distance of a hit from the prediction
+    assign alignment_step     = $signed({1'b0, sync_alignment[lane]}) - $signed({1'b0, expected_alignment});
+    assign early_step[lane]   = alignment_step >= 5'sd10;
+    assign on_time_step[lane] = alignment_step >= -5'sd2 && alignment_step <= 5'sd2;
+    assign late_step[lane]    = alignment_step <= -5'sd10;
+    assign exact_step[lane]   = alignment_step == 5'sd0;
+  end
+
+  // State after each lane
+  state_t [LANES-1:0]    state_after;
+  logic [LANES-1:0][7:0] count_after;
+  logic [LANES-1:0][3:0] alignment_after;
+  logic [LANES-1:0][3:0] missed_after;
+  logic [LANES-1:0][2:0] previous_id_after;
+  logic [LANES-1:0]      previous_seen_after;
+  logic [LANES-1:0][4:0] number_after_lane;
+  logic [LANES-1:0]      number_valid_after;
+
+  // Decisions and marks of each lane
+  logic [LANES-1:0]      accept;
+  logic [LANES-1:0]      coast;
+  logic [LANES-1:0]      lose;
+  logic [LANES-1:0][4:0] predicted_number;
+  logic [LANES-1:0][4:0] next_number;
+  logic [LANES-1:0]      next_number_valid;
+  logic [LANES-1:0]      next_start;
+
+  // Lane 0
+  logic window_passed;
+
+  assign window_passed = at_late;
 
   always_comb begin
-    next_number       = predicted_number;
-    next_number_valid = frame_number_valid;
-    if (accept && lookup_valid) begin
-      next_number       = lookup_number;
-      next_number_valid = 1'b1;
+    accept[0] = 1'b0;
+    if (sync_hit[0]) begin
+      if (state == LOCKED) begin
+        accept[0] = at_early && early_step[0] || at_on_time && on_time_step[0] || at_late && late_step[0];
+      end else if (state == CANDIDATE) begin
+        accept[0] = at_on_time && exact_step[0];
+      end
+    end
+  end
+
+  assign coast[0] = state == LOCKED && window_passed && !accept[0] && missed_syncs < cfg_coast && !broken;
+  assign lose[0]  = state == LOCKED && window_passed && !accept[0] && missed_syncs >= cfg_coast && !broken;
+
+  assign predicted_number[0] = number_after(frame_number);
+
+  always_comb begin
+    next_number[0]       = predicted_number[0];
+    next_number_valid[0] = frame_number_valid;
+    if (accept[0] && lookup_valid[0]) begin
+      next_number[0]       = lookup_number[0];
+      next_number_valid[0] = 1'b1;
+    end
+  end
+
+  // A sync in the first entry after a break starts no row, since lock drops there
+  assign next_start[0] = accept[0] && !broken;
+
+  always_comb begin
+    state_after[0]         = state;
+    count_after[0]         = entry_count == 8'hff ? entry_count : entry_count + 8'd1;
+    alignment_after[0]     = expected_alignment;
+    missed_after[0]        = missed_syncs;
+    previous_id_after[0]   = previous_id;
+    previous_seen_after[0] = previous_id_seen;
+    number_after_lane[0]   = frame_number;
+    number_valid_after[0]  = frame_number_valid;
+
+    if (broken) begin
+      state_after[0]         = SEARCH;
+      missed_after[0]        = '0;
+      previous_seen_after[0] = 1'b0;
+      number_valid_after[0]  = 1'b0;
+    end else if (accept[0]) begin
+      state_after[0]         = LOCKED;
+      count_after[0]         = 8'd1;
+      alignment_after[0]     = sync_alignment[0];
+      missed_after[0]        = '0;
+      previous_id_after[0]   = current_name[0];
+      previous_seen_after[0] = 1'b1;
+      number_after_lane[0]   = next_number[0];
+      number_valid_after[0]  = next_number_valid[0];
+    end else if (coast[0]) begin
+      count_after[0]         = 8'd2;
+      missed_after[0]        = missed_syncs + 4'd1;
+      previous_seen_after[0] = 1'b0;
+      number_after_lane[0]   = predicted_number[0];
+    end else if (sync_hit[0] && state != LOCKED) begin
+      state_after[0]         = CANDIDATE;
+      count_after[0]         = 8'd1;
+      alignment_after[0]     = sync_alignment[0];
+      previous_id_after[0]   = current_name[0];
+      previous_seen_after[0] = 1'b1;
+      number_valid_after[0]  = 1'b0;
+    end else if (lose[0]) begin
+      state_after[0]         = SEARCH;
+      missed_after[0]        = '0;
+      previous_seen_after[0] = 1'b0;
+      number_valid_after[0]  = 1'b0;
+    end else if (state == CANDIDATE && window_passed) begin
+      state_after[0] = SEARCH;
+    end
+  end
+
+  // Lane 1
+  // Every lane-0 event that moves the count (accept, coast, new candidate) sets it to 1
+  // or 2, and loss, timeout and break leave no window either. So lane 1 can only meet its
+  // window when lane 0 was quiet, and we take its window tests straight from the registered
+  // state, one entry on. That keeps lane 1's decisions one gate behind lane 0's.
+  if (LANES == 2) begin : g_second_lane
+    logic quiet;
+    logic lane_passed;
+    logic restart;
+    logic [7:0] count_plus_two;
+
+    assign restart     = accept[0] && !broken || coast[0] || sync_hit[0] && state != LOCKED && !broken;
+    assign quiet       = !broken && !restart;
+    assign lane_passed = at_on_time;
+
+    always_comb begin
+      accept[1] = 1'b0;
+      if (sync_hit[1] && quiet) begin
+        if (state == LOCKED) begin
+          accept[1] = entry_count == FRAME_ENTRIES - 8'd2 && early_step[1] || at_early && on_time_step[1]
+                   || at_on_time && late_step[1];
+        end else if (state == CANDIDATE) begin
+          accept[1] = at_early && exact_step[1];
+        end
+      end
+    end
+
+    assign coast[1] = state == LOCKED && lane_passed && quiet && !accept[1] && missed_syncs < cfg_coast;
+    assign lose[1]  = state == LOCKED && lane_passed && quiet && !accept[1] && missed_syncs >= cfg_coast;
+
+    // Prediction after lane 0, built from terms that do not wait for lane 0's decision
+    always_comb begin
+      if (accept[0] && !broken && lookup_valid[0]) begin
+        predicted_number[1] = number_after(lookup_number[0]);
+      end else if (accept[0] && !broken || coast[0]) begin
+        predicted_number[1] = number_after(predicted_number[0]);
+      end else begin
+        predicted_number[1] = predicted_number[0];
+      end
+    end
+
+    always_comb begin
+      next_number[1]       = predicted_number[1];
+      next_number_valid[1] = number_valid_after[0];
+      if (accept[1] && lookup_valid[1]) begin
+        next_number[1]       = lookup_number[1];
+        next_number_valid[1] = 1'b1;
+      end
+    end
+
+    assign next_start[1] = accept[1];
+
+    assign count_plus_two = entry_count >= 8'hfe ? 8'hff : entry_count + 8'd2;
+
+    always_comb begin
+      state_after[1]         = state_after[0];
+      count_after[1]         = restart ? (coast[0] ? 8'd3 : 8'd2) : count_plus_two;
+      alignment_after[1]     = alignment_after[0];
+      missed_after[1]        = missed_after[0];
+      previous_id_after[1]   = previous_id_after[0];
+      previous_seen_after[1] = previous_seen_after[0];
+      number_after_lane[1]   = number_after_lane[0];
+      number_valid_after[1]  = number_valid_after[0];
+
+      if (accept[1]) begin
+        state_after[1]         = LOCKED;
+        count_after[1]         = 8'd1;
+        alignment_after[1]     = sync_alignment[1];
+        missed_after[1]        = '0;
+        previous_id_after[1]   = current_name[1];
+        previous_seen_after[1] = 1'b1;
+        number_after_lane[1]   = next_number[1];
+        number_valid_after[1]  = next_number_valid[1];
+      end else if (coast[1]) begin
+        count_after[1]         = 8'd2;
+        missed_after[1]        = missed_syncs + 4'd1;
+        previous_seen_after[1] = 1'b0;
+        number_after_lane[1]   = predicted_number[0];
+      end else if (sync_hit[1] && state_after[0] != LOCKED) begin
+        state_after[1]         = CANDIDATE;
+        count_after[1]         = 8'd1;
+        alignment_after[1]     = sync_alignment[1];
+        previous_id_after[1]   = current_name[1];
+        previous_seen_after[1] = 1'b1;
+        number_valid_after[1]  = 1'b0;
+      end else if (lose[1]) begin
+        state_after[1]         = SEARCH;
+        missed_after[1]        = '0;
+        previous_seen_after[1] = 1'b0;
+        number_valid_after[1]  = 1'b0;
+      end else if (state == CANDIDATE && lane_passed && quiet) begin
+        state_after[1] = SEARCH;
+      end
     end
   end
 
@@ -195,49 +376,30 @@ module flywheel (
       previous_id_seen   <= 1'b0;
       frame_number       <= '0;
       frame_number_valid <= 1'b0;
-    end else if (stream_valid) begin
-      if (entry_count != 8'hff) begin
-        entry_count <= entry_count + 8'd1;
-      end
-
-      if (broken) begin
-        state              <= SEARCH;
-        missed_syncs       <= '0;
-        previous_id_seen   <= 1'b0;
-        frame_number_valid <= 1'b0;
-      end else if (accept) begin
-        state              <= LOCKED;
-        entry_count        <= 8'd1;
-        expected_alignment <= sync_alignment;
-        missed_syncs       <= '0;
-        previous_id        <= current_name;
-        previous_id_seen   <= 1'b1;
-        frame_number       <= next_number;
-        frame_number_valid <= next_number_valid;
-      end else if (coast) begin
-        entry_count        <= 8'd2;
-        missed_syncs       <= missed_syncs + 4'd1;
-        previous_id_seen   <= 1'b0;
-        frame_number       <= predicted_number;
-      end else if (sync_hit && state != LOCKED) begin
-        state              <= CANDIDATE;
-        entry_count        <= 8'd1;
-        expected_alignment <= sync_alignment;
-        previous_id        <= current_name;
-        previous_id_seen   <= 1'b1;
-        frame_number_valid <= 1'b0;
-      end else if (lose) begin
-        state              <= SEARCH;
-        missed_syncs       <= '0;
-        previous_id_seen   <= 1'b0;
-        frame_number_valid <= 1'b0;
-      end else if (state == CANDIDATE && window_passed) begin
-        state <= SEARCH;
-      end
+    end else if (stream_valid[LANES-1]) begin
+      state              <= state_after[LANES-1];
+      entry_count        <= count_after[LANES-1];
+      expected_alignment <= alignment_after[LANES-1];
+      missed_syncs       <= missed_after[LANES-1];
+      previous_id        <= previous_id_after[LANES-1];
+      previous_id_seen   <= previous_seen_after[LANES-1];
+      frame_number       <= number_after_lane[LANES-1];
+      frame_number_valid <= number_valid_after[LANES-1];
+    end else if (stream_valid[0]) begin
+      state              <= state_after[0];
+      entry_count        <= count_after[0];
+      expected_alignment <= alignment_after[0];
+      missed_syncs       <= missed_after[0];
+      previous_id        <= previous_id_after[0];
+      previous_id_seen   <= previous_seen_after[0];
+      frame_number       <= number_after_lane[0];
+      frame_number_valid <= number_valid_after[0];
     end
   end
 
-  // One-entry delay so that a coasted frame can be marked at its predicted entry
+  // One-entry hold so that a coasted frame can be marked at its predicted entry
+  // The hold keeps the last valid lane's entry, which lane 0 marks in the next cycle;
+  // lane 1 marks lane 0's entry of its own cycle.
   logic [11:0] held_bits;
   logic        held_start;
   logic [3:0]  held_alignment;
@@ -251,46 +413,87 @@ module flywheel (
       held_alignment          <= '0;
       held_frame_number       <= '0;
       held_frame_number_valid <= 1'b0;
-    end else if (stream_valid) begin
-      held_bits               <= stream_bits;
-      // A sync in the first entry after a break starts no row, since lock drops there
-      held_start              <= accept && !broken;
-      held_alignment          <= sync_alignment;
-      held_frame_number       <= next_number;
-      held_frame_number_valid <= next_number_valid;
+    end else if (stream_valid[LANES-1]) begin
+      held_bits               <= stream_bits[LANES-1];
+      held_start              <= next_start[LANES-1];
+      held_alignment          <= sync_alignment[LANES-1];
+      held_frame_number       <= next_number[LANES-1];
+      held_frame_number_valid <= next_number_valid[LANES-1];
+    end else if (stream_valid[0]) begin
+      held_bits               <= stream_bits[0];
+      held_start              <= next_start[0];
+      held_alignment          <= sync_alignment[0];
+      held_frame_number       <= next_number[0];
+      held_frame_number_valid <= next_number_valid[0];
+    end
+  end
+
+  // Marks
+  // A broken entry keeps the previous mark's alignment and frame number, which sit in
+  // lane 1's outputs when the last cycle with entries had two.
+  logic last_pair;
+
+  always_ff @(posedge core_clk or negedge datapath_rst_n) begin
+    if (!datapath_rst_n) begin
+      last_pair <= 1'b0;
+    end else if (stream_valid[0]) begin
+      last_pair <= stream_valid[LANES-1];
     end
   end
 
   always_ff @(posedge core_clk or negedge datapath_rst_n) begin
     if (!datapath_rst_n) begin
-      mark_valid              <= 1'b0;
+      mark_valid              <= '0;
       mark_bits               <= '0;
-      mark_start              <= 1'b0;
-      mark_lost               <= 1'b0;
+      mark_start              <= '0;
+      mark_lost               <= '0;
       mark_alignment          <= '0;
-      mark_coasted            <= 1'b0;
+      mark_coasted            <= '0;
       mark_frame_number       <= '0;
-      mark_frame_number_valid <= 1'b0;
+      mark_frame_number_valid <= '0;
     end else begin
       mark_valid <= stream_valid;
-      if (stream_valid) begin
-        mark_bits <= held_bits;
-        mark_lost <= lose || (broken && break_while_locked);
+
+      if (stream_valid[0]) begin
+        mark_bits[0] <= held_bits;
+        mark_lost[0] <= lose[0] || (broken && break_while_locked);
         if (broken) begin
-          mark_start   <= 1'b0;
-          mark_coasted <= 1'b0;
-        end else if (coast) begin
-          mark_start              <= 1'b1;
-          mark_alignment          <= expected_alignment;
-          mark_coasted            <= 1'b1;
-          mark_frame_number       <= predicted_number;
-          mark_frame_number_valid <= frame_number_valid;
+          mark_start[0]              <= 1'b0;
+          mark_coasted[0]            <= 1'b0;
+          mark_alignment[0]          <= last_pair ? mark_alignment[LANES-1] : mark_alignment[0];
+          mark_frame_number[0]       <= last_pair ? mark_frame_number[LANES-1] : mark_frame_number[0];
+          mark_frame_number_valid[0] <= last_pair ? mark_frame_number_valid[LANES-1] : mark_frame_number_valid[0];
+        end else if (coast[0]) begin
+          mark_start[0]              <= 1'b1;
+          mark_alignment[0]          <= expected_alignment;
+          mark_coasted[0]            <= 1'b1;
+          mark_frame_number[0]       <= predicted_number[0];
+          mark_frame_number_valid[0] <= frame_number_valid;
         end else begin
-          mark_start              <= held_start;
-          mark_alignment          <= held_alignment;
-          mark_coasted            <= 1'b0;
-          mark_frame_number       <= held_frame_number;
-          mark_frame_number_valid <= held_frame_number_valid;
+          mark_start[0]              <= held_start;
+          mark_alignment[0]          <= held_alignment;
+          mark_coasted[0]            <= 1'b0;
+          mark_frame_number[0]       <= held_frame_number;
+          mark_frame_number_valid[0] <= held_frame_number_valid;
+        end
+      end
+
+      // Lane 1 is never the first entry after a break, and its coast implies a quiet lane 0
+      if (LANES == 2 && stream_valid[LANES-1]) begin
+        mark_bits[LANES-1] <= stream_bits[0];
+        mark_lost[LANES-1] <= lose[LANES-1];
+        if (coast[LANES-1]) begin
+          mark_start[LANES-1]              <= 1'b1;
+          mark_alignment[LANES-1]          <= expected_alignment;
+          mark_coasted[LANES-1]            <= 1'b1;
+          mark_frame_number[LANES-1]       <= predicted_number[0];
+          mark_frame_number_valid[LANES-1] <= frame_number_valid;
+        end else begin
+          mark_start[LANES-1]              <= next_start[0];
+          mark_alignment[LANES-1]          <= sync_alignment[0];
+          mark_coasted[LANES-1]            <= 1'b0;
+          mark_frame_number[LANES-1]       <= next_number[0];
+          mark_frame_number_valid[LANES-1] <= next_number_valid[0];
         end
       end
     end

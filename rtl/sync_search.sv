@@ -1,18 +1,20 @@
-// We turn each entry from NRZI levels into NRZ transitions and keep the last four
-// entries in a 48-bit window. The oldest entry of the window is tested for the sync
-// body at all 12 bit positions in one cycle, so a sync that starts anywhere in it lies
-// wholly inside the window. A hit gives the position of the sync's first bit in that
-// entry and the 6-bit sync ID after the body.
-module sync_search (
-  input  logic        core_clk,
-  input  logic        datapath_rst_n,
-  input  logic        entry_valid,
-  input  logic [11:0] entry_bits,
-  output logic        stream_valid,
-  output logic [11:0] stream_bits,
-  output logic        sync_hit,
-  output logic [3:0]  sync_alignment,
-  output logic [5:0]  sync_id
+// We turn each entry from NRZI levels into NRZ transitions and keep the entries of
+// this cycle beside the three before them. Each lane's entry is tested for the sync
+// body at all 12 bit positions, against the four entries that end with it, so 24
+// alignments are tested a cycle at two lanes. A hit gives the position of the sync's
+// first bit in that entry and the 6-bit sync ID after the body.
+module sync_search #(
+  parameter int LANES = 2
+) (
+  input  logic                   core_clk,
+  input  logic                   datapath_rst_n,
+  input  logic [LANES-1:0]       entry_valid,
+  input  logic [LANES-1:0][11:0] entry_bits,
+  output logic [LANES-1:0]       stream_valid,
+  output logic [LANES-1:0][11:0] stream_bits,
+  output logic [LANES-1:0]       sync_hit,
+  output logic [LANES-1:0][3:0]  sync_alignment,
+  output logic [LANES-1:0][5:0]  sync_id
 );
 
   // The first body bit flags a termination word in the frame before, so it is
@@ -20,80 +22,123 @@ module sync_search (
   localparam logic [22:0] SYNC_BODY = 23'b01_010_000_000_010_000_000_010;
 
   // NRZI to NRZ
-  logic        last_level;
-  logic [11:0] entry_nrz;
-  logic [47:0] window;
-  logic        window_valid;
+  // Lane 1 starts from lane 0's last level. Lane 1 is only valid beside lane 0.
+  logic [LANES-1:0]       first_level;
+  logic [LANES-1:0][11:0] entry_nrz;
+  logic                   last_level;
 
-  assign entry_nrz = entry_bits ^ {last_level, entry_bits[11:1]};
+  always_comb begin
+    first_level[0] = last_level;
+    for (int lane = 1; lane < LANES; lane++) begin
+      first_level[lane] = entry_bits[lane-1][0];
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_nrz
+    assign entry_nrz[lane] = entry_bits[lane] ^ {first_level[lane], entry_bits[lane][11:1]};
+  end
+
+  // This cycle's entries and the three before them
+  // The entries are registered apart from their history, so every lane's compare
+  // window is fixed wiring and the shift by one or two entries stays off the compare.
+  logic [LANES-1:0]       entry_registered;
+  logic [LANES-1:0][11:0] newest;
+  logic [35:0]            history;
+  logic [LANES*12+35:0]   window;
+
+  always_comb begin
+    window[LANES*12 +: 36] = history;
+    for (int lane = 0; lane < LANES; lane++) begin
+      window[(LANES - 1 - lane) * 12 +: 12] = newest[lane];
+    end
+  end
 
   always_ff @(posedge core_clk or negedge datapath_rst_n) begin
     if (!datapath_rst_n) begin
-      last_level   <= 1'b0;
-      window       <= '0;
-      window_valid <= 1'b0;
+      last_level       <= 1'b0;
+      entry_registered <= '0;
+      newest           <= '0;
+      history          <= '0;
     end else begin
-      window_valid <= entry_valid;
-      if (entry_valid) begin
-        last_level <= entry_bits[0];
-        window     <= {window[35:0], entry_nrz};
+      entry_registered <= entry_valid;
+      if (entry_valid[0]) begin
+        newest <= entry_nrz;
+      end
+      if (entry_valid[LANES-1]) begin
+        last_level <= entry_bits[LANES-1][0];
+      end else if (entry_valid[0]) begin
+        last_level <= entry_bits[0][0];
+      end
+      if (entry_registered[LANES-1]) begin
+        history <= window[35:0];
+      end else if (entry_registered[0]) begin
+        history <= window[(LANES-1)*12 +: 36];
       end
     end
   end
 
-  // Body compare at 12 positions
-  logic [11:0] body_match;
-  logic [11:0] compare_bits;
-  logic [16:0] id_bits;
-  logic        compare_valid;
+  // Body compare at 12 positions a lane
+  logic [LANES-1:0][11:0] body_match;
+  logic [LANES-1:0][11:0] compare_bits;
+  logic [LANES-1:0][16:0] id_bits;
+  logic [LANES-1:0]       compare_valid;
 
-  always_ff @(posedge core_clk or negedge datapath_rst_n) begin
-    if (!datapath_rst_n) begin
-      body_match    <= '0;
-      compare_bits  <= '0;
-      id_bits       <= '0;
-      compare_valid <= 1'b0;
-    end else begin
-      compare_valid <= window_valid;
-      if (window_valid) begin
-        for (int position = 0; position < 12; position++) begin
-          body_match[position] <= window[46 - position -: 23] == SYNC_BODY;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_compare
+    localparam int TOP = (LANES - lane) * 12 + 35;
+    logic [47:0] lane_window;
+
+    assign lane_window = window[TOP -: 48];
+
+    always_ff @(posedge core_clk or negedge datapath_rst_n) begin
+      if (!datapath_rst_n) begin
+        body_match[lane]    <= '0;
+        compare_bits[lane]  <= '0;
+        id_bits[lane]       <= '0;
+        compare_valid[lane] <= 1'b0;
+      end else begin
+        compare_valid[lane] <= entry_registered[lane];
+        if (entry_registered[lane]) begin
+          for (int position = 0; position < 12; position++) begin
+            body_match[lane][position] <= lane_window[46 - position -: 23] == SYNC_BODY;
+          end
+          compare_bits[lane] <= lane_window[47:36];
+          id_bits[lane]      <= lane_window[23:7];
         end
-        compare_bits <= window[47:36];
-        id_bits      <= window[23:7];
       end
     end
   end
 
   // First matching position and its ID
-  logic [3:0] first_position;
-  logic [5:0] selected_id;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_select
+    logic [3:0] first_position;
+    logic [5:0] selected_id;
 
-  always_comb begin
-    first_position = '0;
-    for (int position = 11; position >= 0; position--) begin
-      if (body_match[position]) begin
-        first_position = 4'(position);
+    always_comb begin
+      first_position = '0;
+      for (int position = 11; position >= 0; position--) begin
+        if (body_match[lane][position]) begin
+          first_position = 4'(position);
+        end
       end
     end
-  end
 
-  assign selected_id = id_bits[16 - first_position -: 6];
+    assign selected_id = id_bits[lane][16 - first_position -: 6];
 
-  always_ff @(posedge core_clk or negedge datapath_rst_n) begin
-    if (!datapath_rst_n) begin
-      stream_valid   <= 1'b0;
-      stream_bits    <= '0;
-      sync_hit       <= 1'b0;
-      sync_alignment <= '0;
-      sync_id        <= '0;
-    end else begin
-      stream_valid <= compare_valid;
-      if (compare_valid) begin
-        stream_bits    <= compare_bits;
-        sync_hit       <= |body_match;
-        sync_alignment <= first_position;
-        sync_id        <= selected_id;
+    always_ff @(posedge core_clk or negedge datapath_rst_n) begin
+      if (!datapath_rst_n) begin
+        stream_valid[lane]   <= 1'b0;
+        stream_bits[lane]    <= '0;
+        sync_hit[lane]       <= 1'b0;
+        sync_alignment[lane] <= '0;
+        sync_id[lane]        <= '0;
+      end else begin
+        stream_valid[lane] <= compare_valid[lane];
+        if (compare_valid[lane]) begin
+          stream_bits[lane]    <= compare_bits[lane];
+          sync_hit[lane]       <= |body_match[lane];
+          sync_alignment[lane] <= first_position;
+          sync_id[lane]        <= selected_id;
+        end
       end
     end
   end

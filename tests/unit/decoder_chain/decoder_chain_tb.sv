@@ -37,7 +37,9 @@ module decoder_chain_tb;
   logic [15:0] illegal_run_count;
   logic        illegal_run_seen;
 
-  sync_search search (
+  sync_search #(
+    .LANES (1)
+  ) search (
     .core_clk       (core_clk),
     .datapath_rst_n (datapath_rst_n),
     .entry_valid    (entry_valid),
@@ -49,10 +51,13 @@ module decoder_chain_tb;
     .sync_id        (sync_id)
   );
 
-  flywheel wheel (
+  flywheel #(
+    .LANES (1)
+  ) wheel (
     .core_clk                (core_clk),
     .datapath_rst_n          (datapath_rst_n),
     .cfg_coast               (cfg_coast),
+    .stream_break            (1'b0),
     .stream_valid            (stream_valid),
     .stream_bits             (stream_bits),
     .sync_hit                (sync_hit),
