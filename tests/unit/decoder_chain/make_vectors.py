@@ -190,6 +190,10 @@ def write(stream, events, directory, gap_rate, rng):
     with open(os.path.join(directory, "entries.hex"), "w") as handle:
         handle.write("".join(f"{line:04x}\n" for line in lines))
 
+    # Entry of each sync's first bit, counted without gaps, for the lane bench's breaks
+    with open(os.path.join(directory, "syncs.hex"), "w") as handle:
+        handle.write("".join(f"{frame['start'] // 12:05x}\n" for frame in stream.frames))
+
     bad_count = 0
     with open(os.path.join(directory, "events.hex"), "w") as handle:
         for event in events:
@@ -201,7 +205,7 @@ def write(stream, events, directory, gap_rate, rng):
                 word |= entry_line[event["channel"] // 12]
                 bad_count += int(event["bad"])
             handle.write(f"{word:016x}\n")
-    return len(lines), len(events), bad_count
+    return len(lines), len(events), bad_count, len(stream.frames)
 
 
 def main():
@@ -272,9 +276,10 @@ def main():
     for name, (stream, coast, gap_rate) in cases.items():
         events = expected_rows(stream, coast)
         directory = os.path.join(arguments.out, name)
-        entries, event_total, bad = write(stream, events, directory, gap_rate, rng)
+        entries, event_total, bad, frames = write(stream, events, directory, gap_rate, rng)
         with open(os.path.join(directory, "plusargs"), "w") as handle:
-            handle.write(f"+vectors={directory} +coast={coast} +entries={entries} +events={event_total} +bad={bad}\n")
+            handle.write(f"+vectors={directory} +coast={coast} +entries={entries} +events={event_total} +bad={bad}"
+                         f" +frames={frames}\n")
         print(name, entries, event_total, bad)
 
 
