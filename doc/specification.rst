@@ -54,7 +54,7 @@ input can't feed, only to come nearer an estimate.
        tolerance of one wobble
    * - ``sync_search``
      - core
-     - NRZI to NRZ, frame sync body search at 12 alignments a cycle, sync ID
+     - NRZI to NRZ, frame sync body search at 12 alignments per lane, sync ID
    * - ``flywheel``
      - core
      - frame timing, sync window, lock and coast, frame number in its
@@ -137,10 +137,19 @@ flag.
 Decoder chain
 ~~~~~~~~~~~~~
 
-``sync_search`` converts NRZI to NRZ, keeps a window of the last 48 NRZ bits
-and tests the 24-bit sync body at all 12 bit positions of the newest entry in
-one cycle. A hit gives the alignment (0 to 11, the position of the sync's
-first bit in the entry) and the 6-bit sync ID that follows the body.
+``sync_search`` converts NRZI to NRZ and tests every entry for the 24-bit
+sync body at all 12 of its bit positions, against the 48 NRZ bits that begin
+with it. A sync that starts anywhere in the entry then lies wholly inside that
+window, so an entry is reported three entries after it arrives. A hit gives
+the alignment (0 to 11, the position of the sync's first bit in the entry) and
+the 6-bit sync ID that follows the body.
+
+With two lanes the unit keeps this cycle's entries beside the three entries
+before them, and tests both lanes' entries, so 24 alignments are tested a
+cycle. Lane 1 continues the NRZI conversion from lane 0's last level. Each
+lane reports exactly what one entry a cycle would give for the same entry.
+The output valids repeat the input valids three cycles later, and each lane
+then carries the entry that lay three entries earlier in the stream.
 
 ``flywheel`` counts channel bits from the last accepted sync. A recording
 frame is 1932 channel bits, so the next sync is expected 161 entries later at
@@ -159,6 +168,25 @@ A sync that arrives with the first entry after the break starts nothing, and
 lock is found again from two new syncs. The frame number
 within its address unit comes from the sync ID sequence (format notes, frame
 sync).
+
+Every entry is marked one entry late, so that a coasted frame can be marked
+at its predicted entry. With two lanes, lane 0 marks the entry held from the
+last valid lane of the previous cycle with entries, and lane 1 marks lane 0's
+entry. Lane 0 decides against the registered state and lane 1 against the
+state that lane 0 leaves, and the entry count steps by the number of valid
+lanes. The marks of a pair are therefore exactly those of two single entries,
+whichever lane a sync, an accept, a coast or a loss falls in. A break acts on
+the next valid entry, which is lane 0 of the first cycle with entries after
+``stream_break`` falls. Lane 1 of that cycle is an ordinary entry, and entries
+that arrive while ``stream_break`` is high are handled as usual.
+
+Lane 1's sync window costs little extra depth. An accept, a coast or a new
+candidate in lane 0 sets the count to 1 or 2, and a loss, a timed-out
+candidate or a break leaves lane 1 no window either. Lane 1 can therefore only meet its window
+when lane 0 changed nothing, and it tests the window against the registered
+count one entry on. The lane bench (``tests/unit/decoder_chain/lanes.sh``)
+runs both units at one and at two lanes on the same entry streams and compares
+the sync and mark streams.
 
 ``decoder_17pp`` takes the NRZ bits of each frame after its 30-bit sync,
 decodes 1902 channel bits into 1268 bits, drops the 28 DC-control bits and
