@@ -100,6 +100,16 @@ module flywheel #(
     number_after = number == 5'd30 ? 5'd0 : number + 5'd1;
   endfunction
 
+  // State after each lane
+  state_t [LANES-1:0]    state_after;
+  logic [LANES-1:0][7:0] count_after;
+  logic [LANES-1:0][3:0] alignment_after;
+  logic [LANES-1:0][3:0] missed_after;
+  logic [LANES-1:0][2:0] previous_id_after;
+  logic [LANES-1:0]      previous_seen_after;
+  logic [LANES-1:0][4:0] number_after_lane;
+  logic [LANES-1:0]      number_valid_after;
+
   // Break in the entry stream
   // The FIFO drops entries while its read side is out of RUN, so the entry count no longer
   // holds. Lock is dropped at the first entry after the break, which is always lane 0, and
@@ -107,6 +117,11 @@ module flywheel #(
   logic break_pending;
   logic break_while_locked;
   logic broken;
+  logic pair_locked;
+
+  // A pair during the break also counts the lock that lane 0 leaves, as two single
+  // entries would, in case the break ends with this cycle.
+  assign pair_locked = LANES > 1 && stream_valid[LANES-1] && state_after[0] == LOCKED;
 
   always_ff @(posedge core_clk or negedge datapath_rst_n) begin
     if (!datapath_rst_n) begin
@@ -114,7 +129,7 @@ module flywheel #(
       break_while_locked <= 1'b0;
     end else if (stream_break) begin
       break_pending      <= 1'b1;
-      break_while_locked <= break_while_locked || state == LOCKED;
+      break_while_locked <= break_while_locked || state == LOCKED || pair_locked;
     end else if (stream_valid[0]) begin
       break_pending      <= 1'b0;
       break_while_locked <= 1'b0;
@@ -170,16 +185,6 @@ module flywheel #(
     assign late_step[lane]    = alignment_step <= -5'sd10;
     assign exact_step[lane]   = alignment_step == 5'sd0;
   end
-
-  // State after each lane
-  state_t [LANES-1:0]    state_after;
-  logic [LANES-1:0][7:0] count_after;
-  logic [LANES-1:0][3:0] alignment_after;
-  logic [LANES-1:0][3:0] missed_after;
-  logic [LANES-1:0][2:0] previous_id_after;
-  logic [LANES-1:0]      previous_seen_after;
-  logic [LANES-1:0][4:0] number_after_lane;
-  logic [LANES-1:0]      number_valid_after;
 
   // Decisions and marks of each lane
   logic [LANES-1:0]      accept;
