@@ -100,6 +100,26 @@ module flywheel #(
     number_after = number == 5'd30 ? 5'd0 : number + 5'd1;
   endfunction
 
+  // Pair table as masks over the 36 pairs of FS1 to FS6: bits 0 to 4 of the number,
+  // whether the pair names a frame, then bits 0 to 4 of the number after it
+  function automatic logic [10:0][35:0] pair_masks();
+    logic [5:0] number;
+    pair_masks = '0;
+    for (int first = 1; first < 7; first++) begin
+      for (int second = 1; second < 7; second++) begin
+        number = number_from_ids(3'(first), 3'(second));
+        for (int index = 0; index < 6; index++) begin
+          pair_masks[index][6 * (first - 1) + second - 1] = number[index];
+        end
+        for (int index = 0; index < 5; index++) begin
+          pair_masks[6 + index][6 * (first - 1) + second - 1] = number[5] && number_after(number[4:0])[index];
+        end
+      end
+    end
+  endfunction
+
+  localparam logic [10:0][35:0] PAIR_MASKS = pair_masks();
+
   // State after each lane
   state_t [LANES-1:0]    state_after;
   logic [LANES-1:0][7:0] count_after;
@@ -148,34 +168,48 @@ module flywheel #(
   assign at_late    = entry_count == FRAME_ENTRIES + 8'd1;
 
   // Per-lane entry terms
-  logic [LANES-1:0][2:0] current_name;
-  logic [LANES-1:0]      lookup_valid;
-  logic [LANES-1:0][4:0] lookup_number;
-  logic [LANES-1:0]      early_step;
-  logic [LANES-1:0]      on_time_step;
-  logic [LANES-1:0]      late_step;
-  logic [LANES-1:0]      exact_step;
+  logic [LANES-1:0][2:0]  current_name;
+  logic [LANES-1:0]       lookup_valid;
+  logic [LANES-1:0][4:0]  lookup_number;
+  logic [LANES-1:0][6:0]  name_hot;
+  logic [LANES-1:0][35:0] pair_hot;
+  logic [LANES-1:0]       after_fs0;
+  logic [LANES-1:0]       early_step;
+  logic [LANES-1:0]       on_time_step;
+  logic [LANES-1:0]       late_step;
+  logic [LANES-1:0]       exact_step;
+
+  logic [6:0] previous_hot;
+
+  for (genvar name = 0; name < 7; name++) begin : g_previous
+    assign previous_hot[name] = previous_id_seen && previous_id == 3'(name);
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_entry
     logic signed [4:0] alignment_step;
 
     assign current_name[lane] = id_name(sync_id[lane]);
 
-    // Lane 1 looks up against the registered ID as well. Its lookup only counts when it
-    // accepts, and lane 0 has then left the IDs as they were.
-    always_comb begin
-      if (current_name[lane] == 3'd0) begin
-        lookup_valid[lane]  = 1'b1;
-        lookup_number[lane] = 5'd0;
-      end else if (previous_id_seen && previous_id == 3'd0) begin
-        lookup_valid[lane]  = 1'b1;
-        lookup_number[lane] = 5'd1;
-      end else if (previous_id_seen) begin
-        {lookup_valid[lane], lookup_number[lane]} = number_from_ids(previous_id, current_name[lane]);
-      end else begin
-        lookup_valid[lane]  = 1'b0;
-        lookup_number[lane] = 5'd0;
+    // The lookup is an OR over one-hot ID pairs, with the table in constant masks, because
+    // a name decode followed by the pair table sat deepest in the frame-number path. Lane 1
+    // looks up against the registered ID as well: its lookup only counts when it accepts,
+    // and lane 0 has then left the IDs as they were.
+    for (genvar name = 0; name < 7; name++) begin : g_name
+      assign name_hot[lane][name] = current_name[lane] == 3'(name);
+    end
+
+    for (genvar first = 1; first < 7; first++) begin : g_first
+      for (genvar second = 1; second < 7; second++) begin : g_second
+        assign pair_hot[lane][6 * (first - 1) + second - 1] = previous_hot[first] && name_hot[lane][second];
       end
+    end
+
+    assign after_fs0[lane] = previous_hot[0] && !name_hot[lane][0];
+
+    assign lookup_valid[lane] = name_hot[lane][0] || previous_hot[0] || |(pair_hot[lane] & PAIR_MASKS[5]);
+
+    for (genvar index = 0; index < 5; index++) begin : g_number
+      assign lookup_number[lane][index] = |(pair_hot[lane] & PAIR_MASKS[index]) || index == 0 && after_fs0[lane];
     end
 
     // Distance of a hit from the prediction
@@ -305,9 +339,16 @@ module flywheel #(
     assign lose[1]  = state == LOCKED && lane_passed && quiet && !accept[1] && missed_syncs >= cfg_coast;
 
     // Prediction after lane 0, built from terms that do not wait for lane 0's decision
+    logic [4:0] lookup_successor;
+
+    for (genvar index = 0; index < 5; index++) begin : g_successor
+      assign lookup_successor[index] = |(pair_hot[0] & PAIR_MASKS[6 + index]) || index == 0 && name_hot[0][0]
+                                    || index == 1 && after_fs0[0];
+    end
+
     always_comb begin
       if (accept[0] && !broken && lookup_valid[0]) begin
-        predicted_number[1] = number_after(lookup_number[0]);
+        predicted_number[1] = lookup_successor;
       end else if (accept[0] && !broken || coast[0]) begin
         predicted_number[1] = number_after(predicted_number[0]);
       end else begin
