@@ -186,7 +186,9 @@ candidate or a break leaves lane 1 no window either. Lane 1 can therefore only m
 when lane 0 changed nothing, and it tests the window against the registered
 count one entry on. The lane bench (``tests/unit/decoder_chain/lanes.sh``)
 runs both units at one and at two lanes on the same entry streams and compares
-the sync and mark streams.
+the sync and mark streams. For the flywheel, ``proof.sh`` in the same folder
+also proves from any state that one cycle at two lanes gives the state and
+marks of the same entries taken one a cycle.
 
 ``decoder_17pp`` takes the NRZ bits of each frame after its 30-bit sync,
 decodes 1902 channel bits into 1268 bits, drops the 28 DC-control bits and
