@@ -96,8 +96,8 @@ module flywheel #(
     number_from_ids = number;
   endfunction
 
-  function automatic logic [4:0] number_after(logic [4:0] number);
-    number_after = number == 5'd30 ? 5'd0 : number + 5'd1;
+  function automatic logic [4:0] following_number(logic [4:0] number);
+    following_number = number == 5'd30 ? 5'd0 : number + 5'd1;
   endfunction
 
   // Pair table as masks over the 36 pairs of FS1 to FS6: bits 0 to 4 of the number,
@@ -112,7 +112,7 @@ module flywheel #(
           pair_masks[index][6 * (first - 1) + second - 1] = number[index];
         end
         for (int index = 0; index < 5; index++) begin
-          pair_masks[6 + index][6 * (first - 1) + second - 1] = number[5] && number_after(number[4:0])[index];
+          pair_masks[6 + index][6 * (first - 1) + second - 1] = number[5] && following_number(number[4:0])[index];
         end
       end
     end
@@ -127,7 +127,7 @@ module flywheel #(
   logic [LANES-1:0][3:0] missed_after;
   logic [LANES-1:0][2:0] previous_id_after;
   logic [LANES-1:0]      previous_seen_after;
-  logic [LANES-1:0][4:0] number_after_lane;
+  logic [LANES-1:0][4:0] number_after;
   logic [LANES-1:0]      number_valid_after;
 
   // Break in the entry stream
@@ -192,7 +192,7 @@ module flywheel #(
 
     // The lookup is an OR over one-hot ID pairs, with the table in constant masks, because
     // a name decode followed by the pair table sat deepest in the frame-number path. Lane 1
-    // looks up against the registered ID as well: its lookup only counts when it accepts,
+    // looks up against the registered ID as well. Its lookup only counts when it accepts,
     // and lane 0 has then left the IDs as they were.
     for (genvar name = 0; name < 7; name++) begin : g_name
       assign name_hot[lane][name] = current_name[lane] == 3'(name);
@@ -248,7 +248,7 @@ module flywheel #(
   assign coast[0] = state == LOCKED && window_passed && !accept[0] && missed_syncs < cfg_coast && !broken;
   assign lose[0]  = state == LOCKED && window_passed && !accept[0] && missed_syncs >= cfg_coast && !broken;
 
-  assign predicted_number[0] = number_after(frame_number);
+  assign predicted_number[0] = following_number(frame_number);
 
   always_comb begin
     next_number[0]       = predicted_number[0];
@@ -269,7 +269,7 @@ module flywheel #(
     missed_after[0]        = missed_syncs;
     previous_id_after[0]   = previous_id;
     previous_seen_after[0] = previous_id_seen;
-    number_after_lane[0]   = frame_number;
+    number_after[0]        = frame_number;
     number_valid_after[0]  = frame_number_valid;
 
     if (broken) begin
@@ -284,13 +284,13 @@ module flywheel #(
       missed_after[0]        = '0;
       previous_id_after[0]   = current_name[0];
       previous_seen_after[0] = 1'b1;
-      number_after_lane[0]   = next_number[0];
+      number_after[0]        = next_number[0];
       number_valid_after[0]  = next_number_valid[0];
     end else if (coast[0]) begin
       count_after[0]         = 8'd2;
       missed_after[0]        = missed_syncs + 4'd1;
       previous_seen_after[0] = 1'b0;
-      number_after_lane[0]   = predicted_number[0];
+      number_after[0]        = predicted_number[0];
     end else if (sync_hit[0] && state != LOCKED) begin
       state_after[0]         = CANDIDATE;
       count_after[0]         = 8'd1;
@@ -350,7 +350,7 @@ module flywheel #(
       if (accept[0] && !broken && lookup_valid[0]) begin
         predicted_number[1] = lookup_successor;
       end else if (accept[0] && !broken || coast[0]) begin
-        predicted_number[1] = number_after(predicted_number[0]);
+        predicted_number[1] = following_number(predicted_number[0]);
       end else begin
         predicted_number[1] = predicted_number[0];
       end
@@ -376,7 +376,7 @@ module flywheel #(
       missed_after[1]        = missed_after[0];
       previous_id_after[1]   = previous_id_after[0];
       previous_seen_after[1] = previous_seen_after[0];
-      number_after_lane[1]   = number_after_lane[0];
+      number_after[1]        = number_after[0];
       number_valid_after[1]  = number_valid_after[0];
 
       if (accept[1]) begin
@@ -386,13 +386,13 @@ module flywheel #(
         missed_after[1]        = '0;
         previous_id_after[1]   = current_name[1];
         previous_seen_after[1] = 1'b1;
-        number_after_lane[1]   = next_number[1];
+        number_after[1]        = next_number[1];
         number_valid_after[1]  = next_number_valid[1];
       end else if (coast[1]) begin
         count_after[1]         = 8'd2;
         missed_after[1]        = missed_syncs + 4'd1;
         previous_seen_after[1] = 1'b0;
-        number_after_lane[1]   = predicted_number[0];
+        number_after[1]        = predicted_number[0];
       end else if (sync_hit[1] && state_after[0] != LOCKED) begin
         state_after[1]         = CANDIDATE;
         count_after[1]         = 8'd1;
@@ -429,7 +429,7 @@ module flywheel #(
       missed_syncs       <= missed_after[LANES-1];
       previous_id        <= previous_id_after[LANES-1];
       previous_id_seen   <= previous_seen_after[LANES-1];
-      frame_number       <= number_after_lane[LANES-1];
+      frame_number       <= number_after[LANES-1];
       frame_number_valid <= number_valid_after[LANES-1];
     end else if (stream_valid[0]) begin
       state              <= state_after[0];
@@ -438,14 +438,14 @@ module flywheel #(
       missed_syncs       <= missed_after[0];
       previous_id        <= previous_id_after[0];
       previous_id_seen   <= previous_seen_after[0];
-      frame_number       <= number_after_lane[0];
+      frame_number       <= number_after[0];
       frame_number_valid <= number_valid_after[0];
     end
   end
 
   // One-entry hold so that a coasted frame can be marked at its predicted entry
-  // The hold keeps the last valid lane's entry, which lane 0 marks in the next cycle;
-  // lane 1 marks lane 0's entry of its own cycle.
+  // The hold keeps the last valid lane's entry for lane 0 to mark in the next cycle.
+  // Lane 1 marks lane 0's entry of its own cycle.
   logic [11:0] held_bits;
   logic        held_start;
   logic [3:0]  held_alignment;
