@@ -224,18 +224,19 @@ module lane_tb;
   end
 
   // Feeders
+  // Inputs change at the falling edge, away from the units' sampling edge.
   task automatic pause_for_break(input int index, input bit dual);
-    repeat (DRAIN) @(posedge core_clk);
+    repeat (DRAIN) @(negedge core_clk);
     if (dual) begin
-      dual_break <= 1'b1;
+      dual_break = 1'b1;
     end else begin
-      single_break <= 1'b1;
+      single_break = 1'b1;
     end
-    repeat (break_length[index]) @(posedge core_clk);
+    repeat (break_length[index]) @(negedge core_clk);
     if (dual) begin
-      dual_break <= 1'b0;
+      dual_break = 1'b0;
     end else begin
-      single_break <= 1'b0;
+      single_break = 1'b0;
     end
   endtask
 
@@ -247,22 +248,22 @@ module lane_tb;
     entry = 0;
     while (entry < entry_total) begin
       if (next_break < break_count && entry == break_at[next_break]) begin
-        single_entry_valid <= 1'b0;
+        single_entry_valid = 1'b0;
         pause_for_break(next_break, 1'b0);
         entry += break_drop[next_break];
         next_break++;
         continue;
       end
       repeat (gaps_before[entry]) begin
-        single_entry_valid <= 1'b0;
-        @(posedge core_clk);
+        single_entry_valid = 1'b0;
+        @(negedge core_clk);
       end
-      single_entry_valid <= 1'b1;
-      single_entry_bits  <= entries[entry];
+      single_entry_valid = 1'b1;
+      single_entry_bits  = entries[entry];
       entry++;
-      @(posedge core_clk);
+      @(negedge core_clk);
     end
-    single_entry_valid <= 1'b0;
+    single_entry_valid = 1'b0;
   endtask
 
   task automatic feed_dual();
@@ -279,7 +280,7 @@ module lane_tb;
     after_break = 1'b1;
     while (entry < entry_total) begin
       if (next_break < break_count && entry == break_at[next_break]) begin
-        dual_entry_valid <= '0;
+        dual_entry_valid = '0;
         pause_for_break(next_break, 1'b1);
         entry += break_drop[next_break];
         next_break++;
@@ -316,17 +317,17 @@ module lane_tb;
         take = break_at[next_break] - entry;
       end
 
-      dual_entry_valid <= '0;
+      dual_entry_valid = '0;
       for (int lane = 0; lane < take; lane++) begin
-        dual_entry_valid[lane] <= 1'b1;
-        dual_entry_bits[lane]  <= entries[entry];
-        fed_role[fed_total]    = take == 2 ? 2'(lane + 1) : 2'd0;
+        dual_entry_valid[lane] = 1'b1;
+        dual_entry_bits[lane]  = entries[entry];
+        fed_role[fed_total] = take == 2 ? 2'(lane + 1) : 2'd0;
         fed_total++;
         entry++;
       end
-      @(posedge core_clk);
+      @(negedge core_clk);
     end
-    dual_entry_valid <= '0;
+    dual_entry_valid = '0;
   endtask
 
   // Break plan. The search reports an entry three entries late, so a break before a sync's
@@ -433,17 +434,17 @@ module lane_tb;
     void'($urandom(seed));
     plan_breaks();
 
-    repeat (4) @(posedge core_clk);
-    datapath_rst_n <= 1'b1;
-    repeat (2) @(posedge core_clk);
-    single_break <= 1'b0;
-    dual_break   <= 1'b0;
+    repeat (4) @(negedge core_clk);
+    datapath_rst_n = 1'b1;
+    repeat (2) @(negedge core_clk);
+    single_break = 1'b0;
+    dual_break   = 1'b0;
 
     fork
       feed_single();
       feed_dual();
     join
-    repeat (DRAIN + 4) @(posedge core_clk);
+    repeat (DRAIN + 4) @(negedge core_clk);
 
     foreach (single_syncs[index]) single_sync_words.push_back({2'b00, single_syncs[index]});
     foreach (dual_syncs[index]) dual_sync_words.push_back({2'b00, dual_syncs[index]});
