@@ -186,8 +186,6 @@ module flywheel #(
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_entry
-    logic signed [4:0] alignment_step;
-
     assign current_name[lane] = id_name(sync_id[lane]);
 
     // The lookup is an OR over one-hot ID pairs, with the table in constant masks, because
@@ -213,11 +211,15 @@ module flywheel #(
     end
 
     // Distance of a hit from the prediction
-    assign alignment_step     = $signed({1'b0, sync_alignment[lane]}) - $signed({1'b0, expected_alignment});
-    assign early_step[lane]   = alignment_step >= 5'sd10;
-    assign on_time_step[lane] = alignment_step >= -5'sd2 && alignment_step <= 5'sd2;
-    assign late_step[lane]    = alignment_step <= -5'sd10;
-    assign exact_step[lane]   = alignment_step == 5'sd0;
+    logic [4:0] found;
+    logic [4:0] expected;
+
+    assign found              = {1'b0, sync_alignment[lane]};
+    assign expected           = {1'b0, expected_alignment};
+    assign early_step[lane]   = found >= expected + 5'd10;
+    assign on_time_step[lane] = found + 5'd2 >= expected && found <= expected + 5'd2;
+    assign late_step[lane]    = found + 5'd10 <= expected;
+    assign exact_step[lane]   = sync_alignment[lane] == expected_alignment;
   end
 
   // Decisions and marks of each lane
