@@ -1,8 +1,8 @@
-// We turn each entry from NRZI levels into NRZ transitions and keep the entries of
-// this cycle beside the three before them. Each lane's entry is tested for the sync
-// body at all 12 bit positions, against the four entries that end with it, so 24
-// alignments are tested a cycle at two lanes. A hit gives the position of the sync's
-// first bit in that entry and the 6-bit sync ID after the body.
+// We turn each entry from NRZI levels into NRZ transitions and keep this cycle's entries
+// beside the three entries before them. For each lane, the four entries that end with the
+// lane's new entry form a 48-bit window, and the oldest of them is tested for the sync body
+// at all 12 bit positions, so 24 alignments are tested a cycle at two lanes. A hit gives
+// the position of the sync's first bit in that entry and the 6-bit sync ID after the body.
 module sync_search #(
   parameter int LANES = 2
 ) (
