@@ -1,14 +1,20 @@
 // Offered and accepted entry counters and the ADIP word-seen flag
-module entry_counters (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        entry_valid,
-  input  logic        entry_accepted,
-  input  logic        adip_word_valid,
-  output logic [31:0] offered_count,
-  output logic [31:0] accepted_count,
-  output logic        adip_word_seen
+module entry_counters #(
+  parameter int LANES = 2
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [LANES-1:0] entry_valid,
+  input  logic [LANES-1:0] entry_accepted,
+  input  logic             adip_word_valid,
+  output logic [31:0]      offered_count,
+  output logic [31:0]      accepted_count,
+  output logic             adip_word_seen
 );
+
+  if (LANES != 1 && LANES != 2) begin : g_lanes_illegal
+    $error("entry_counters: LANES must be 1 or 2");
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -16,12 +22,8 @@ module entry_counters (
       accepted_count <= '0;
       adip_word_seen <= 1'b0;
     end else begin
-      if (entry_valid) begin
-        offered_count <= offered_count + 32'd1;
-      end
-      if (entry_accepted) begin
-        accepted_count <= accepted_count + 32'd1;
-      end
+      offered_count  <= offered_count + 32'($countones(entry_valid));
+      accepted_count <= accepted_count + 32'($countones(entry_accepted));
       if (adip_word_valid) begin
         adip_word_seen <= 1'b1;
       end
