@@ -10,6 +10,7 @@
     "rtl/sram_2048x64.sv",
     "rtl/sram_512x32.sv",
     "rtl/sram_256x16.sv",
+    "rtl/rc_fifo_bank.sv",
     "rtl/rc_fifo.sv",
     "rtl/wobble_loop.sv",
     "rtl/adip_demod.sv",

@@ -1,23 +1,26 @@
 // Read-channel FIFO from rc_clk to core_clk.
-// Each rc_clk brings one {channel bits, wobble sample} entry, which is registered and written into a
-// 16-entry array whose 5-bit Gray pointers cross through two-flop synchronizers. Each side runs its own
-// STOPPED, ARMED, RUN handshake on a ready flag that the other side synchronizes, so that a pointer is
-// only cleared while the other side ignores it and a reset of either side discards the contents.
-module rc_fifo (
-  input  logic        rc_clk,
-  input  logic        rc_rst_n,
-  input  logic        rc_flush,
-  input  logic [11:0] rc_data,
-  input  logic [7:0]  rc_wobble,
-  output logic        overflow,
+// Each rc_clk brings one {channel bits, wobble sample} entry, which is registered and written into an even
+// and an odd bank of eight in turn. The read side takes the next entry and, with two lanes, the one after
+// it from the other bank, whatever the synchronized pointers show, so every Gray pointer moves by at most
+// one step a clock. Each side runs its own STOPPED, ARMED, RUN handshake on a ready flag that the other
+// side synchronizes, so that pointers are only cleared while the other side ignores them.
+module rc_fifo #(
+  parameter int LANES = 2
+) (
+  input  logic                   rc_clk,
+  input  logic                   rc_rst_n,
+  input  logic                   rc_flush,
+  input  logic [11:0]            rc_data,
+  input  logic [7:0]             rc_wobble,
+  output logic                   overflow,
 
-  input  logic        core_clk,
-  input  logic        core_rst_n,
-  input  logic        core_flush,
-  output logic        entry_valid,
-  output logic [11:0] entry_bits,
-  output logic [7:0]  entry_wobble,
-  output logic        rd_running
+  input  logic                   core_clk,
+  input  logic                   core_rst_n,
+  input  logic                   core_flush,
+  output logic [LANES-1:0]       entry_valid,
+  output logic [LANES-1:0][11:0] entry_bits,
+  output logic [LANES-1:0][7:0]  entry_wobble,
+  output logic                   rd_running
 );
 
   // Bit 0 of the state is the ready flag, so the synchronizers see a flop output and no decode.
@@ -30,25 +33,30 @@ module rc_fifo (
   // Read side must hold ready low long enough for the slowest rc_clk to see it.
   localparam int DWELL_BITS = 6;
 
-  function automatic logic [4:0] binary_to_gray(input logic [4:0] value);
-    return value ^ (value >> 1);
-  endfunction
+  if (LANES != 1 && LANES != 2) begin : g_lanes_illegal
+    $error("rc_fifo: LANES must be 1 or 2");
+  end
 
-  logic [19:0] storage [16];
-  logic [4:0]  rd_gray;
   logic        rd_ready;
 
   // Write side, rc_clk
-  logic [11:0]  input_bits;
-  logic [7:0]   input_wobble;
-  side_state_t  wr_state;
-  logic         wr_cleared;
-  logic [4:0]   wr_binary;
-  logic [4:0]   wr_gray;
-  logic [4:0]   rd_gray_at_wr;
-  logic         rd_ready_at_wr;
-  logic         wr_full;
-  logic         wr_ready;
+  logic [11:0] input_bits;
+  logic [7:0]  input_wobble;
+  side_state_t wr_state;
+  logic        wr_cleared;
+  logic        rd_ready_at_wr;
+  logic        wr_ready;
+  logic        wr_clear;
+  logic        wr_write;
+  logic        wr_odd_next;
+  logic        wr_full;
+  logic        rd_zero_at_wr;
+  logic        even_wr_parity;
+  logic        odd_wr_parity;
+  logic        even_full;
+  logic        odd_full;
+  logic        even_rd_zero;
+  logic        odd_rd_zero;
 
   always_ff @(posedge rc_clk or negedge rc_rst_n) begin
     if (!rc_rst_n) begin
@@ -60,22 +68,25 @@ module rc_fifo (
     end
   end
 
-  sync_2ff #(.WIDTH(6)) u_sync_to_wr (
+  sync_2ff u_sync_ready_to_wr (
     .clk   (rc_clk),
     .rst_n (rc_rst_n),
-    .d     ({rd_ready, rd_gray}),
-    .q     ({rd_ready_at_wr, rd_gray_at_wr})
+    .d     (rd_ready),
+    .q     (rd_ready_at_wr)
   );
 
-  assign wr_full  = (wr_gray == {~rd_gray_at_wr[4:3], rd_gray_at_wr[2:0]});
-  assign wr_ready = wr_state[0];
+  // The bank pointers differ by at most one entry, so their parities tell which bank is next.
+  assign wr_odd_next   = even_wr_parity ^ odd_wr_parity;
+  assign wr_full       = wr_odd_next ? odd_full : even_full;
+  assign rd_zero_at_wr = even_rd_zero && odd_rd_zero;
+  assign wr_ready      = wr_state[0];
+  assign wr_clear      = wr_state == STOPPED && !wr_cleared && !rd_ready_at_wr;
+  assign wr_write      = wr_state == RUN && !rc_flush && rd_ready_at_wr && !wr_full;
 
   always_ff @(posedge rc_clk or negedge rc_rst_n) begin
     if (!rc_rst_n) begin
       wr_state   <= STOPPED;
       wr_cleared <= 1'b1;
-      wr_binary  <= '0;
-      wr_gray    <= '0;
       overflow   <= 1'b0;
     end else begin
       case (wr_state)
@@ -85,9 +96,6 @@ module rc_fifo (
             wr_cleared <= 1'b0;
           end else if (wr_full) begin
             overflow <= 1'b1;
-          end else begin
-            wr_binary <= wr_binary + 5'd1;
-            wr_gray   <= binary_to_gray(wr_binary + 5'd1);
           end
         end
 
@@ -102,11 +110,9 @@ module rc_fifo (
         default: begin
           if (!wr_cleared) begin
             if (!rd_ready_at_wr) begin
-              wr_binary  <= '0;
-              wr_gray    <= '0;
               wr_cleared <= 1'b1;
             end
-          end else if (!rc_flush && rd_gray_at_wr == 5'd0) begin
+          end else if (!rc_flush && rd_zero_at_wr) begin
             wr_state <= ARMED;
           end
         end
@@ -118,54 +124,61 @@ module rc_fifo (
     end
   end
 
-  // Storage write
-  always_ff @(posedge rc_clk) begin
-    if (wr_state == RUN && !rc_flush && rd_ready_at_wr && !wr_full) begin
-      storage[wr_binary[3:0]] <= {input_bits, input_wobble};
-    end
-  end
-
   // Read side, core_clk
-  side_state_t          rd_state;
-  logic                 rd_cleared;
+  side_state_t           rd_state;
+  logic                  rd_cleared;
   logic [DWELL_BITS-1:0] rd_dwell;
-  logic [4:0]           rd_binary;
-  logic [4:0]           wr_gray_at_rd;
-  logic                 wr_ready_at_rd;
-  logic                 rd_empty;
+  logic                  wr_ready_at_rd;
+  logic                  rd_clear;
+  logic                  rd_taking;
+  logic                  rd_odd_next;
+  logic                  take_first;
+  logic                  take_second;
+  logic                  wr_zero_at_rd;
+  logic                  even_rd_parity;
+  logic                  odd_rd_parity;
+  logic                  even_empty;
+  logic                  odd_empty;
+  logic                  even_wr_zero;
+  logic                  odd_wr_zero;
+  logic [19:0]           even_data;
+  logic [19:0]           odd_data;
+  logic [19:0]           first_data;
+  logic [19:0]           second_data;
 
-  sync_2ff #(.WIDTH(6)) u_sync_to_rd (
+  sync_2ff u_sync_ready_to_rd (
     .clk   (core_clk),
     .rst_n (core_rst_n),
-    .d     ({wr_ready, wr_gray}),
-    .q     ({wr_ready_at_rd, wr_gray_at_rd})
+    .d     (wr_ready),
+    .q     (wr_ready_at_rd)
   );
 
-  assign rd_empty   = (rd_gray == wr_gray_at_rd);
-  assign rd_ready   = rd_state[0];
-  assign rd_running = (rd_state == RUN);
+  assign rd_ready      = rd_state[0];
+  assign rd_running    = (rd_state == RUN);
+  assign rd_clear      = rd_state == STOPPED && !rd_cleared && !wr_ready_at_rd;
+  assign rd_taking     = rd_state == RUN && !core_flush && wr_ready_at_rd;
+  assign wr_zero_at_rd = even_wr_zero && odd_wr_zero;
+
+  // Next entry and the one after it
+  // The second is only taken behind the first, so an entry whose pointer arrived early waits.
+  assign rd_odd_next = even_rd_parity ^ odd_rd_parity;
+  assign take_first  = rd_taking && (rd_odd_next ? !odd_empty : !even_empty);
+  assign take_second = LANES == 2 && take_first && (rd_odd_next ? !even_empty : !odd_empty);
+  assign first_data  = rd_odd_next ? odd_data : even_data;
+  assign second_data = rd_odd_next ? even_data : odd_data;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      rd_state    <= STOPPED;
-      rd_cleared  <= 1'b1;
-      rd_dwell    <= '0;
-      rd_binary   <= '0;
-      rd_gray     <= '0;
-      entry_valid <= 1'b0;
+      rd_state   <= STOPPED;
+      rd_cleared <= 1'b1;
+      rd_dwell   <= '0;
     end else begin
-      entry_valid <= 1'b0;
-
       case (rd_state)
         RUN: begin
           if (core_flush || !wr_ready_at_rd) begin
             rd_state   <= STOPPED;
             rd_cleared <= 1'b0;
             rd_dwell   <= '0;
-          end else if (!rd_empty) begin
-            entry_valid <= 1'b1;
-            rd_binary   <= rd_binary + 5'd1;
-            rd_gray     <= binary_to_gray(rd_binary + 5'd1);
           end
         end
 
@@ -185,11 +198,9 @@ module rc_fifo (
 
           if (!rd_cleared) begin
             if (!wr_ready_at_rd) begin
-              rd_binary  <= '0;
-              rd_gray    <= '0;
               rd_cleared <= 1'b1;
             end
-          end else if (!core_flush && wr_gray_at_rd == 5'd0 && (&rd_dwell)) begin
+          end else if (!core_flush && wr_zero_at_rd && (&rd_dwell)) begin
             rd_state <= ARMED;
           end
         end
@@ -197,22 +208,63 @@ module rc_fifo (
     end
   end
 
-  // Entry registers
+  // Banks
+  rc_fifo_bank even_bank (
+    .rc_clk        (rc_clk),
+    .rc_rst_n      (rc_rst_n),
+    .wr_clear      (wr_clear),
+    .wr_enable     (wr_write && !wr_odd_next),
+    .wr_data       ({input_bits, input_wobble}),
+    .wr_parity     (even_wr_parity),
+    .wr_full       (even_full),
+    .rd_zero_at_wr (even_rd_zero),
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .rd_clear      (rd_clear),
+    .rd_enable     (rd_odd_next ? take_second : take_first),
+    .rd_parity     (even_rd_parity),
+    .rd_empty      (even_empty),
+    .rd_data       (even_data),
+    .wr_zero_at_rd (even_wr_zero)
+  );
+
+  rc_fifo_bank odd_bank (
+    .rc_clk        (rc_clk),
+    .rc_rst_n      (rc_rst_n),
+    .wr_clear      (wr_clear),
+    .wr_enable     (wr_write && wr_odd_next),
+    .wr_data       ({input_bits, input_wobble}),
+    .wr_parity     (odd_wr_parity),
+    .wr_full       (odd_full),
+    .rd_zero_at_wr (odd_rd_zero),
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .rd_clear      (rd_clear),
+    .rd_enable     (rd_odd_next ? take_first : take_second),
+    .rd_parity     (odd_rd_parity),
+    .rd_empty      (odd_empty),
+    .rd_data       (odd_data),
+    .wr_zero_at_rd (odd_wr_zero)
+  );
+
+  // Entry registers, lane 0 the older
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      entry_valid  <= '0;
       entry_bits   <= '0;
       entry_wobble <= '0;
-    end else if (rd_state == RUN && !core_flush && wr_ready_at_rd && !rd_empty) begin
-      {entry_bits, entry_wobble} <= storage[rd_binary[3:0]];
+    end else begin
+      entry_valid[0] <= take_first;
+      if (take_first) begin
+        {entry_bits[0], entry_wobble[0]} <= first_data;
+      end
+      if (LANES == 2) begin
+        entry_valid[LANES-1] <= take_second;
+        if (take_second) begin
+          {entry_bits[LANES-1], entry_wobble[LANES-1]} <= second_data;
+        end
+      end
     end
   end
-
-  // Gray pointers move one bit at a time
-  // A pointer may jump to zero only while its side is stopped, when the other side ignores it.
-  assert property (@(posedge rc_clk) disable iff (!rc_rst_n)
-    $countones(wr_gray ^ $past(wr_gray)) <= 1 || ($past(wr_state) == STOPPED && wr_gray == 5'd0));
-
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    $countones(rd_gray ^ $past(rd_gray)) <= 1 || ($past(rd_state) == STOPPED && rd_gray == 5'd0));
 
 endmodule

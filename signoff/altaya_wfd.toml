@@ -94,8 +94,10 @@ reason = "the board's 5 pF load lies above the output pad's Liberty limit of 2.1
 # Crossings between core_clk, rc_clk and ring_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["core.input_fifo.wr_gray", "core.input_fifo.rd_gray", "core.input_fifo.wr_state", "core.input_fifo.rd_state"]
-reason = "FIFO Gray pointers and each side's ready flag, through two-flop synchronizers into the other side"
+from = ["core.input_fifo.even_bank.wr_gray", "core.input_fifo.even_bank.rd_gray",
+        "core.input_fifo.odd_bank.wr_gray", "core.input_fifo.odd_bank.rd_gray",
+        "core.input_fifo.wr_state", "core.input_fifo.rd_state"]
+reason = "FIFO Gray pointers of both banks and each side's ready flag, each through its own two-flop synchronizer into the other side"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -118,7 +120,7 @@ reason = "the ring's soft-reset bits, synchronized into the core and read-channe
 
 [[crossing]]
 scheme = "qualified"
-from = ["core.input_fifo.storage"]
+from = ["core.input_fifo.even_bank.storage", "core.input_fifo.odd_bank.storage"]
 reason = "FIFO words, written before the write pointer moves and read only once its synchronized copy shows them"
 
 [[crossing]]

@@ -13,6 +13,7 @@ $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bis
 ../../../rtl/sram_2048x64.sv
 ../../../rtl/sram_512x32.sv
 ../../../rtl/sram_256x16.sv
+../../../rtl/rc_fifo_bank.sv
 ../../../rtl/rc_fifo.sv
 ../../../rtl/wobble_loop.sv
 ../../../rtl/adip_demod.sv
