@@ -149,7 +149,9 @@ module altaya_wfd (
   (* keep *) sg13g2_IOPadIOVdd pad_iovdd_west_1 ();
   (* keep *) sg13g2_IOPadIOVss pad_iovss_west_1 ();
 
-  wfd_core core (
+  wfd_core #(
+    .CHANNEL_BITS (24)
+  ) core (
     .rc_clk      (rc_clk_core),
     .rc_data     (rc_data_core),
     .rc_wobble   (rc_wobble_core),

@@ -1,5 +1,7 @@
 // Core logic of the chip: clocks and resets, datapath, memory BIST and ring
-module wfd_core (
+module wfd_core #(
+  parameter int CHANNEL_BITS = 24
+) (
   input  logic        rc_clk,
   input  logic [11:0] rc_data,
   input  logic [7:0]  rc_wobble,
@@ -20,6 +22,13 @@ module wfd_core (
   output logic        ring_dout,
   output logic        ring_irq
 );
+
+  // One lane per 12-bit entry
+  localparam int LANES = CHANNEL_BITS / 12;
+
+  if (CHANNEL_BITS != 12 && CHANNEL_BITS != 24) begin : g_channel_bits_illegal
+    $error("wfd_core: CHANNEL_BITS must be 12 or 24");
+  end
 
   localparam logic [3:0]  COAST_DEFAULT     = 4'd3;
   localparam logic [15:0] NCO_INC_DEFAULT   = 16'd11397;
@@ -64,12 +73,12 @@ module wfd_core (
 
   // Read-channel FIFO
   logic fifo_overflow;
-  logic entry_valid;
-  logic [11:0] entry_bits;
-  logic [7:0] entry_wobble;
+  logic [LANES-1:0] entry_valid;
+  logic [LANES-1:0][11:0] entry_bits;
+  logic [LANES-1:0][7:0] entry_wobble;
   logic fifo_running;
 
-  rc_fifo input_fifo (
+  rc_fifo #(.LANES(LANES)) input_fifo (
     .rc_clk       (rc_clk_int),
     .rc_rst_n     (rc_rst_n),
     .rc_flush     (rc_flush),
@@ -89,13 +98,13 @@ module wfd_core (
   logic [3:0] cfg_coast;
   logic [15:0] cfg_nco_inc;
   logic [7:0] cfg_loop_gain;
-  logic wob_valid;
-  logic wob_wrap;
-  logic [15:0] wob_inphase;
-  logic [15:0] wob_harmonic;
+  logic [LANES-1:0] wob_valid;
+  logic [LANES-1:0] wob_wrap;
+  logic [LANES-1:0][15:0] wob_inphase;
+  logic [LANES-1:0][15:0] wob_harmonic;
   logic wobble_locked;
 
-  wobble_loop wobble (
+  wobble_loop #(.LANES(LANES)) wobble (
     .clk            (core_clk),
     .rst_n          (datapath_rst_n),
     .sample_valid   (entry_valid),
@@ -104,8 +113,6 @@ module wfd_core (
     .cfg_kp_shift   (cfg_loop_gain[3:0]),
     .cfg_ki_shift   (cfg_loop_gain[7:4]),
     .wob_valid      (wob_valid),
-    .wob_sample     (),
-    .wob_phase      (),
     .wob_wrap       (wob_wrap),
     .wob_inphase    (wob_inphase),
     .wob_harmonic   (wob_harmonic),
@@ -120,7 +127,7 @@ module wfd_core (
   logic [23:0] adip_word_address;
   logic [7:0] adip_word_count;
 
-  adip_demod demod (
+  adip_demod #(.LANES(LANES)) demod (
     .clk             (core_clk),
     .rst_n           (datapath_rst_n),
     .wob_valid       (wob_valid),
@@ -145,13 +152,13 @@ module wfd_core (
   );
 
   // Frame sync and 17PP
-  logic stream_valid;
-  logic [11:0] stream_bits;
-  logic sync_hit;
-  logic [3:0] sync_alignment;
-  logic [5:0] sync_id;
+  logic [LANES-1:0] stream_valid;
+  logic [LANES-1:0][11:0] stream_bits;
+  logic [LANES-1:0] sync_hit;
+  logic [LANES-1:0][3:0] sync_alignment;
+  logic [LANES-1:0][5:0] sync_id;
 
-  sync_search search (
+  sync_search #(.LANES(LANES)) search (
     .core_clk       (core_clk),
     .datapath_rst_n (datapath_rst_n),
     .entry_valid    (entry_valid),
@@ -163,16 +170,16 @@ module wfd_core (
     .sync_id        (sync_id)
   );
 
-  logic mark_valid;
-  logic [11:0] mark_bits;
-  logic mark_start;
-  logic mark_lost;
-  logic [3:0] mark_alignment;
-  logic mark_coasted;
-  logic [4:0] mark_frame_number;
-  logic mark_frame_number_valid;
+  logic [LANES-1:0] mark_valid;
+  logic [LANES-1:0][11:0] mark_bits;
+  logic [LANES-1:0] mark_start;
+  logic [LANES-1:0] mark_lost;
+  logic [LANES-1:0][3:0] mark_alignment;
+  logic [LANES-1:0] mark_coasted;
+  logic [LANES-1:0][4:0] mark_frame_number;
+  logic [LANES-1:0] mark_frame_number_valid;
 
-  flywheel frame_timing (
+  flywheel #(.LANES(LANES)) frame_timing (
     .core_clk                (core_clk),
     .datapath_rst_n          (datapath_rst_n),
     .cfg_coast               (cfg_coast),
@@ -378,7 +385,7 @@ module wfd_core (
   logic [31:0] accepted_count;
   logic adip_word_seen;
 
-  entry_counters counters (
+  entry_counters #(.LANES(LANES)) counters (
     .clk             (core_clk),
     .rst_n           (datapath_rst_n),
     .entry_valid     (entry_valid),
