@@ -70,7 +70,7 @@ SIGNOFF_EXTRA += check-ir check-em check-skew
 .PHONY: rtl-lint cases synth eqcheck eqcheck-placed early early-synth check-floorplan check-placed bench mutants ci \
         signoff clean
 
-# RTL lint. Only findings in our own files count. The pads' supply pins are waived, because the RTL
+# RTL lint, of the chip at 24 channel bits and of the core at 12. Only findings in our own files count. The pads' supply pins are waived, because the RTL
 # leaves them to the layout's global connections. SYNCASYNCNET is off because STATUS reports the
 # domain resets as data, and PINCONNECTEMPTY because unused outputs are left open by name.
 rtl-lint:
@@ -82,7 +82,10 @@ rtl-lint:
 	verilator --lint-only --timing -Wall -Wno-fatal -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
 	    -Wno-SYNCASYNCNET -Wno-PINCONNECTEMPTY --top-module $(TOP) $(BUILD)/lint/waivers.vlt \
 	    $(addprefix -v ,$(KIT_MODELS)) $(RTL_FILES) 2>&1 | tee $(BUILD)/lint/lint.log
-	! grep -E '^%Error|^%Warning-[A-Z0-9_]+: rtl/' $(BUILD)/lint/lint.log
+	verilator --lint-only --timing -Wall -Wno-fatal -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
+	    -Wno-SYNCASYNCNET -Wno-PINCONNECTEMPTY --top-module wfd_core -GCHANNEL_BITS=12 \
+	    $(addprefix -v ,$(KIT_MODELS)) $(RTL_FILES) 2>&1 | tee $(BUILD)/lint/lint_12.log
+	! grep -E '^%Error|^%Warning-[A-Z0-9_]+: rtl/' $(BUILD)/lint/lint.log $(BUILD)/lint/lint_12.log
 
 # Test inputs from the reference model
 cases:
