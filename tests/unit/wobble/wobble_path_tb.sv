@@ -1,23 +1,23 @@
 // Unit testbench of the wobble path: loop, demodulator and word assembler on generated ADIP words
 `timescale 1ns/1ps
 
-module wobble_path_tb;
+module wobble_path_tb #(
+  parameter int LANES = 2
+);
 
   localparam real PI = 3.14159265358979;
   localparam int  WORD_UNITS = 83;
 
-  logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        sample_valid = 1'b0;
-  logic [7:0]  sample = '0;
+  logic                   clk = 1'b0;
+  logic                   rst_n = 1'b0;
+  logic [LANES-1:0]       sample_valid = '0;
+  logic [LANES-1:0][7:0]  sample = '0;
 
-  logic               wob_valid;
-  logic signed [7:0]  wob_sample;
-  logic [15:0]        wob_phase;
-  logic               wob_wrap;
-  logic signed [15:0] wob_inphase;
-  logic signed [15:0] wob_harmonic;
-  logic               wobble_locked;
+  logic [LANES-1:0]       wob_valid;
+  logic [LANES-1:0]       wob_wrap;
+  logic [LANES-1:0][15:0] wob_inphase;
+  logic [LANES-1:0][15:0] wob_harmonic;
+  logic                   wobble_locked;
   logic               wobble_valid;
   logic               wobble_msk;
   logic signed [15:0] wobble_harmonic;
@@ -26,7 +26,7 @@ module wobble_path_tb;
   logic [23:0]        adip_word_address;
   logic [7:0]         adip_word_count;
 
-  wobble_loop u_loop (
+  wobble_loop #(.LANES(LANES)) u_loop (
     .clk           (clk),
     .rst_n         (rst_n),
     .sample_valid  (sample_valid),
@@ -35,15 +35,13 @@ module wobble_path_tb;
     .cfg_kp_shift  (4'd5),
     .cfg_ki_shift  (4'd5),
     .wob_valid     (wob_valid),
-    .wob_sample    (wob_sample),
-    .wob_phase     (wob_phase),
     .wob_wrap      (wob_wrap),
     .wob_inphase   (wob_inphase),
     .wob_harmonic  (wob_harmonic),
     .wobble_locked (wobble_locked)
   );
 
-  adip_demod u_demod (
+  adip_demod #(.LANES(LANES)) u_demod (
     .clk             (clk),
     .rst_n           (rst_n),
     .wob_valid       (wob_valid),
@@ -68,6 +66,42 @@ module wobble_path_tb;
   );
 
   always #5.714 clk = ~clk;
+
+  // Two more loops for the latency check, fed alike but for one sample
+  logic                   probe_rst_n = 1'b0;
+  logic [LANES-1:0]       probe_valid = '0;
+  logic [LANES-1:0][7:0]  probe_sample = '0;
+  logic [LANES-1:0][7:0]  probe_changed = '0;
+
+  wobble_loop #(.LANES(LANES)) u_probe (
+    .clk           (clk),
+    .rst_n         (probe_rst_n),
+    .sample_valid  (probe_valid),
+    .sample        (probe_sample),
+    .cfg_nco_inc   (16'd11397),
+    .cfg_kp_shift  (4'd5),
+    .cfg_ki_shift  (4'd5),
+    .wob_valid     (),
+    .wob_wrap      (),
+    .wob_inphase   (),
+    .wob_harmonic  (),
+    .wobble_locked ()
+  );
+
+  wobble_loop #(.LANES(LANES)) u_probe_changed (
+    .clk           (clk),
+    .rst_n         (probe_rst_n),
+    .sample_valid  (probe_valid),
+    .sample        (probe_changed),
+    .cfg_nco_inc   (16'd11397),
+    .cfg_kp_shift  (4'd5),
+    .cfg_ki_shift  (4'd5),
+    .wob_valid     (),
+    .wob_wrap      (),
+    .wob_inphase   (),
+    .wob_harmonic  (),
+    .wobble_locked ()
+  );
 
   // Options
   int unsigned seed = 1;
@@ -149,18 +183,52 @@ module wobble_path_tb;
   // Generator: one sample per 12 channel bits, 69 channel bits per wobble
   logic [23:0] sent [$];
   logic [23:0] start_address;
+  logic [7:0]  pending [$];
 
   task automatic send_sample(input real value);
     automatic int code = $rtoi(value + (value < 0.0 ? -0.5 : 0.5));
     if (code > 127) code = 127;
     if (code < -128) code = -128;
-    while ($urandom % 4 == 0) begin
-      @(posedge clk);
-      sample_valid <= 1'b0;
+    pending.push_back(8'(code));
+  endtask
+
+  // Lanes: a quarter of the cycles empty, the rest singles, pairs and bursts of pairs
+  int burst_left = 0;
+  int pair_cycles = 0;
+
+  task automatic drive_samples();
+    while (pending.size() > 0) begin
+      int take;
+      @(negedge clk);
+      if (burst_left > 0) begin
+        take = LANES;
+        burst_left--;
+      end else begin
+        case ($urandom % 8)
+          0, 1:    take = 0;
+          2, 3, 4: take = 1;
+          5, 6:    take = LANES;
+          default: begin
+            take = LANES;
+            burst_left = 4 + $urandom % 20;
+          end
+        endcase
+      end
+      if (take > pending.size()) begin
+        take = pending.size();
+      end
+      if (take == 2) begin
+        pair_cycles++;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        sample_valid[lane] <= lane < take;
+        if (lane < take) begin
+          sample[lane] <= pending.pop_front();
+        end
+      end
     end
-    @(posedge clk);
-    sample_valid <= 1'b1;
-    sample <= 8'(code);
+    @(negedge clk);
+    sample_valid <= '0;
   endtask
 
   task automatic generate_words();
@@ -190,6 +258,62 @@ module wobble_path_tb;
     end
   endtask
 
+  // Latency of one lane: the phases of the two probe loops must part at the fourth clock edge after the
+  // changed sample left the FIFO, which is the edge that stores stage 4. A trial whose cosine is zero
+  // changes no product and is repeated. Inputs change on the falling edge, as a register's output would
+  // settle, because Verilator may let the loop see a value driven on the rising edge at that same edge.
+  task automatic check_latency(input int lane);
+    bit checked = 1'b0;
+    for (int trial = 0; trial < 10 && !checked; trial++) begin
+      logic [LANES-1:0][7:0] same;
+      bit products_differ;
+      @(negedge clk);
+      probe_valid <= '0;
+      probe_rst_n <= 1'b0;
+      repeat (3) @(negedge clk);
+      probe_rst_n <= 1'b1;
+      for (int cycle = 0; cycle < 30 + $urandom % 10; cycle++) begin
+        @(negedge clk);
+        same = {LANES{8'($urandom)}};
+        probe_valid <= '1;
+        probe_sample <= same;
+        probe_changed <= same;
+      end
+
+      @(negedge clk);
+      same = {LANES{8'($urandom)}};
+      probe_sample <= same;
+      same[lane] = same[lane] ^ 8'h80;
+      probe_changed <= same;
+
+      for (int edge_count = 0; edge_count < 6; edge_count++) begin
+        @(negedge clk);
+        same = {LANES{8'($urandom)}};
+        probe_sample <= same;
+        probe_changed <= same;
+        if (edge_count == 1) begin
+          products_differ = u_probe.s2_product[lane] != u_probe_changed.s2_product[lane];
+        end
+        if (edge_count < 3 && u_probe.phase != u_probe_changed.phase) begin
+          $error("lane %0d: phase changed %0d edges after the sample", lane, edge_count + 1);
+          errors++;
+        end
+        if (edge_count == 3 && products_differ) begin
+          checked = 1'b1;
+          if (u_probe.phase == u_probe_changed.phase) begin
+            $error("lane %0d: the correction missed the fourth edge", lane);
+            errors++;
+          end
+        end
+      end
+    end
+    if (!checked) begin
+      $error("lane %0d: no latency trial changed a product", lane);
+      errors++;
+    end
+    probe_valid <= '0;
+  endtask
+
   // Checks
   int decoded = 0;
   int skipped = 0;
@@ -217,8 +341,10 @@ module wobble_path_tb;
   int samples = 0;
 
   always @(posedge clk) begin
-    if (sample_valid) begin
-      samples++;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (sample_valid[lane]) begin
+        samples++;
+      end
     end
     if (wobble_locked && lock_sample < 0) begin
       lock_sample = samples;
@@ -236,13 +362,18 @@ module wobble_path_tb;
     void'($urandom(seed));
     start_address = 24'h01f000 + 24'($urandom % 4096);
 
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_latency(lane);
+    end
+
+    generate_words();
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
-    generate_words();
+    drive_samples();
     repeat (20) @(posedge clk);
 
-    $display("noise %0.1f drift %0.3f slip every %0d units: %0d words decoded, %0d skipped, lock after %0d samples",
-             noise, drift, slip_every, decoded, skipped + sent.size(), lock_sample);
+    $display("LANES %0d, %0d pair cycles, noise %0.1f drift %0.3f slip every %0d units: %0d words decoded, %0d skipped, lock after %0d samples",
+             LANES, pair_cycles, noise, drift, slip_every, decoded, skipped + sent.size(), lock_sample);
     if (decoded < min_words || adip_word_count != 8'(decoded) || !wobble_locked) begin
       $error("too few words decoded or no lock");
       errors++;
