@@ -112,7 +112,7 @@ module ring_tb;
     .hold_clusters_dropped, .hold_illegal_runs, .hold_offered_count, .hold_accepted_count
   );
 
-  entry_counters counters (
+  entry_counters #(.LANES(1)) counters (
     .clk (core_clk), .rst_n (datapath_rst_n), .entry_valid, .entry_accepted (entry_valid),
     .adip_word_valid (1'b0), .offered_count, .accepted_count, .adip_word_seen
   );
