@@ -291,8 +291,8 @@ the usual response.
      - OFFERED_HI
      - ro
      - 0
-     - [31:16] of the count of core cycles in which the FIFO offered an
-       entry
+     - [31:16] of the count of entries that the FIFO offered, up to two a
+       core cycle
    * - 0x0F
      - OFFERED_LO
      - ro

@@ -21,16 +21,24 @@ Design level and units
 ----------------------
 
 The chip is one level, ``altaya_wfd``, laid out flat. It holds the pad ring
-and the core logic ``wfd_core``. One core cycle carries ``CHANNEL_BITS`` (12)
-channel bits, which is one byte of 17PP.
+and the core logic ``wfd_core``. One core cycle carries up to
+``CHANNEL_BITS`` (24) channel bits as two 12-bit entries, which we call lanes.
+``wfd_core`` takes 12 or 24 and refuses any other value at elaboration, and
+each datapath unit gets ``LANES = CHANNEL_BITS / 12``. Lane 0 always holds the
+older entry, and lane 1 is only valid in a cycle in which lane 0 is valid.
+Where a unit keeps state from entry to entry, lane 1 sees that state as lane 0
+left it in the same cycle, so a pair gives exactly what two single entries
+give.
+
+At 24 bits and 87.5 MHz the core can decode 2.1 Gbit/s. A read channel at
+66 MHz delivers 792 Mbit/s, so the core keeps pace down to a core clock of
+about 33 MHz. At the rated clocks the FIFO offers mostly single entries, and
+lane 1 carries data only when the core has fallen behind, for example after a
+stretch on a slow core clock.
 
 The first synthesis at 12 bits gave 15,432 logic cells (3,654 registers),
-against the 32,000 that the requirements estimate. The units that would
-double at 24 bits (sync search, flywheel, 17PP decoder and row splitter) hold
-about 3,300 of them, so 24 bits would give about 18,700. Neither value lands
-near 32,000, so the planned size is corrected to the count at 12 and
-``CHANNEL_BITS`` stays at 12. Going to 24 would add logic that the 12-bit
-input can't feed, only to come nearer an estimate.
+against the 32,000 that the requirements estimate, and the planned size was
+corrected to that count.
 
 .. list-table::
    :header-rows: 1
@@ -40,14 +48,17 @@ input can't feed, only to come nearer an estimate.
      - function
    * - ``rc_fifo``
      - rc_clk to core_clk
-     - 16-entry FIFO of {12 channel bits, wobble sample}, Gray pointers,
-       reset handshake between its sides, sticky overflow flag
+     - 16-entry FIFO of {12 channel bits, wobble sample} in two banks
+       (``rc_fifo_bank``), Gray pointers per bank, one or two entries a
+       cycle, reset handshake between its sides, sticky overflow flag
    * - ``wobble_loop``
      - core
-     - NCO, sine and cosine lookup, mixer, PI loop filter, lock detector
+     - NCO, sine and cosine lookup and mixers per lane, PI loop filter, lock
+       detector
    * - ``adip_demod``
      - core
-     - MSK and saw-tooth (HMW) correlators per wobble
+     - MSK and saw-tooth (HMW) correlators per wobble, up to two samples a
+       cycle
    * - ``adip_assembler``
      - core
      - ADIP unit sync, unit classification, word assembly with slip
@@ -99,10 +110,21 @@ latest. Channel bits are NRZI: a 1 on the disc side is a change of level.
 ``rc_wobble`` is a signed two's-complement sample taken once per read-channel
 clock, so one sample every 12 channel bits.
 
-The FIFO registers both buses on rc_clk and writes them as one 20-bit entry.
-Its read side in the core offers one entry a cycle whenever its synchronized
-write pointer is ahead of its read pointer. The core takes every entry that is
-offered, so the decoder never stalls. An entry that finds the FIFO full is
+The FIFO registers both buses on rc_clk and writes them as one 20-bit entry,
+in turn into an even and an odd bank of eight. Each bank has its own Gray
+write and read pointer, and each pointer crosses through its own two-flop
+synchronizer. The read side takes the next entry as soon as that bank's
+synchronized write pointer shows it, and with two lanes also the entry after
+it from the other bank. It never waits for a pair. A lone entry comes from
+whichever bank is next, and a pair takes one entry from each bank, so no
+pointer moves by more than one Gray code a clock. With a 40 MHz core against
+a 66 MHz read channel, for example, the read side takes a pair in about two
+cycles of three.
+
+The second entry is only taken behind the first. Should the other bank's
+pointer arrive a cycle before the next bank's, its entry waits, so the order
+holds whatever the synchronizers resolve. The core takes every entry that is
+offered, so the decoder never stalls. An entry that finds its bank full is
 dropped and sets the sticky overflow flag.
 
 FIFO reset handshake
@@ -116,9 +138,9 @@ side of the FIFO as a synchronous flush.
 * A side in ``RUN`` goes to ``STOPPED`` when it is flushed or when the other
   side's ready flag falls.
 * In ``STOPPED`` (ready low) a side waits until the other side's ready is low,
-  then clears its own pointer. It then waits until it is no longer flushed and
-  the other side's synchronized pointer is zero, and goes to ``ARMED`` (ready
-  high).
+  then clears its own pointers in both banks. It then waits until it is no
+  longer flushed and the other side's synchronized pointers are both zero, and
+  goes to ``ARMED`` (ready high).
 * In ``ARMED`` it goes to ``RUN`` when the other side's ready is high, and
   back to ``STOPPED`` if it is flushed.
 * The read side stays in ``STOPPED`` for at least 63 core cycles. A read
@@ -257,12 +279,14 @@ Wobble and ADIP
 
 One wobble is 69 channel bits, so 5.75 samples. ``wobble_loop`` keeps a 16-bit
 phase accumulator. Its nominal step is ``NCO_INC`` (11397, which is 65536 x
-12 / 69). The loop is exactly four register stages from the FIFO output to
-the NCO update: the sample and the cosine of the current phase are registered
-(stage 1), multiplied (stage 2), scaled into the proportional term and the
-integrator (stage 3), and summed into the correction that the phase register
-adds with the nominal step (stage 4). An assertion in the unit holds this
-latency. The detailed arithmetic is in the unit description of the wobble
+12 / 69), and it advances by one step for each sample, so by two for a pair.
+Lane 1 looks up its tables at the phase plus one step. The loop is exactly
+four register stages from the FIFO output to the NCO update for both lanes:
+the sample and the cosine of its phase are registered (stage 1), multiplied
+(stage 2), summed over the lanes and scaled into the proportional term and
+the integrator (stage 3), and summed into the correction that the phase
+register adds with the nominal steps (stage 4). Assertions in the unit hold
+this latency. The detailed arithmetic is in the unit description of the wobble
 loop (``wobble.rst``).
 
 ADIP units are 56 wobbles, two recording frames. The demodulator correlates
