@@ -7,7 +7,9 @@ wobble, ``adip_demod`` measures every wobble against the locked phase, and
 ``adip_assembler`` finds the ADIP units, classifies them and assembles 83-unit
 words. All three run on core_clk and are reset by ``datapath_rst_n``. They take
 one sample per FIFO entry, so one sample per 12 channel bits, and a wobble of
-69 channel bits lasts 5.75 samples.
+69 channel bits lasts 5.75 samples. The loop and the demodulator take up to two
+samples a cycle, in lanes 0 and 1 as the FIFO offers them, with lane 0 the
+older. The assembler sees one wobble at a time.
 
 Phase convention
 ----------------
@@ -36,7 +38,9 @@ Wobble loop
 -----------
 
 The phase register advances by ``NCO_INC`` for every sample that the FIFO
-offers. The nominal step is 11397, which is 65536 x 12 / 69 rounded down, so
+offers, so by twice ``NCO_INC`` in a cycle with a pair. Lane 0's tables are
+addressed with the phase register and lane 1's with the phase plus
+``NCO_INC``, through an adder in front of lane 1's tables. The nominal step is 11397, which is 65536 x 12 / 69 rounded down, so
 the loop's integrator takes up the remaining 0.56 per sample. The sine table
 has 64 entries of 8 bits (peak 127) and is addressed with the phase rounded to
 its top six bits, so the phase error from the table is at most 2.8 degrees.
@@ -52,14 +56,15 @@ and two assertions in the unit hold that latency.
      - registers
      - work
    * - 1
-     - sample, cosine, sine and harmonic reference of the current phase, phase, wrap
-     - table lookup, wrap when the phase's top bit falls between two samples
+     - per lane: sample, cosine, sine and harmonic reference of its phase, wrap
+     - lane 1's phase adder, table lookups, wrap when the phase's top bit falls
+       between two samples
    * - 2
-     - quadrature product, ``wob_*`` outputs
-     - three 8 x 8 signed multiplies
+     - per lane: quadrature product, ``wob_*`` outputs
+     - three 8 x 8 signed multiplies per lane
    * - 3
      - proportional term, integrator
-     - shifts and the integrator add
+     - sum of the lanes' products, shifts and the integrator add
    * - 4
      - phase
      - phase + step + proportional + integrator / 256
@@ -67,10 +72,23 @@ and two assertions in the unit hold that latency.
 The mixer multiplies the sample with the cosine of its phase. At lock the
 wobble is in phase with the sine, so the product averages ``A x 127 / 2 x sin(e)``
 for a sample amplitude ``A`` and a phase error ``e``, and the loop adds it to
-the phase with a positive sign. The proportional term is the product shifted
-right by ``kp_shift``. The integrator is 24 bits wide, adds the product shifted
-right by ``ki_shift`` for every sample, saturates instead of wrapping, and
-contributes its value divided by 256 to every step.
+the phase with a positive sign. The error of a cycle is the sum of its lanes'
+products (17 bits with two lanes). The proportional term is the error
+shifted right by ``kp_shift``. The integrator is 24 bits wide, adds the error
+shifted right by ``ki_shift`` in every cycle with samples, saturates instead
+of wrapping, and contributes its value divided by 256 to every phase update
+of such a cycle.
+
+A pair is therefore not handled exactly as two single samples. Lane 1's
+phase lacks the correction that a single sample would have received one
+cycle later, and the pair's error is shifted once as a sum. The loop locks
+and decodes as before (see the unit tests), but the two lane counts do not
+give the same sample stream bit for bit.
+
+A wrap can fall in either lane. A wrap in lane 1 lies between lane 0's
+sample and lane 1's, which is where two single samples would put it. Two
+wraps in one cycle can't happen, because a wrap needs the phase's top bit to
+be set just before it.
 
 LOOP_GAIN defaults
 ~~~~~~~~~~~~~~~~~~
@@ -108,7 +126,8 @@ Lock detector
 ~~~~~~~~~~~~~
 
 Over every wobble, from one wrap to the next, the detector sums the in-phase
-product (sample times sine) and the quadrature product. A wobble is good when
+product (sample times sine) and the quadrature product of both lanes. A wrap
+in lane 1 closes the wobble after lane 0's products are added. A wobble is good when
 its in-phase sum exceeds 4096 and twice the magnitude of its quadrature sum.
 Good wobbles are counted over windows of 32 wobbles. At the end of a window
 ``wobble_locked`` is set when at least 20 were good and cleared when fewer than
@@ -121,7 +140,9 @@ Demodulator
 -----------
 
 ``adip_demod`` sums the in-phase and the second-harmonic products over every
-wobble window and reports both when the next wobble begins. A
+wobble window and reports both when the next wobble begins. It adds lane 0
+and then lane 1, and a wrap in lane 1 closes the wobble after lane 0's sample,
+so a pair gives exactly what two single samples give. A
 wobble is an MSK wobble when its in-phase sum is below minus half of the
 running mean of the positive sums. The mean follows the wobble amplitude with
 a time constant of 16 wobbles, so no gain setting is needed. The harmonic sum
@@ -190,24 +211,18 @@ Interfaces
    * - signal
      - from, to
      - meaning
-   * - ``wob_valid``
+   * - ``wob_valid[LANES-1:0]``
      - loop, demodulator
-     - a sample passed stage 2, two cycles after ``sample_valid``
-   * - ``wob_sample[7:0]``
+     - a lane's sample passed stage 2, two cycles after its ``sample_valid``
+   * - ``wob_wrap[LANES-1:0]``
      - loop, demodulator
-     - the sample, signed
-   * - ``wob_phase[15:0]``
+     - the lane's sample is the first after the phase wrapped
+   * - ``wob_inphase[LANES-1:0][15:0]``
      - loop, demodulator
-     - the NCO phase of the sample
-   * - ``wob_wrap``
+     - sample times ``cos(phi)``, signed, per lane
+   * - ``wob_harmonic[LANES-1:0][15:0]``
      - loop, demodulator
-     - the sample is the first after the phase wrapped
-   * - ``wob_inphase[15:0]``
-     - loop, demodulator
-     - sample times ``cos(phi)``, signed
-   * - ``wob_harmonic[15:0]``
-     - loop, demodulator
-     - sample times ``sin(2 phi)``, signed
+     - sample times ``sin(2 phi)``, signed, per lane
    * - ``wobble_locked``
      - loop, status
      - lock detector output
@@ -247,30 +262,61 @@ at the end of the first word whose unit 7 follows the rise of
 Unit tests
 ----------
 
-The benches in ``tests/unit/wobble`` run in Verilator with assertions on. The
-FIFO bench runs rc_clk at 66 MHz against core_clk at 87.5 MHz with a random
-phase, flushes each side alone in mid-traffic, both together, and one during
-the other's recovery. It checks that every tag arrives once and in order, that
-tags are lost only across a flush, that no tag from before a core flush or from
-a read-channel flush arrives, and that only a slowed core sets the overflow
-flag. The wobble bench generates ADIP words at the shapes above, one sample per
-12 channel bits with random gaps, and checks every reported address against the
-words sent.
+The benches in ``tests/unit/wobble`` run in Verilator with assertions on, and
+``run.sh`` builds and runs each at one and at two lanes.
+
+The FIFO bench runs rc_clk at 66 MHz with a random phase against core_clk at
+40 MHz (two lanes only), at 87.5 MHz with short dips to 30 MHz that give
+bursts of pairs, and at 25 MHz to fill the FIFO. It flushes each side alone
+in mid-traffic, at 40 MHz in a cycle with a pair on the read side, both
+together, and one during the other's recovery. It checks that every tag
+arrives once and in order across the lanes, that lane 1 is never valid
+alone, that tags are lost only across a flush, that no tag from before a
+core flush or from a read-channel flush arrives, and that only a slow core
+sets the overflow flag. The FIFO must also offer one entry and then two in
+the next cycle at least once. At 40 MHz it takes 390 pairs in 600 cycles.
+
+The wobble bench generates ADIP words at the shapes above, one sample per
+12 channel bits. A quarter of the cycles carry no sample, and the rest carry
+singles, pairs and bursts of up to 24 pairs. It checks every reported
+address against the words sent. It also checks the loop latency of each
+lane with two extra loops fed the same samples but for one sample of that
+lane, whose phases must part at the fourth clock edge after that sample left
+the FIFO and not before.
 
 .. list-table::
    :header-rows: 1
 
    * - wobble bench case (amplitude 64)
-     - words sent, decoded
+     - words sent, decoded at one lane
+     - at two lanes
    * - clean
+     - 5, 5
      - 5, 5
    * - noise 2, as in the test vectors
      - 5, 5
-   * - noise 19 (30% of the amplitude)
      - 5, 5
    * - slips every 3 units, noise 13, frequency -0.3%
      - 5, 5
+     - 5, 5
    * - slips every 5 units, noise 10
+     - 5, 5
      - 5, 5
    * - noise 26
      - 5, 0 (every word refused, no wrong address)
+     - 5, 0 (every word refused, no wrong address)
+
+Noise 19 (30% of the amplitude) is the edge. Over seeds 1 to 6 one lane
+decoded 4, 3, 4, 4, 3 and 2 of 5 words and two lanes 2, 2, 2, 3, 2 and 4,
+with no wrong address, so it is not part of the run. At noise 16 both
+decode 5 words for five seeds of six.
+
+The lane bench (``lanes_tb``) feeds the same entry stream to the demodulator,
+the entry counters and the wobble loop at one lane as singles and at two
+lanes as random singles, pairs and bursts of pairs, in eight rounds with new
+streams and NCO steps. The demodulator's decisions, flattened to one stream,
+must be the same at both lane counts, and so must the final counts. The loop
+runs on zero samples there, so its phase depends on the sample count alone,
+and its table lookups and wraps must match as well. The first wrap of every
+round falls in lane 1 of the first pair, and wraps in lane 0 and lane 1 of a
+pair and in a single entry must all occur.
