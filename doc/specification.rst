@@ -105,18 +105,22 @@ latest. Channel bits are NRZI: a 1 on the disc side is a change of level.
 ``rc_wobble`` is a signed two's-complement sample taken once per read-channel
 clock, so one sample every 12 channel bits.
 
-The FIFO registers both buses on rc_clk and writes them as one 20-bit entry.
-It holds 16 entries in an even and an odd bank of eight, and the write side
-fills the banks in turn. Each bank has its own Gray write and read pointers,
-each crossing through its own two-flop synchronizer. Its read side in the
-core offers, each cycle, every entry that its synchronized pointers show, up
-to two, and never waits for a pair. Two entries taken in one cycle come one
-from each bank, so every pointer that crosses a domain moves by at most one
-code per clock. A read pointer of a single 16-entry array would move by two
-codes in such a cycle (00011 to 00110), and the write side's synchronizer
-could catch 00111 and overwrite an unread entry. The core takes every entry
-that is offered, so the decoder never stalls. An entry that finds the FIFO
-full is dropped and sets the sticky overflow flag.
+The FIFO registers both buses on rc_clk and writes them as one 20-bit entry,
+in turn into an even and an odd bank of eight. Each bank has its own Gray
+write and read pointer, and each pointer crosses through its own two-flop
+synchronizer. The read side takes the next entry as soon as that bank's
+synchronized write pointer shows it, and with two lanes also the entry after
+it from the other bank. It never waits for a pair. A lone entry comes from
+whichever bank is next, and a pair takes one entry from each bank, so no
+pointer moves by more than one Gray code a clock. With a 40 MHz core against
+a 66 MHz read channel, for example, the read side takes a pair in about two
+cycles of three.
+
+The second entry is only taken behind the first. Should the other bank's
+pointer arrive a cycle before the next bank's, its entry waits, so the order
+holds whatever the synchronizers resolve. The core takes every entry that is
+offered, so the decoder never stalls. An entry that finds its bank full is
+dropped and sets the sticky overflow flag.
 
 Lanes
 ~~~~~
@@ -143,7 +147,9 @@ accepted, over the cycles in which the read side offered at least one entry,
 at the bench's core period. Only the sustained run at 87.5 MHz prints it.
 
 Counters and tables count entries and bytes in stream order, lane 0 before
-lane 1. ``OFFERED`` and ``ACCEPTED`` add one for each valid lane,
+lane 1. ``ACCEPTED`` adds one for each valid lane, and ``OFFERED`` one for
+each cycle in which the read side offered at least one entry, as the
+throughput figure needs,
 ``ILLEGAL_RUNS`` adds one for each flagged byte of either lane, and a frame
 boundary, sync, row end (155 is odd, so rows end in either lane), segment
 end, write-word boundary, cluster boundary or wobble wrap may fall in either
@@ -170,9 +176,9 @@ side of the FIFO as a synchronous flush.
 * A side in ``RUN`` goes to ``STOPPED`` when it is flushed or when the other
   side's ready flag falls.
 * In ``STOPPED`` (ready low) a side waits until the other side's ready is low,
-  then clears its own pointer. It then waits until it is no longer flushed and
-  the other side's synchronized pointer is zero, and goes to ``ARMED`` (ready
-  high).
+  then clears its own pointers in both banks. It then waits until it is no
+  longer flushed and the other side's synchronized pointers are both zero, and
+  goes to ``ARMED`` (ready high).
 * In ``ARMED`` it goes to ``RUN`` when the other side's ready is high, and
   back to ``STOPPED`` if it is flushed.
 * The read side stays in ``STOPPED`` for at least 63 core cycles. A read
@@ -344,12 +350,14 @@ Wobble and ADIP
 
 One wobble is 69 channel bits, so 5.75 samples. ``wobble_loop`` keeps a 16-bit
 phase accumulator. Its nominal step is ``NCO_INC`` (11397, which is 65536 x
-12 / 69). The loop is exactly four register stages from the FIFO output to
-the NCO update: the sample and the cosine of the current phase are registered
-(stage 1), multiplied (stage 2), scaled into the proportional term and the
-integrator (stage 3), and summed into the correction that the phase register
-adds with the nominal step (stage 4). An assertion in the unit holds this
-latency. The detailed arithmetic is in the unit description of the wobble
+12 / 69), and it advances by one step for each sample, so by two for a pair.
+Lane 1 looks up its tables at the phase plus one step. The loop is exactly
+four register stages from the FIFO output to the NCO update for both lanes:
+the sample and the cosine of its phase are registered (stage 1), multiplied
+(stage 2), summed over the lanes and scaled into the proportional term and
+the integrator (stage 3), and summed into the correction that the phase
+register adds with the nominal steps (stage 4). Assertions in the unit hold
+this latency. The detailed arithmetic is in the unit description of the wobble
 loop (``wobble.rst``).
 
 ADIP units are 56 wobbles, two recording frames. The demodulator correlates
