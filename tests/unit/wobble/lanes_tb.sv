@@ -257,6 +257,9 @@ module lanes_tb;
         take = items.size() - next;
       end
       pair_valid <= take == 2 ? 2'b11 : take == 1 ? 2'b01 : 2'b00;
+      if (take > 0) begin
+        pair_cycles++;
+      end
       for (int lane = 0; lane < 2; lane++) begin
         pair_item[lane] <= lane < take ? items[next + lane] : item_t'($urandom);
       end
@@ -265,6 +268,8 @@ module lanes_tb;
     @(negedge clk);
     pair_valid <= '0;
   endtask
+
+  int pair_cycles;
 
   task automatic compare_streams(input string label, input int round,
                                  ref logic [32:0] single_stream [$], ref logic [32:0] pair_stream [$]);
@@ -304,6 +309,7 @@ module lanes_tb;
       single_lookups.delete();
       pair_lookups.delete();
       make_items();
+      pair_cycles = 0;
       repeat (3) @(negedge clk);
       rst_n <= 1'b1;
 
@@ -327,9 +333,10 @@ module lanes_tb;
       compare_streams("loop outputs", round, single_phases, pair_phases);
       compare_streams("loop lookups", round, single_lookups, pair_lookups);
 
-      if (single_offered != ITEMS || pair_offered != ITEMS) begin
-        $error("round %0d: offered %0d with one lane, %0d with two, %0d sent", round, single_offered,
-               pair_offered, ITEMS);
+      // OFFERED counts cycles with at least one entry
+      if (single_offered != ITEMS || pair_offered != pair_cycles) begin
+        $error("round %0d: offered %0d with one lane (%0d sent), %0d with two (%0d cycles)", round,
+               single_offered, ITEMS, pair_offered, pair_cycles);
         errors++;
       end
       if (single_accepted != pair_accepted || single_word_seen != pair_word_seen) begin
