@@ -83,9 +83,9 @@ rtl-lint:
 	    -Wno-SYNCASYNCNET -Wno-PINCONNECTEMPTY --top-module $(TOP) $(BUILD)/lint/waivers.vlt \
 	    $(addprefix -v ,$(KIT_MODELS)) $(RTL_FILES) 2>&1 | tee $(BUILD)/lint/lint.log
 	verilator --lint-only --timing -Wall -Wno-fatal -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
-	    -Wno-SYNCASYNCNET -Wno-PINCONNECTEMPTY --top-module wfd_core -GCHANNEL_BITS=12 \
+	    -Wno-SYNCASYNCNET -Wno-PINCONNECTEMPTY --top-module wfd_core -GCHANNEL_BITS=12 $(BUILD)/lint/waivers.vlt \
 	    $(addprefix -v ,$(KIT_MODELS)) $(RTL_FILES) 2>&1 | tee $(BUILD)/lint/lint_12.log
-	! grep -E '^%Error|^%Warning-[A-Z0-9_]+: rtl/' $(BUILD)/lint/lint.log $(BUILD)/lint/lint_12.log
+	! grep -h -E '^%Error|^%Warning-[A-Z0-9_]+: rtl/' $(BUILD)/lint/lint.log $(BUILD)/lint/lint_12.log
 
 # Test inputs from the reference model
 cases:
