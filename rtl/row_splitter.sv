@@ -1,62 +1,66 @@
-// The splitter takes the decoded rows one byte a cycle and hands their LDC
-// bytes, BIS bytes and four segment erasure flags to the cluster buffer with
-// the row number in the cluster. The row number is 31 x unit + frame, where
-// the unit comes from the address field in the BIS bytes of the first three
-// frames of every address unit and counts on by itself between two fields.
-// A cluster opens at the next true row 0 and closes after row 495, when the
-// row number steps back, or when the cluster number changes.
-module row_splitter (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        byte_valid,
-  input  logic [7:0]  byte_data,
-  input  logic [7:0]  byte_index,
-  input  logic        byte_bad,
-  input  logic [4:0]  frame_number,
-  input  logic        frame_number_valid,
-  input  logic        frame_coasted,
-  input  logic        frame_locked,
-  input  logic        frame_lost,
-  output logic        ldc_valid,
-  output logic [7:0]  ldc_data,
-  output logic [7:0]  ldc_column,
-  output logic [8:0]  row,
-  output logic        bis_valid,
-  output logic [23:0] bis_data,
-  output logic [2:0]  bis_erasure,
-  output logic        row_valid,
-  output logic [3:0]  row_erasure,
-  output logic        cluster_begin,
-  output logic        cluster_end,
-  output logic        cluster_aligned
+// The splitter takes the decoded rows, up to two bytes a cycle, and hands their
+// LDC bytes, BIS bytes and four segment erasure flags to the cluster buffer with
+// the row number in the cluster. The row number is 31 x unit + frame, where the
+// unit comes from the address field in the BIS bytes of the first three frames of
+// every address unit and counts on by itself between two fields. A cluster opens
+// at the next true row 0 and closes after row 495, when the row number steps back,
+// or when the cluster number changes. Row and cluster state pass from lane 0 to
+// lane 1 within the cycle, and the LDC bytes leave compacted, lane 0 first.
+module row_splitter #(
+  parameter int LANES = 2
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [LANES-1:0]      byte_valid,
+  input  logic [LANES-1:0][7:0] byte_data,
+  input  logic [LANES-1:0][7:0] byte_index,
+  input  logic [LANES-1:0]      byte_bad,
+  input  logic [LANES-1:0][4:0] frame_number,
+  input  logic [LANES-1:0]      frame_number_valid,
+  input  logic [LANES-1:0]      frame_coasted,
+  input  logic [LANES-1:0]      frame_locked,
+  input  logic [LANES-1:0]      frame_lost,
+  output logic [LANES-1:0]      ldc_valid,
+  output logic [LANES-1:0][7:0] ldc_data,
+  output logic [LANES-1:0][7:0] ldc_column,
+  output logic [LANES-1:0][8:0] row,
+  output logic [LANES-1:0]      bis_valid,
+  output logic [23:0]           bis_data,
+  output logic [2:0]            bis_erasure,
+  output logic [LANES-1:0]      row_valid,
+  output logic [3:0]            row_erasure,
+  output logic                  cluster_begin,
+  output logic                  cluster_end,
+  output logic                  cluster_aligned
 );
 
   localparam logic [7:0] BIS_INDEX_0 = 8'd38;
   localparam logic [7:0] BIS_INDEX_1 = 8'd77;
   localparam logic [7:0] BIS_INDEX_2 = 8'd116;
-  localparam logic [7:0] LAST_INDEX = 8'd154;
-  localparam logic [8:0] LAST_ROW = 9'd495;
+  localparam logic [7:0] LAST_INDEX  = 8'd154;
+  localparam logic [8:0] LAST_ROW    = 9'd495;
+  localparam int         LAST        = LANES - 1;
 
-  // Input register
-  logic       in_valid;
-  logic [7:0] in_data;
-  logic [7:0] in_index;
-  logic       in_bad;
-  logic [4:0] in_frame;
-  logic       in_frame_valid;
-  logic       in_coasted;
-  logic       in_lost;
+  // Input registers
+  logic [LANES-1:0]      in_valid;
+  logic [LANES-1:0][7:0] in_data;
+  logic [LANES-1:0][7:0] in_index;
+  logic [LANES-1:0]      in_bad;
+  logic [LANES-1:0][4:0] in_frame;
+  logic [LANES-1:0]      in_frame_valid;
+  logic [LANES-1:0]      in_coasted;
+  logic [LANES-1:0]      in_lost;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_valid       <= 1'b0;
+      in_valid       <= '0;
       in_data        <= '0;
       in_index       <= '0;
-      in_bad         <= 1'b0;
+      in_bad         <= '0;
       in_frame       <= '0;
-      in_frame_valid <= 1'b0;
-      in_coasted     <= 1'b0;
-      in_lost        <= 1'b0;
+      in_frame_valid <= '0;
+      in_coasted     <= '0;
+      in_lost        <= '0;
     end else begin
       in_valid       <= byte_valid;
       in_data        <= byte_data;
@@ -69,102 +73,240 @@ module row_splitter (
     end
   end
 
-  // Position in the row
-  logic       row_start;
-  logic       row_last;
-  logic       is_bis;
-  logic [1:0] segment;
-  logic [7:0] column;
-
-  assign row_start = in_valid && in_index == 8'd0;
-  assign row_last  = in_valid && in_index == LAST_INDEX;
-  assign is_bis    = in_index == BIS_INDEX_0 || in_index == BIS_INDEX_1 || in_index == BIS_INDEX_2;
+  // Position in the row, per lane
+  logic [LANES-1:0]      row_start;
+  logic [LANES-1:0]      row_last;
+  logic [LANES-1:0]      is_bis;
+  logic [LANES-1:0][1:0] segment;
+  logic [LANES-1:0][7:0] column;
+  logic [LANES-1:0][3:0] field_position;
+  logic [LANES-1:0]      field_byte;
+  logic [LANES-1:0]      field_last;
 
   // A BIS byte closes its segment, so segment s spans indices 39s to 39s+38.
   always_comb begin
-    if (in_index <= BIS_INDEX_0) begin
-      segment = 2'd0;
-    end else if (in_index <= BIS_INDEX_1) begin
-      segment = 2'd1;
-    end else if (in_index <= BIS_INDEX_2) begin
-      segment = 2'd2;
-    end else begin
-      segment = 2'd3;
+    for (int lane = 0; lane < LANES; lane++) begin
+      row_start[lane] = in_valid[lane] && in_index[lane] == 8'd0;
+      row_last[lane]  = in_valid[lane] && in_index[lane] == LAST_INDEX;
+      is_bis[lane]    = in_index[lane] == BIS_INDEX_0 || in_index[lane] == BIS_INDEX_1
+                        || in_index[lane] == BIS_INDEX_2;
+      if (in_index[lane] <= BIS_INDEX_0) begin
+        segment[lane] = 2'd0;
+      end else if (in_index[lane] <= BIS_INDEX_1) begin
+        segment[lane] = 2'd1;
+      end else if (in_index[lane] <= BIS_INDEX_2) begin
+        segment[lane] = 2'd2;
+      end else begin
+        segment[lane] = 2'd3;
+      end
+      column[lane]         = in_index[lane] - {6'd0, segment[lane]};
+      field_position[lane] = {in_frame[lane][1:0], 2'b00} - {2'b00, in_frame[lane][1:0]}
+                             + {2'b00, segment[lane]};
+      field_byte[lane]     = in_valid[lane] && is_bis[lane] && in_frame_valid[lane]
+                             && in_frame[lane] <= 5'd2;
+      field_last[lane]     = field_byte[lane] && in_frame[lane] == 5'd2 && in_index[lane] == BIS_INDEX_2
+                             && !in_bad[lane];
     end
   end
 
-  assign column = in_index - {6'd0, segment};
-
-  // Address unit tracking
+  // Row and cluster state
   logic        unit_known;
   logic [31:0] unit_number;
   logic [4:0]  last_frame;
-  logic        unit_advance;
-  logic [31:0] unit_next;
-  logic [8:0]  row_next;
-
-  assign unit_advance = unit_known && in_frame < last_frame;
-  assign unit_next    = unit_advance ? unit_number + 32'd1 : unit_number;
-  assign row_next     = {unit_next[3:0], 5'd0} - {5'd0, unit_next[3:0]} + {4'd0, in_frame};
-
-  // Address field collection
-  logic [31:0] field_number;
-  logic [3:0]  field_count;
-  logic [3:0]  field_position;
-  logic        field_clean;
-  logic        field_byte;
-  logic        field_done;
-
-  assign field_position = {in_frame[1:0], 2'b00} - {2'b00, in_frame[1:0]} + {2'b00, segment};
-  assign field_byte     = in_valid && is_bis && in_frame_valid && in_frame <= 5'd2;
-  assign field_done     = field_byte && in_frame == 5'd2 && in_index == BIS_INDEX_2
-                          && field_count == 4'd8 && field_clean && !in_bad;
-
-  // The unit number is taken only from a whole field of nine clean bytes
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      field_number <= '0;
-      field_count  <= '0;
-      field_clean  <= 1'b0;
-    end else if (in_lost) begin
-      field_count <= '0;
-      field_clean <= 1'b0;
-    end else if (field_byte) begin
-      if (field_position == 4'd0 || field_position == field_count) begin
-        field_count <= field_position + 4'd1;
-        field_clean <= (field_position == 4'd0 || field_clean) && !in_bad;
-      end else begin
-        field_count <= '0;
-        field_clean <= 1'b0;
-      end
-      if (field_position < 4'd4) begin
-        field_number <= {field_number[23:0], in_data};
-      end
-    end
-  end
-
-  // Cluster state
   logic        storing;
   logic [27:0] open_cluster;
   logic        row_usable;
   logic [8:0]  last_row;
   logic [3:0]  flags;
-  logic [3:0]  flags_next;
-  logic        start_placed;
-  logic        start_begin;
-  logic        start_wrap;
-  logic        storing_next;
-  logic        usable_now;
+  logic [31:0] field_number;
+  logic [3:0]  field_count;
+  logic        field_clean;
 
-  assign start_placed = unit_known && in_frame_valid;
-  assign start_begin  = start_placed && row_next == 9'd0;
-  assign start_wrap   = start_placed && storing && !start_begin && row_next < last_row;
-  assign storing_next = start_begin || (storing && !start_wrap);
-  assign usable_now   = row_start ? start_placed && storing_next : row_usable;
+  logic        unit_known_next;
+  logic [31:0] unit_number_next;
+  logic [4:0]  last_frame_next;
+  logic        storing_next;
+  logic [27:0] open_cluster_next;
+  logic        row_usable_next;
+  logic [8:0]  last_row_next;
+  logic [3:0]  flags_next;
+  logic [31:0] field_number_next;
+  logic [3:0]  field_count_next;
+  logic        field_clean_next;
+  logic [23:0] bis_data_next;
+
+  logic [LANES-1:0]      lane_ldc;
+  logic [LANES-1:0]      lane_row_end;
+  logic [LANES-1:0]      lane_begin;
+  logic [LANES-1:0]      lane_end;
+  logic [LANES-1:0][7:0] lane_data;
+  logic [LANES-1:0][7:0] lane_column;
+  logic [LANES-1:0][8:0] lane_row;
+  logic [LANES-1:0][3:0] lane_flags;
 
   always_comb begin
-    flags_next = row_start ? {4{in_coasted}} : flags;
-    flags_next[segment] = flags_next[segment] | in_bad;
+    logic        unit_advance;
+    logic [31:0] unit_next;
+    logic [8:0]  row_next;
+    logic        field_done;
+    logic        start_placed;
+    logic        start_begin;
+    logic        start_wrap;
+    logic        storing_after;
+    logic        usable_now;
+    logic [3:0]  row_flags;
+    logic [7:0]  data;
+    logic [7:0]  data_column;
+    logic [8:0]  row_number;
+
+    unit_known_next   = unit_known;
+    unit_number_next  = unit_number;
+    last_frame_next   = last_frame;
+    storing_next      = storing;
+    open_cluster_next = open_cluster;
+    row_usable_next   = row_usable;
+    last_row_next     = last_row;
+    flags_next        = flags;
+    field_number_next = field_number;
+    field_count_next  = field_count;
+    field_clean_next  = field_clean;
+    bis_data_next     = bis_data;
+    data              = ldc_data[LAST];
+    data_column       = ldc_column[LAST];
+    row_number        = row[LAST];
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      // Row start and address field, from the state that the lane finds
+      unit_advance  = unit_known_next && in_frame[lane] < last_frame_next;
+      unit_next     = unit_advance ? unit_number_next + 32'd1 : unit_number_next;
+      row_next      = {unit_next[3:0], 5'd0} - {5'd0, unit_next[3:0]} + {4'd0, in_frame[lane]};
+      field_done    = field_last[lane] && field_count_next == 4'd8 && field_clean_next;
+      start_placed  = unit_known_next && in_frame_valid[lane];
+      start_begin   = start_placed && row_next == 9'd0;
+      start_wrap    = start_placed && storing_next && !start_begin && row_next < last_row_next;
+      storing_after = start_begin || (storing_next && !start_wrap);
+      usable_now    = row_start[lane] ? start_placed && storing_after : row_usable_next;
+      row_flags     = row_start[lane] ? {4{in_coasted[lane]}} : flags_next;
+      row_flags[segment[lane]] = row_flags[segment[lane]] | in_bad[lane];
+
+      lane_ldc[lane]     = 1'b0;
+      lane_row_end[lane] = 1'b0;
+      lane_begin[lane]   = 1'b0;
+      lane_end[lane]     = 1'b0;
+      lane_flags[lane]   = row_flags;
+
+      // A lost frame abandons its row, its address field and the unit count
+      if (in_lost[lane]) begin
+        unit_known_next  = 1'b0;
+        row_usable_next  = 1'b0;
+        field_count_next = '0;
+        field_clean_next = 1'b0;
+
+      end else if (in_valid[lane]) begin
+        flags_next = row_flags;
+
+        // The unit number is taken only from a whole field of nine clean bytes
+        if (field_done) begin
+          unit_known_next  = 1'b1;
+          unit_number_next = field_number_next;
+          if (storing_next && field_number_next[31:4] != open_cluster_next) begin
+            lane_end[lane]  = 1'b1;
+            storing_next    = 1'b0;
+            row_usable_next = 1'b0;
+          end
+        end
+        if (field_byte[lane]) begin
+          if (field_position[lane] == 4'd0 || field_position[lane] == field_count_next) begin
+            field_clean_next = (field_position[lane] == 4'd0 || field_clean_next) && !in_bad[lane];
+            field_count_next = field_position[lane] + 4'd1;
+          end else begin
+            field_count_next = '0;
+            field_clean_next = 1'b0;
+          end
+          if (field_position[lane] < 4'd4) begin
+            field_number_next = {field_number_next[23:0], in_data[lane]};
+          end
+        end
+
+        // Row start, skipped when the frame number is unknown
+        if (row_start[lane]) begin
+          row_usable_next = start_placed && storing_after;
+        end
+        if (row_start[lane] && in_frame_valid[lane]) begin
+          last_frame_next  = in_frame[lane];
+          unit_number_next = unit_next;
+          row_number       = row_next;
+          if (start_begin) begin
+            lane_begin[lane]  = 1'b1;
+            lane_end[lane]    = storing_next;
+            open_cluster_next = unit_next[31:4];
+            last_row_next     = '0;
+          end
+          if (start_wrap) begin
+            lane_end[lane] = 1'b1;
+          end
+          storing_next = storing_after;
+        end
+
+        // Byte hand-over
+        lane_ldc[lane] = usable_now && !is_bis[lane];
+        data           = in_data[lane];
+        data_column    = column[lane];
+        if (is_bis[lane]) begin
+          bis_data_next = {in_data[lane], bis_data_next[23:8]};
+        end
+
+        // Row end, so that an abandoned row leaves its BIS bytes erased too
+        if (usable_now && row_last[lane]) begin
+          lane_row_end[lane] = 1'b1;
+          last_row_next      = row_number;
+          if (row_number == LAST_ROW) begin
+            lane_end[lane]  = 1'b1;
+            storing_next    = 1'b0;
+            row_usable_next = 1'b0;
+          end
+        end
+      end
+
+      lane_data[lane]   = data;
+      lane_column[lane] = data_column;
+      lane_row[lane]    = row_number;
+    end
+  end
+
+  // LDC bytes leave compacted. An output lane with no byte shows the state
+  // after the whole cycle, so the last lane always holds the current row. The
+  // row end travels with the row's last LDC byte (index 154, column 151).
+  logic [LANES-1:0]      out_ldc;
+  logic [LANES-1:0]      out_row_end;
+  logic [LANES-1:0][7:0] out_data;
+  logic [LANES-1:0][7:0] out_column;
+  logic [LANES-1:0][8:0] out_row;
+
+  // Written with constant indices only, because the equivalence and mutation
+  // front end mishandles a write to a variable index.
+  always_comb begin
+    int taken;
+    for (int slot = 0; slot < LANES; slot++) begin
+      out_ldc[slot]     = 1'b0;
+      out_row_end[slot] = 1'b0;
+      out_data[slot]    = lane_data[LAST];
+      out_column[slot]  = lane_column[LAST];
+      out_row[slot]     = lane_row[LAST];
+      taken             = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_ldc[lane] && taken == slot) begin
+          out_ldc[slot]     = 1'b1;
+          out_row_end[slot] = lane_row_end[lane];
+          out_data[slot]    = lane_data[lane];
+          out_column[slot]  = lane_column[lane];
+          out_row[slot]     = lane_row[lane];
+        end
+        if (lane_ldc[lane]) begin
+          taken = taken + 1;
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -177,83 +319,45 @@ module row_splitter (
       row_usable    <= 1'b0;
       last_row      <= '0;
       flags         <= '0;
+      field_number  <= '0;
+      field_count   <= '0;
+      field_clean   <= 1'b0;
       row           <= '0;
-      ldc_valid     <= 1'b0;
+      ldc_valid     <= '0;
       ldc_data      <= '0;
       ldc_column    <= '0;
-      bis_valid     <= 1'b0;
+      bis_valid     <= '0;
       bis_data      <= '0;
       bis_erasure   <= '0;
-      row_valid     <= 1'b0;
+      row_valid     <= '0;
       row_erasure   <= '0;
       cluster_begin <= 1'b0;
       cluster_end   <= 1'b0;
     end else begin
-      ldc_valid     <= 1'b0;
-      bis_valid     <= 1'b0;
-      row_valid     <= 1'b0;
-      cluster_begin <= 1'b0;
-      cluster_end   <= 1'b0;
-
-      // A lost frame abandons its row and the unit count
-      if (in_lost) begin
-        unit_known <= 1'b0;
-        row_usable <= 1'b0;
-
-      end else if (in_valid) begin
-        flags <= flags_next;
-
-        // Row start, skipped when the frame number is unknown
-        if (row_start) begin
-          row_usable <= start_placed && storing_next;
-        end
-        if (row_start && in_frame_valid) begin
-          last_frame  <= in_frame;
-          unit_number <= unit_next;
-          row         <= row_next;
-          storing     <= storing_next;
-          if (start_begin) begin
-            cluster_begin <= 1'b1;
-            cluster_end   <= storing;
-            open_cluster  <= unit_next[31:4];
-            last_row      <= '0;
-          end
-          if (start_wrap) begin
-            cluster_end <= 1'b1;
-          end
-        end
-
-        // Byte hand-over
-        ldc_valid  <= usable_now && !is_bis;
-        ldc_data   <= in_data;
-        ldc_column <= column;
-        if (is_bis) begin
-          bis_data <= {in_data, bis_data[23:8]};
-        end
-
-        // Row end, so that an abandoned row leaves its BIS bytes erased too
-        if (usable_now && row_last) begin
-          bis_valid   <= 1'b1;
-          bis_erasure <= flags_next[2:0];
-          row_valid   <= 1'b1;
-          row_erasure <= flags_next;
-          last_row    <= row;
-          if (row == LAST_ROW) begin
-            cluster_end <= 1'b1;
-            storing     <= 1'b0;
-            row_usable  <= 1'b0;
-          end
-        end
-
-        // Address field check
-        if (field_done) begin
-          unit_known  <= 1'b1;
-          unit_number <= field_number;
-          if (storing && field_number[31:4] != open_cluster) begin
-            cluster_end <= 1'b1;
-            storing     <= 1'b0;
-            row_usable  <= 1'b0;
-          end
+      unit_known    <= unit_known_next;
+      unit_number   <= unit_number_next;
+      last_frame    <= last_frame_next;
+      storing       <= storing_next;
+      open_cluster  <= open_cluster_next;
+      row_usable    <= row_usable_next;
+      last_row      <= last_row_next;
+      flags         <= flags_next;
+      field_number  <= field_number_next;
+      field_count   <= field_count_next;
+      field_clean   <= field_clean_next;
+      bis_data      <= bis_data_next;
+      row           <= out_row;
+      ldc_valid     <= out_ldc;
+      ldc_data      <= out_data;
+      ldc_column    <= out_column;
+      bis_valid     <= out_row_end;
+      row_valid     <= out_row_end;
+      cluster_begin <= |lane_begin;
+      cluster_end   <= |lane_end;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_row_end[lane]) begin
+          bis_erasure <= lane_flags[lane][2:0];
+          row_erasure <= lane_flags[lane];
         end
       end
     end
