@@ -5,42 +5,44 @@
 // half is set to erased before it may fill again, and a cluster that finds
 // no empty half is dropped whole. Reads win on the shared erasure macro, and
 // row flags and clearing use its free cycles.
-module cluster_buffer (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        core_rst_n,
-  input  logic        scan_en,
-  input  logic        ldc_valid,
-  input  logic [7:0]  ldc_data,
-  input  logic [7:0]  ldc_column,
-  input  logic [8:0]  row,
-  input  logic        bis_valid,
-  input  logic [23:0] bis_data,
-  input  logic [2:0]  bis_erasure,
-  input  logic        row_valid,
-  input  logic [3:0]  row_erasure,
-  input  logic        cluster_begin,
-  input  logic        cluster_end,
-  output logic        read_valid,
-  output logic [7:0]  read_data,
-  output logic        read_first,
-  output logic        read_last,
-  output logic        read_erasure,
-  output logic        read_kind,
-  output logic        cluster_overrun,
-  output logic [15:0] clusters_out,
-  output logic [15:0] clusters_dropped,
-  input  logic        bist_en,
-  input  logic        bist_men,
-  input  logic        bist_wen,
-  input  logic        bist_ren,
-  input  logic [10:0] bist_addr,
-  input  logic        bist_background,
-  input  logic        bist_compare,
-  input  logic        bist_expect,
-  input  logic        bist_fail_clear,
-  input  logic        bist_done,
-  output logic [12:0] bist_fail
+module cluster_buffer #(
+  parameter int LANES = 2
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  core_rst_n,
+  input  logic                  scan_en,
+  input  logic [LANES-1:0]      ldc_valid,
+  input  logic [LANES-1:0][7:0] ldc_data,
+  input  logic [LANES-1:0][7:0] ldc_column,
+  input  logic [LANES-1:0][8:0] row,
+  input  logic [LANES-1:0]      bis_valid,
+  input  logic [23:0]           bis_data,
+  input  logic [2:0]            bis_erasure,
+  input  logic [LANES-1:0]      row_valid,
+  input  logic [3:0]            row_erasure,
+  input  logic                  cluster_begin,
+  input  logic                  cluster_end,
+  output logic                  read_valid,
+  output logic [7:0]            read_data,
+  output logic                  read_first,
+  output logic                  read_last,
+  output logic                  read_erasure,
+  output logic                  read_kind,
+  output logic                  cluster_overrun,
+  output logic [15:0]           clusters_out,
+  output logic [15:0]           clusters_dropped,
+  input  logic                  bist_en,
+  input  logic                  bist_men,
+  input  logic                  bist_wen,
+  input  logic                  bist_ren,
+  input  logic [10:0]           bist_addr,
+  input  logic                  bist_background,
+  input  logic                  bist_compare,
+  input  logic                  bist_expect,
+  input  logic                  bist_fail_clear,
+  input  logic                  bist_done,
+  output logic [12:0]           bist_fail
 );
 
   localparam logic [8:0] LAST_BIS_WORD = 9'd495;
@@ -68,7 +70,9 @@ module cluster_buffer (
   logic        begin_event;
   logic        end_event;
 
-  cluster_write write_side (
+  cluster_write #(
+    .LANES (LANES)
+  ) write_side (
     .clk             (clk),
     .rst_n           (rst_n),
     .ldc_valid       (ldc_valid),
