@@ -192,19 +192,20 @@ module wfd_core (
     .mark_frame_number_valid (mark_frame_number_valid)
   );
 
-  logic byte_valid;
-  logic [7:0] byte_data;
-  logic [7:0] byte_index;
-  logic byte_bad;
-  logic [4:0] frame_number;
-  logic frame_number_valid;
-  logic frame_coasted;
+  logic [LANES-1:0] byte_valid;
+  logic [LANES-1:0][7:0] byte_data;
+  logic [LANES-1:0][7:0] byte_index;
+  logic [LANES-1:0] byte_bad;
+  logic [LANES-1:0][4:0] frame_number;
+  logic [LANES-1:0] frame_number_valid;
+  logic [LANES-1:0] frame_coasted;
+  logic [LANES-1:0] lane_locked;
   logic frame_locked;
-  logic frame_lost;
+  logic [LANES-1:0] frame_lost;
   logic [15:0] illegal_run_count;
   logic illegal_run_seen;
 
-  decoder_17pp decoder (
+  decoder_17pp #(.LANES(LANES)) decoder (
     .core_clk                (core_clk),
     .datapath_rst_n          (datapath_rst_n),
     .mark_valid              (mark_valid),
@@ -222,27 +223,30 @@ module wfd_core (
     .frame_number            (frame_number),
     .frame_number_valid      (frame_number_valid),
     .frame_coasted           (frame_coasted),
-    .frame_locked            (frame_locked),
+    .frame_locked            (lane_locked),
     .frame_lost              (frame_lost),
     .illegal_run_count       (illegal_run_count),
     .illegal_run_seen        (illegal_run_seen)
   );
 
+  // The last lane always shows the lock after the whole cycle
+  assign frame_locked = lane_locked[LANES-1];
+
   // Rows into the cluster buffer
-  logic ldc_valid;
-  logic [7:0] ldc_data;
-  logic [7:0] ldc_column;
-  logic [8:0] row;
-  logic bis_valid;
+  logic [LANES-1:0] ldc_valid;
+  logic [LANES-1:0][7:0] ldc_data;
+  logic [LANES-1:0][7:0] ldc_column;
+  logic [LANES-1:0][8:0] row;
+  logic [LANES-1:0] bis_valid;
   logic [23:0] bis_data;
   logic [2:0] bis_erasure;
-  logic row_valid;
+  logic [LANES-1:0] row_valid;
   logic [3:0] row_erasure;
   logic cluster_begin;
   logic cluster_end;
   logic cluster_aligned;
 
-  row_splitter splitter (
+  row_splitter #(.LANES(LANES)) splitter (
     .clk                (core_clk),
     .rst_n              (datapath_rst_n),
     .byte_valid         (byte_valid),
@@ -252,7 +256,7 @@ module wfd_core (
     .frame_number       (frame_number),
     .frame_number_valid (frame_number_valid),
     .frame_coasted      (frame_coasted),
-    .frame_locked       (frame_locked),
+    .frame_locked       (lane_locked),
     .frame_lost         (frame_lost),
     .ldc_valid          (ldc_valid),
     .ldc_data           (ldc_data),
@@ -289,7 +293,7 @@ module wfd_core (
   logic bist_finished;
   logic [12:0] bist_fail;
 
-  cluster_buffer buffer (
+  cluster_buffer #(.LANES(LANES)) buffer (
     .clk              (core_clk),
     .rst_n            (datapath_rst_n),
     .core_rst_n       (core_rst_n),
