@@ -144,6 +144,47 @@ module row_splitter #(
   logic [LANES-1:0][8:0] lane_row;
   logic [LANES-1:0][3:0] lane_flags;
 
+  logic [31:0] unit_plus_one;
+
+  assign unit_plus_one = unit_number + 32'd1;
+
+  // A row start decides from the state as the cycle began, corrected only for
+  // a row end or lost frame in an earlier lane. That keeps two row starts out
+  // of one path, and it is exact because a 155-byte row puts no other row
+  // start or address field ahead of a row start in the same pair (asserted).
+  logic [LANES-1:0] start_known;
+  logic [LANES-1:0] start_storing;
+  logic [LANES-1:0][8:0] start_last_row;
+  logic [LANES-1:0] start_after_event;
+
+  always_comb begin
+    logic       known;
+    logic       still_storing;
+    logic [8:0] previous_row;
+    logic       event_seen;
+    known         = unit_known;
+    still_storing = storing;
+    previous_row  = last_row;
+    event_seen    = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      start_known[lane]       = known;
+      start_storing[lane]     = still_storing;
+      start_last_row[lane]    = previous_row;
+      start_after_event[lane] = event_seen;
+      if (in_lost[lane]) begin
+        known = 1'b0;
+      end else if (row_last[lane] && row_usable) begin
+        previous_row = row[LAST];
+        if (row[LAST] == LAST_ROW) begin
+          still_storing = 1'b0;
+        end
+      end
+      if (!in_lost[lane] && (row_start[lane] || field_last[lane])) begin
+        event_seen = 1'b1;
+      end
+    end
+  end
+
   always_comb begin
     logic        unit_advance;
     logic [31:0] unit_next;
@@ -177,14 +218,14 @@ module row_splitter #(
 
     for (int lane = 0; lane < LANES; lane++) begin
       // Row start and address field, from the state that the lane finds
-      unit_advance  = unit_known_next && in_frame[lane] < last_frame_next;
-      unit_next     = unit_advance ? unit_number_next + 32'd1 : unit_number_next;
+      unit_advance  = start_known[lane] && in_frame[lane] < last_frame;
+      unit_next     = unit_advance ? unit_plus_one : unit_number;
       row_next      = {unit_next[3:0], 5'd0} - {5'd0, unit_next[3:0]} + {4'd0, in_frame[lane]};
       field_done    = field_last[lane] && field_count_next == 4'd8 && field_clean_next;
-      start_placed  = unit_known_next && in_frame_valid[lane];
+      start_placed  = start_known[lane] && in_frame_valid[lane];
       start_begin   = start_placed && row_next == 9'd0;
-      start_wrap    = start_placed && storing_next && !start_begin && row_next < last_row_next;
-      storing_after = start_begin || (storing_next && !start_wrap);
+      start_wrap    = start_placed && start_storing[lane] && !start_begin && row_next < start_last_row[lane];
+      storing_after = start_begin || (start_storing[lane] && !start_wrap);
       usable_now    = row_start[lane] ? start_placed && storing_after : row_usable_next;
       row_flags     = row_start[lane] ? {4{in_coasted[lane]}} : flags_next;
       row_flags[segment[lane]] = row_flags[segment[lane]] | in_bad[lane];
@@ -256,8 +297,9 @@ module row_splitter #(
           bis_data_next = {in_data[lane], bis_data_next[23:8]};
         end
 
-        // Row end, so that an abandoned row leaves its BIS bytes erased too
-        if (usable_now && row_last[lane]) begin
+        // Row end, so that an abandoned row leaves its BIS bytes erased too.
+        // A row's last byte is never its first, so usable_now is row_usable here.
+        if (row_usable_next && row_last[lane]) begin
           lane_row_end[lane] = 1'b1;
           last_row_next      = row_number;
           if (row_number == LAST_ROW) begin
@@ -364,5 +406,11 @@ module row_splitter #(
   end
 
   assign cluster_aligned = unit_known;
+
+  // Only a row end or a lost frame may come ahead of a row start in one cycle
+  for (genvar lane = 0; lane < LANES; lane++) begin : start_alone
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(row_start[lane] && !in_lost[lane] && start_after_event[lane]));
+  end
 
 endmodule
