@@ -68,7 +68,9 @@ module decoder_chain_tb;
     .mark_frame_number_valid (mark_frame_number_valid)
   );
 
-  decoder_17pp decoder (
+  decoder_17pp #(
+    .LANES (1)
+  ) decoder (
     .core_clk                (core_clk),
     .datapath_rst_n          (datapath_rst_n),
     .mark_valid              (mark_valid),

@@ -57,12 +57,18 @@ class Stream:
         code, _ = channel_code.encode(data, "0")
         self.bits.extend(code[:length])
 
-    def add_frames(self, count, first_number):
+    def add_frames(self, count, first_number, address=None):
         terminated = False
         for offset in range(count):
             number = (first_number + offset) % 31
             sync_id = SYNC_IDS[ID_SEQUENCE[number]]
             row = [self.rng.randrange(256) for _ in range(155)]
+            if address is not None:
+                unit = address + (first_number + offset) // 31
+                for segment, index in enumerate((38, 77, 116)):
+                    field = 3 * number + segment
+                    if number < 3 and field < 4:
+                        row[index] = (unit >> (8 * (3 - field))) & 0xFF
             data = frame_data(row, self.rng)
             code, next_terminated = channel_code.encode(data, sync_id[-1])
             assert len(code) == 1902
