@@ -78,6 +78,17 @@ module cluster_write #(
     end
   end
 
+  // A word ends at byte lane 7 in at most one lane of a cycle
+  logic [LANES-1:0] word_end;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      word_end[lane] = ldc_valid[lane] && ldc_column[lane][2:0] == 3'd7;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(word_end));
+
   // 19 x row, the first word of the row
   assign row_base = {word_row, 4'd0} + {4'd0, word_row, 1'b0} + {5'd0, word_row};
 

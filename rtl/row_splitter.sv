@@ -407,6 +407,9 @@ module row_splitter #(
 
   assign cluster_aligned = unit_known;
 
+  // A row ends in at most one lane of a cycle
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(lane_row_end));
+
   // Only a row end or a lost frame may come ahead of a row start in one cycle
   for (genvar lane = 0; lane < LANES; lane++) begin : start_alone
     assert property (@(posedge clk) disable iff (!rst_n)
