@@ -1,5 +1,7 @@
 // Unit testbench of row_splitter, cluster_buffer and output_port
-module cluster_tb;
+module cluster_tb #(
+  parameter int LANES = 1
+);
 
   localparam int ROWS = 496;
   localparam int NO_CLUSTER = -1;
@@ -17,7 +19,9 @@ module cluster_tb;
 
   always @(posedge clk) cycle++;
 
-  // Decoder side
+  // Decoder side. A row sent without a gap leaves its last byte standing,
+  // which the single lane takes again every cycle and the paired lanes once.
+  int         byte_serial = 0;
   logic       byte_valid = 1'b0;
   logic [7:0] byte_data = '0;
   logic [7:0] byte_index = '0;
@@ -42,14 +46,14 @@ module cluster_tb;
   logic [12:0] bist_fail;
 
   // Splitter to buffer
-  logic        ldc_valid;
-  logic [7:0]  ldc_data;
-  logic [7:0]  ldc_column;
-  logic [8:0]  row;
-  logic        bis_valid;
+  logic [LANES-1:0]      ldc_valid;
+  logic [LANES-1:0][7:0] ldc_data;
+  logic [LANES-1:0][7:0] ldc_column;
+  logic [LANES-1:0][8:0] row;
+  logic [LANES-1:0]      bis_valid;
   logic [23:0] bis_data;
   logic [2:0]  bis_erasure;
-  logic        row_valid;
+  logic [LANES-1:0]      row_valid;
   logic [3:0]  row_erasure;
   logic        cluster_begin;
   logic        cluster_end;
@@ -75,18 +79,82 @@ module cluster_tb;
   logic       out_erasure;
   logic       out_kind;
 
-  row_splitter splitter (
+  // Byte lanes into the splitter. At one lane the stream goes straight in.
+  // At two the stream passes a queue one cycle late, which holds a lone
+  // byte back at random so that pairs and bursts of pairs form.
+  localparam int ITEM = 27;
+
+  logic [LANES-1:0]      lane_valid;
+  logic [LANES-1:0][7:0] lane_data;
+  logic [LANES-1:0][7:0] lane_index;
+  logic [LANES-1:0]      lane_bad;
+  logic [LANES-1:0][4:0] lane_frame;
+  logic [LANES-1:0]      lane_frame_valid;
+  logic [LANES-1:0]      lane_coasted;
+  logic [LANES-1:0]      lane_locked;
+  logic [LANES-1:0]      lane_lost;
+  int                    pairs = 0;
+
+  if (LANES == 1) begin : direct
+    assign lane_valid       = byte_valid;
+    assign lane_data        = byte_data;
+    assign lane_index       = byte_index;
+    assign lane_bad         = byte_bad;
+    assign lane_frame       = frame_number;
+    assign lane_frame_valid = frame_number_valid;
+    assign lane_coasted     = frame_coasted;
+    assign lane_locked      = frame_locked;
+    assign lane_lost        = frame_lost;
+  end else begin : paired
+    logic [ITEM-1:0] waiting [$];
+    logic [ITEM-1:0] item;
+    int              burst = 0;
+    int              last_serial = 0;
+
+    always @(posedge clk) begin
+      int take;
+      if (!datapath_rst_n) begin
+        waiting.delete();
+      end else if ((byte_valid && byte_serial != last_serial) || frame_lost) begin
+        last_serial = byte_serial;
+        waiting.push_back({byte_valid, frame_lost, byte_data, byte_index, byte_bad, frame_number,
+                           frame_number_valid, frame_coasted, frame_locked});
+      end
+      if (burst > 0) begin
+        burst--;
+      end else if ($urandom % 200 == 0) begin
+        burst = 10 + $urandom % 100;
+      end
+      take = waiting.size() >= 2 ? 2 : (burst == 0 && $urandom % 2 == 0 ? waiting.size() : 0);
+      if (waiting.size() > 3) begin
+        take = 2;
+      end
+      pairs += int'(take == 2);
+      for (int lane = 0; lane < LANES; lane++) begin
+        item = '0;
+        if (lane < take) begin
+          item = waiting.pop_front();
+        end
+        {lane_valid[lane], lane_lost[lane], lane_data[lane], lane_index[lane], lane_bad[lane], lane_frame[lane],
+         lane_frame_valid[lane], lane_coasted[lane], lane_locked[lane]} <= item;
+      end
+    end
+  end
+
+  row_splitter #(
+    .LANES (LANES)
+  ) splitter (
     .clk                (clk),
     .rst_n              (datapath_rst_n),
-    .byte_valid         (byte_valid),
-    .byte_data          (byte_data),
-    .byte_index         (byte_index),
-    .byte_bad           (byte_bad),
-    .frame_number       (frame_number),
-    .frame_number_valid (frame_number_valid),
-    .frame_coasted      (frame_coasted),
-    .frame_locked       (frame_locked),
-    .frame_lost         (frame_lost),
+    .byte_valid         (lane_valid),
+    .byte_data          (lane_data),
+    .byte_index         (lane_index),
+    .byte_bad           (lane_bad),
+    .frame_number       (lane_frame),
+    .frame_number_valid (lane_frame_valid),
+    .frame_coasted      (lane_coasted),
+    .frame_locked       (lane_locked),
+    .frame_lost         (lane_lost),
     .ldc_valid          (ldc_valid),
     .ldc_data           (ldc_data),
     .ldc_column         (ldc_column),
@@ -101,7 +169,9 @@ module cluster_tb;
     .cluster_aligned    (cluster_aligned)
   );
 
-  cluster_buffer buffer (
+  cluster_buffer #(
+    .LANES (LANES)
+  ) buffer (
     .clk              (clk),
     .rst_n            (datapath_rst_n),
     .core_rst_n       (rst_n),
@@ -215,6 +285,7 @@ module cluster_tb;
         return;
       end
       byte_valid         = 1'b1;
+      byte_serial++;
       byte_index         = 8'(index);
       frame_number       = 5'(row_number % 31);
       frame_number_valid = !frame_number_valid_off;
@@ -531,8 +602,8 @@ module cluster_tb;
       errors++;
     end
 
-    $display("checked %0d clusters, %0d bytes, %0d erased, latency %0d cycles",
-             clusters_checked, checked_bytes, erased_bytes, first_latency);
+    $display("%0d lanes: checked %0d clusters, %0d bytes, %0d erased, latency %0d cycles, %0d pairs",
+             LANES, clusters_checked, checked_bytes, erased_bytes, first_latency, pairs);
     if (errors == 0 && clusters_checked == 5) begin
       $display("BENCH PASS");
     end else begin
