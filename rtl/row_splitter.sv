@@ -144,44 +144,88 @@ module row_splitter #(
   logic [LANES-1:0][8:0] lane_row;
   logic [LANES-1:0][3:0] lane_flags;
 
+  // The next unit number, with the carry looked ahead a nibble at a time.
+  // Written out because synthesis otherwise builds a 32-bit ripple here that
+  // alone fills the period.
   logic [31:0] unit_plus_one;
+  logic [7:0]  nibble_full;
+  logic [7:0]  nibble_carry;
 
-  assign unit_plus_one = unit_number + 32'd1;
+  always_comb begin
+    for (int nibble = 0; nibble < 8; nibble++) begin
+      nibble_full[nibble] = &unit_number[4*nibble +: 4];
+    end
+    for (int nibble = 0; nibble < 8; nibble++) begin
+      nibble_carry[nibble] = &((8'hff << nibble) | nibble_full);
+    end
+    for (int nibble = 0; nibble < 8; nibble++) begin
+      for (int position = 0; position < 4; position++) begin
+        unit_plus_one[4*nibble + position] = unit_number[4*nibble + position]
+            ^ (nibble_carry[nibble] && &((4'hf << position) | unit_number[4*nibble +: 4]));
+      end
+    end
+  end
 
-  // A row start decides from the state as the cycle began, corrected only for
-  // a row end or lost frame in an earlier lane. That keeps two row starts out
-  // of one path, and it is exact because a 155-byte row puts no other row
-  // start or address field ahead of a row start in the same pair (asserted).
-  logic [LANES-1:0] start_known;
-  logic [LANES-1:0] start_storing;
+  // A row start, a row end and an address field's check decide from the
+  // state as the cycle began, corrected only for a row end or lost frame in
+  // an earlier lane. That keeps two of them out of one path, and it is exact
+  // because a 155-byte row never puts two of them into one pair (asserted).
+  logic [LANES-1:0]      start_known;
+  logic [LANES-1:0]      start_storing;
+  logic [LANES-1:0]      start_usable;
   logic [LANES-1:0][8:0] start_last_row;
-  logic [LANES-1:0] start_after_event;
+  logic [LANES-1:0]      start_after_event;
 
   always_comb begin
     logic       known;
     logic       still_storing;
+    logic       usable;
     logic [8:0] previous_row;
     logic       event_seen;
     known         = unit_known;
     still_storing = storing;
+    usable        = row_usable;
     previous_row  = last_row;
     event_seen    = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
       start_known[lane]       = known;
       start_storing[lane]     = still_storing;
+      start_usable[lane]      = usable;
       start_last_row[lane]    = previous_row;
       start_after_event[lane] = event_seen;
       if (in_lost[lane]) begin
-        known = 1'b0;
-      end else if (row_last[lane] && row_usable) begin
+        known  = 1'b0;
+        usable = 1'b0;
+      end else if (row_last[lane] && usable) begin
         previous_row = row[LAST];
         if (row[LAST] == LAST_ROW) begin
           still_storing = 1'b0;
+          usable        = 1'b0;
         end
       end
       if (!in_lost[lane] && (row_start[lane] || field_last[lane])) begin
         event_seen = 1'b1;
       end
+    end
+  end
+
+  // Row number of a row start for either unit number, worked out per lane
+  // ahead of the chain
+  logic [LANES-1:0][8:0] row_stay;
+  logic [LANES-1:0][8:0] row_step;
+  logic [LANES-1:0]      stay_zero;
+  logic [LANES-1:0]      step_zero;
+  logic [LANES-1:0]      stay_back;
+  logic [LANES-1:0]      step_back;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      row_stay[lane]  = {unit_number[3:0], 5'd0} - {5'd0, unit_number[3:0]} + {4'd0, in_frame[lane]};
+      row_step[lane]  = {unit_plus_one[3:0], 5'd0} - {5'd0, unit_plus_one[3:0]} + {4'd0, in_frame[lane]};
+      stay_zero[lane] = row_stay[lane] == 9'd0;
+      step_zero[lane] = row_step[lane] == 9'd0;
+      stay_back[lane] = row_stay[lane] < start_last_row[lane];
+      step_back[lane] = row_step[lane] < start_last_row[lane];
     end
   end
 
@@ -220,11 +264,12 @@ module row_splitter #(
       // Row start and address field, from the state that the lane finds
       unit_advance  = start_known[lane] && in_frame[lane] < last_frame;
       unit_next     = unit_advance ? unit_plus_one : unit_number;
-      row_next      = {unit_next[3:0], 5'd0} - {5'd0, unit_next[3:0]} + {4'd0, in_frame[lane]};
+      row_next      = unit_advance ? row_step[lane] : row_stay[lane];
       field_done    = field_last[lane] && field_count_next == 4'd8 && field_clean_next;
       start_placed  = start_known[lane] && in_frame_valid[lane];
-      start_begin   = start_placed && row_next == 9'd0;
-      start_wrap    = start_placed && start_storing[lane] && !start_begin && row_next < start_last_row[lane];
+      start_begin   = start_placed && (unit_advance ? step_zero[lane] : stay_zero[lane]);
+      start_wrap    = start_placed && start_storing[lane] && !start_begin
+                      && (unit_advance ? step_back[lane] : stay_back[lane]);
       storing_after = start_begin || (start_storing[lane] && !start_wrap);
       usable_now    = row_start[lane] ? start_placed && storing_after : row_usable_next;
       row_flags     = row_start[lane] ? {4{in_coasted[lane]}} : flags_next;
@@ -250,7 +295,7 @@ module row_splitter #(
         if (field_done) begin
           unit_known_next  = 1'b1;
           unit_number_next = field_number_next;
-          if (storing_next && field_number_next[31:4] != open_cluster_next) begin
+          if (start_storing[lane] && field_number_next[31:4] != open_cluster) begin
             lane_end[lane]  = 1'b1;
             storing_next    = 1'b0;
             row_usable_next = 1'b0;
@@ -297,12 +342,11 @@ module row_splitter #(
           bis_data_next = {in_data[lane], bis_data_next[23:8]};
         end
 
-        // Row end, so that an abandoned row leaves its BIS bytes erased too.
-        // A row's last byte is never its first, so usable_now is row_usable here.
-        if (row_usable_next && row_last[lane]) begin
+        // Row end, so that an abandoned row leaves its BIS bytes erased too
+        if (start_usable[lane] && row_last[lane]) begin
           lane_row_end[lane] = 1'b1;
-          last_row_next      = row_number;
-          if (row_number == LAST_ROW) begin
+          last_row_next      = row[LAST];
+          if (row[LAST] == LAST_ROW) begin
             lane_end[lane]  = 1'b1;
             storing_next    = 1'b0;
             row_usable_next = 1'b0;
@@ -410,10 +454,11 @@ module row_splitter #(
   // A row ends in at most one lane of a cycle
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(lane_row_end));
 
-  // Only a row end or a lost frame may come ahead of a row start in one cycle
+  // Only a row end or a lost frame may come ahead of a row start, a row end
+  // or an address field's last byte in one cycle
   for (genvar lane = 0; lane < LANES; lane++) begin : start_alone
     assert property (@(posedge clk) disable iff (!rst_n)
-      !(row_start[lane] && !in_lost[lane] && start_after_event[lane]));
+      !((row_start[lane] || row_last[lane] || field_last[lane]) && !in_lost[lane] && start_after_event[lane]));
   end
 
 endmodule

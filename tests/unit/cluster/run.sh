@@ -10,7 +10,7 @@ status=0
 for lanes in 1 2; do
   out=build/cluster/unit_$lanes
   mkdir -p $out
-  verilator --binary --timing -j 2 +define+FUNCTIONAL -GLANES=$lanes \
+  verilator --binary --timing --assert -j 2 +define+FUNCTIONAL -GLANES=$lanes \
     -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
     -f tests/unit/cluster/files.f \
     $sram/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \

@@ -8,7 +8,7 @@ mkdir -p "$out"
 
 python3 "$here/make_marks.py" --out "$out/marks"
 
-verilator --binary --timing -j 2 -Wno-fatal -Wno-TIMESCALEMOD --top-module decoder_lanes_tb \
+verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-TIMESCALEMOD --top-module decoder_lanes_tb \
   -Mdir "$out/obj" -o decoder_lanes_tb \
   "$root/rtl/decoder_17pp.sv" "$root/rtl/row_splitter.sv" "$root/rtl/cluster_write.sv" \
   "$here/lane_chain.sv" "$here/decoder_lanes_tb.sv" > "$out/build.log" 2>&1
