@@ -242,6 +242,63 @@ and the erasure macro is not read for them. Erasure reads have priority, and
 writes wait for a free cycle. The data of a byte whose row was never written
 since power-up is undefined, and ``out_erasure`` is high for it.
 
+Byte lanes into the cluster buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With two lanes the decoder, the row splitter and the write side each take
+``LANES`` items a cycle, lane 0 the older, and pass their state from lane 0
+to lane 1 within the cycle. Each mark lane yields at most one decoder event:
+a byte, the loss of the row in progress, or both, in which case the loss
+comes after the byte. Events leave the decoder compacted, so lane 1 carries
+one only when lane 0 does. A lane without an event shows the frame state
+after the whole cycle, which makes lane 1's ``frame_locked`` the lock status
+that the ring reads.
+
+The splitter compacts its LDC bytes the same way and gives each one its own
+row number, because a pair can hold the last byte of one row and the first
+of the next. The row end travels with the row's last LDC byte (index 154,
+column 151), flagged by that lane's ``bis_valid`` and ``row_valid``. For
+example, a pair of bytes 154 and 0 ends row 37 in lane 0 and opens row 38
+in lane 1, and a pair of bytes 38 and 39 sends the BIS byte to the BIS word
+and LDC column 38 out in lane 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``byte_valid``, ``frame_lost``
+     - per lane
+     - decoder event: a byte, a lost row, or both
+   * - ``byte_data``, ``byte_index``, ``byte_bad``
+     - per lane
+     - the byte, its index in the row (0 to 154) and its run-length flag
+   * - ``frame_number``, ``frame_number_valid``, ``frame_coasted``, ``frame_locked``
+     - per lane
+     - frame state as of the lane's event
+   * - ``ldc_valid``, ``ldc_data``, ``ldc_column``, ``row``
+     - per lane
+     - LDC byte with its column (0 to 151) and row in the cluster (0 to 495)
+   * - ``bis_valid``, ``row_valid``
+     - per lane
+     - the lane's byte ends its row
+   * - ``bis_data``, ``bis_erasure``, ``row_erasure``
+     - shared
+     - BIS bytes and erasure flags of the row that ends
+   * - ``cluster_begin``, ``cluster_end``
+     - shared
+     - cluster events of the cycle, an end taking effect before a begin
+
+The write side finishes at most one LDC word a cycle, since only one byte of
+a pair can sit in byte lane 7. Row starts, row ends and the last byte of an
+address field are decided from the splitter's state as the cycle began,
+corrected only for a row end or a lost row in an earlier lane, to keep two
+row decisions out of one timing path. This is exact because a 155-byte row
+never brings two of these bytes into one pair, and the RTL asserts it. The
+splitter also asserts that a cycle ends one row at most, and the write side
+that it finishes one word at most.
+
 Output bus
 ~~~~~~~~~~
 
