@@ -60,11 +60,13 @@ and two assertions in the unit hold that latency.
      - lane 1's phase adder, table lookups, wrap when the phase's top bit falls
        between two samples
    * - 2
-     - per lane: quadrature product, ``wob_*`` outputs
-     - three 8 x 8 signed multiplies per lane
+     - per lane: quadrature product, ``wob_*`` outputs; proportional and
+       integral terms
+     - three 8 x 8 signed multiplies per lane, sum of the lanes' quadrature
+       products, both shifts
    * - 3
      - proportional term, integrator
-     - sum of the lanes' products, shifts and the integrator add
+     - the integrator add and its saturation
    * - 4
      - phase
      - phase + step + proportional + integrator / 256
@@ -129,7 +131,9 @@ Over every wobble, from one wrap to the next, the detector sums the in-phase
 product (sample times sine) and the quadrature product of both lanes. A wrap
 in lane 1 closes the wobble after lane 0's products are added. A wobble is good when
 its in-phase sum exceeds 4096 and twice the magnitude of its quadrature sum.
-Good wobbles are counted over windows of 32 wobbles. At the end of a window
+The sums of a closed wobble are registered and judged in the next cycle,
+which keeps the add, the compare and the count out of one path. Good wobbles
+are counted over windows of 32 wobbles. At the end of a window
 ``wobble_locked`` is set when at least 20 were good and cleared when fewer than
 12 were good, and otherwise it keeps its value. With the test vectors' amplitude of 64 and noise up to 30% of it,
 ``wobble_locked`` is set at the end of the second window, about 370 samples

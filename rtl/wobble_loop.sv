@@ -107,25 +107,49 @@ module wobble_loop #(
   end
 
   // Stage 2: mixers
-  logic [LANES-1:0]       s2_valid;
-  logic [LANES-1:0][15:0] s2_product;
+  // The loop filter's scaling is done here, beside the multiply, so that stage 3 holds only the
+  // integrator's add. The scaled terms keep the error's sign, which the saturation test needs.
+  logic [LANES-1:0][15:0]       s1_product;
+  logic signed [ERROR_BITS-1:0] s1_error;
+  logic [LANES-1:0]             s2_valid;
+  logic [LANES-1:0][15:0]       s2_product;
+  logic signed [ERROR_BITS-1:0] s2_proportional;
+  logic signed [INTEG_BITS-1:0] s2_integral;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      s1_product[lane] = 16'($signed(s1_sample[lane]) * $signed(s1_cosine[lane]));
+    end
+    s1_error = ERROR_BITS'($signed(s1_product[0]));
+    for (int lane = 1; lane < LANES; lane++) begin
+      if (s1_valid[lane]) begin
+        s1_error = s1_error + ERROR_BITS'($signed(s1_product[lane]));
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s2_valid     <= '0;
-      s2_product   <= '0;
-      wob_inphase  <= '0;
-      wob_harmonic <= '0;
-      wob_wrap     <= '0;
+      s2_valid        <= '0;
+      s2_product      <= '0;
+      s2_proportional <= '0;
+      s2_integral     <= '0;
+      wob_inphase     <= '0;
+      wob_harmonic    <= '0;
+      wob_wrap        <= '0;
     end else begin
       s2_valid <= s1_valid;
       for (int lane = 0; lane < LANES; lane++) begin
         if (s1_valid[lane]) begin
-          s2_product[lane]   <= $signed(s1_sample[lane]) * $signed(s1_cosine[lane]);
+          s2_product[lane]   <= s1_product[lane];
           wob_inphase[lane]  <= $signed(s1_sample[lane]) * $signed(s1_sine[lane]);
           wob_harmonic[lane] <= $signed(s1_sample[lane]) * $signed(s1_harmonic[lane]);
           wob_wrap[lane]     <= s1_wrap[lane];
         end
+      end
+      if (s1_valid[0]) begin
+        s2_proportional <= s1_error >>> cfg_kp_shift;
+        s2_integral     <= INTEG_BITS'(s1_error) >>> cfg_ki_shift;
       end
     end
   end
@@ -133,29 +157,18 @@ module wobble_loop #(
   assign wob_valid = s2_valid;
 
   // Stage 3: loop filter terms
-  // Lane 1's product keeps its last value when the lane is empty, so it is masked out of the error.
-  logic signed [ERROR_BITS-1:0] phase_error;
   logic [LANES-1:0]             s3_valid;
   logic signed [ERROR_BITS-1:0] s3_proportional;
   logic signed [INTEG_BITS-1:0] integrator;
   logic signed [INTEG_BITS-1:0] integrator_sum;
   logic signed [INTEG_BITS-1:0] integrator_next;
 
-  always_comb begin
-    phase_error = ERROR_BITS'($signed(s2_product[0]));
-    for (int lane = 1; lane < LANES; lane++) begin
-      if (s2_valid[lane]) begin
-        phase_error = phase_error + ERROR_BITS'($signed(s2_product[lane]));
-      end
-    end
-  end
-
-  assign integrator_sum = integrator + (INTEG_BITS'(phase_error) >>> cfg_ki_shift);
+  assign integrator_sum = integrator + s2_integral;
 
   // Saturate rather than wrap, so that a long unlocked stretch cannot flip the frequency estimate.
   always_comb begin
     integrator_next = integrator_sum;
-    if (integrator[INTEG_BITS-1] == phase_error[ERROR_BITS-1]
+    if (integrator[INTEG_BITS-1] == s2_integral[INTEG_BITS-1]
         && integrator_sum[INTEG_BITS-1] != integrator[INTEG_BITS-1]) begin
       integrator_next = integrator[INTEG_BITS-1] ? {1'b1, {(INTEG_BITS-1){1'b0}}} : {1'b0, {(INTEG_BITS-1){1'b1}}};
     end
@@ -169,7 +182,7 @@ module wobble_loop #(
     end else begin
       s3_valid <= s2_valid;
       if (s2_valid[0]) begin
-        s3_proportional <= phase_error >>> cfg_kp_shift;
+        s3_proportional <= s2_proportional;
         integrator      <= integrator_next;
       end
     end
@@ -232,21 +245,42 @@ module wobble_loop #(
     end
   end
 
-  assign quadrature_magnitude = quadrature_closing[SUM_BITS-1] ? -quadrature_closing : quadrature_closing;
-  assign wobble_good = inphase_closing > LOCK_MIN_SUM
-                    && {1'b0, $unsigned(inphase_closing)} > {quadrature_magnitude, 1'b0};
+  // A closed wobble is judged one cycle later. Wraps are at least three cycles apart.
+  logic                       closed;
+  logic signed [SUM_BITS-1:0] inphase_closed;
+  logic signed [SUM_BITS-1:0] quadrature_closed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      inphase_sum    <= '0;
-      quadrature_sum <= '0;
+      inphase_sum       <= '0;
+      quadrature_sum    <= '0;
+      closed            <= 1'b0;
+      inphase_closed    <= '0;
+      quadrature_closed <= '0;
+    end else begin
+      closed <= s2_valid[0] && window_wrap;
+      if (s2_valid[0]) begin
+        inphase_sum    <= inphase_running;
+        quadrature_sum <= quadrature_running;
+      end
+      if (s2_valid[0] && window_wrap) begin
+        inphase_closed    <= inphase_closing;
+        quadrature_closed <= quadrature_closing;
+      end
+    end
+  end
+
+  assign quadrature_magnitude = quadrature_closed[SUM_BITS-1] ? -quadrature_closed : quadrature_closed;
+  assign wobble_good = inphase_closed > LOCK_MIN_SUM
+                    && {1'b0, $unsigned(inphase_closed)} > {quadrature_magnitude, 1'b0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       window_count   <= '0;
       good_count     <= '0;
       wobble_locked  <= 1'b0;
-    end else if (s2_valid[0]) begin
-      inphase_sum    <= inphase_running;
-      quadrature_sum <= quadrature_running;
-      if (window_wrap) begin
+    end else begin
+      if (closed) begin
         window_count <= window_count + 5'd1;
 
         if (window_count == 5'd31) begin
