@@ -39,48 +39,80 @@ module adip_demod #(
   logic                       is_msk;
 
   // Lanes in stream order
-  // At most one lane wraps in a cycle, because a wobble is 5.75 samples long.
+  // At most one lane wraps in a cycle, because a wobble is 5.75 samples long. Both lanes' products are
+  // added first, so that the running sum takes one add after them whichever lane wraps.
+  logic signed [SUM_BITS-1:0] inphase_lanes;
+  logic signed [SUM_BITS-1:0] harmonic_lanes;
+  logic signed [SUM_BITS-1:0] inphase_last;
+  logic signed [SUM_BITS-1:0] harmonic_last;
+  logic                       wrap_first;
+
   always_comb begin
-    inphase_running  = inphase_sum;
-    harmonic_running = harmonic_sum;
-    inphase_closing  = inphase_sum;
-    harmonic_closing = harmonic_sum;
-    wobble_end       = 1'b0;
+    inphase_lanes  = '0;
+    harmonic_lanes = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (wob_valid[lane]) begin
-        if (wob_wrap[lane]) begin
-          inphase_closing  = inphase_running;
-          harmonic_closing = harmonic_running;
-          wobble_end       = 1'b1;
-          inphase_running  = SUM_BITS'($signed(wob_inphase[lane]));
-          harmonic_running = SUM_BITS'($signed(wob_harmonic[lane]));
-        end else begin
-          inphase_running  = inphase_running + SUM_BITS'($signed(wob_inphase[lane]));
-          harmonic_running = harmonic_running + SUM_BITS'($signed(wob_harmonic[lane]));
-        end
+        inphase_lanes  = inphase_lanes + SUM_BITS'($signed(wob_inphase[lane]));
+        harmonic_lanes = harmonic_lanes + SUM_BITS'($signed(wob_harmonic[lane]));
+      end
+    end
+    inphase_last  = SUM_BITS'($signed(wob_inphase[LANES-1]));
+    harmonic_last = SUM_BITS'($signed(wob_harmonic[LANES-1]));
+    wrap_first    = wob_valid[0] && wob_wrap[0];
+    wobble_end    = |(wob_valid & wob_wrap);
+  end
+
+  always_comb begin
+    if (wrap_first) begin
+      inphase_closing  = inphase_sum;
+      harmonic_closing = harmonic_sum;
+      inphase_running  = inphase_lanes;
+      harmonic_running = harmonic_lanes;
+    end else if (wobble_end) begin
+      inphase_closing  = inphase_sum + SUM_BITS'($signed(wob_inphase[0]));
+      harmonic_closing = harmonic_sum + SUM_BITS'($signed(wob_harmonic[0]));
+      inphase_running  = inphase_last;
+      harmonic_running = harmonic_last;
+    end else begin
+      inphase_closing  = inphase_sum;
+      harmonic_closing = harmonic_sum;
+      inphase_running  = inphase_sum + inphase_lanes;
+      harmonic_running = harmonic_sum + harmonic_lanes;
+    end
+  end
+
+  // Per-wobble sums
+  // A closed wobble is registered here and judged in the next cycle.
+  logic                       closed;
+  logic signed [SUM_BITS-1:0] inphase_closed;
+  logic signed [SUM_BITS-1:0] harmonic_closed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inphase_sum     <= '0;
+      harmonic_sum    <= '0;
+      wobble_open     <= 1'b0;
+      closed          <= 1'b0;
+      inphase_closed  <= '0;
+      harmonic_closed <= '0;
+    end else begin
+      closed <= wobble_end && wobble_open;
+      if (wob_valid[0]) begin
+        inphase_sum  <= inphase_running;
+        harmonic_sum <= harmonic_running;
+      end
+      if (wobble_end) begin
+        wobble_open     <= 1'b1;
+        inphase_closed  <= inphase_closing;
+        harmonic_closed <= harmonic_closing;
       end
     end
   end
 
   assign msk_threshold = -(plain_mean >>> 1);
-  assign is_msk        = inphase_closing < msk_threshold;
+  assign is_msk        = inphase_closed < msk_threshold;
 
-  // Per-wobble sums
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      inphase_sum  <= '0;
-      harmonic_sum <= '0;
-      wobble_open  <= 1'b0;
-    end else if (wob_valid[0]) begin
-      inphase_sum  <= inphase_running;
-      harmonic_sum <= harmonic_running;
-      if (wobble_end) begin
-        wobble_open <= 1'b1;
-      end
-    end
-  end
-
-  // Decision at the end of each wobble
+  // Decision one cycle after each wobble's end
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wobble_valid    <= 1'b0;
@@ -89,12 +121,12 @@ module adip_demod #(
       plain_mean      <= '0;
     end else begin
       wobble_valid <= 1'b0;
-      if (wobble_end && wobble_open) begin
+      if (closed) begin
         wobble_valid    <= 1'b1;
         wobble_msk      <= is_msk;
-        wobble_harmonic <= 16'(harmonic_closing >>> 3);
-        if (inphase_closing > 0) begin
-          plain_mean <= plain_mean + ((inphase_closing - plain_mean) >>> 4);
+        wobble_harmonic <= 16'(harmonic_closed >>> 3);
+        if (inphase_closed > 0) begin
+          plain_mean <= plain_mean + ((inphase_closed - plain_mean) >>> 4);
         end
       end
     end
