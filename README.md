@@ -2,7 +2,8 @@
 
 Altaya-WFD is the wobble address and data-frame decoder of a Blu-ray drive,
 built as a full chip in IHP SG13G2 with its pad ring. It takes 12 channel bits
-and one wobble sample on every read-channel clock, recovers the ADIP address
+and one wobble sample on every read-channel clock and decodes up to two such
+entries (24 channel bits) per core cycle. It recovers the ADIP address
 from the groove wobble, finds frame sync, decodes 17PP and collects each
 physical cluster in a double-buffered store of 13 SRAM macros. The drive's
 controller receives the LDC bytes of a finished cluster in codeword order on a
