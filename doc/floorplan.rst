@@ -178,11 +178,12 @@ Pads
 ----
 
 Pads are placed by their lower-left position along their side, south and
-north from west to east, east and west from south to north. The read-channel
-pads start at the notch's east edge, so their wires reach S1 through the
-south margin and the S1/S2 gap. The north signal pads are centred on the
-N2/N3 corridor (x 1990.08 to 2070.08), where ``core_clk`` sits. The output
-bus sits on the east side around channel A. Supply pads are spread with
+north from west to east, east and west from south to north. Positions are
+whole microns, because the pad rows have 1 um sites. The read-channel pads
+start at the notch's east edge, so their wires reach S1 through the south
+margin and the S1/S2 gap. The north signal pads are centred on the N2/N3
+corridor (x 1990.08 to 2070.08), where ``core_clk`` sits (1990 to 2070). The
+output bus sits on the east side around channel A. Supply pads are spread with
 IO fillers between them and their neighbours, because some of the kit's
 supply pads break its rules where they abut another pad.
 
@@ -223,15 +224,15 @@ supply pads break its rules where they abut another pad.
 
    * - position (um)
      - pads
-   * - 1190.08 to 1490.08
+   * - 1190 to 1490
      - IOVDD, IOVSS, VDD, VSS
-   * - 1590.08 to 1890.08
+   * - 1590 to 1890
      - ``ring_din``, ``ring_dout``, ``ring_irq``, ``ring_frame``
-   * - 1990.08
+   * - 1990
      - ``core_clk``
-   * - 2090.08 to 2390.08
+   * - 2090 to 2390
      - ``ring_clk``, ``rst_n``, ``test_mode``, ``scan_en``
-   * - 2490.08 to 2790.08
+   * - 2490 to 2790
      - VSS, VDD, IOVSS, IOVDD
 
 .. list-table:: West, pitch 260 um

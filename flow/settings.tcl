@@ -62,6 +62,8 @@ set supply_pad_masters {
 # Pad order, west to east on the south and north sides and south to north
 # on the east and west sides. Each side gives the position of its first pad
 # and the pitch. A signal pad is named by its port, a supply pad by its net.
+# Positions are whole microns, because the pad rows have 1 um sites and the
+# pad placer rounds down to them.
 set pad_sides {
     south {start 1210 pitch 100 pads {
         IOVSS IOVDD
@@ -81,7 +83,7 @@ set pad_sides {
         out_clk
         IOVSS IOVDD
     }}
-    north {start 1190.08 pitch 100 pads {
+    north {start 1190 pitch 100 pads {
         IOVDD IOVSS VDD VSS
         ring_din ring_dout ring_irq ring_frame
         core_clk
