@@ -63,6 +63,7 @@ SIGNOFF_EXTRA ?=
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/views.mk
 -include tests/checks.mk
 -include flow/checks.mk
 SIGNOFF_EXTRA += check-ir check-em check-skew

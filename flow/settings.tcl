@@ -19,11 +19,15 @@ foreach master $sram_masters {
 set slow_libs [list \
     $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+set typ_libs [list \
+    $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $platform_dir/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
 set fast_libs [list \
     $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
 foreach master $sram_masters {
     lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
+    lappend typ_libs $sram_dir/lib/${master}_typ_1p20V_25C.lib
     lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
 }
 set top_module altaya_wfd
@@ -198,3 +202,17 @@ set route_threads 8
 
 # Fill
 set filler_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Views
+# Extraction uses the kit's nominal rules. The min and max parasitics are
+# the nominal ones with every capacitance scaled by the spread of the kit's
+# other rule sets, as sign-off does. Each Liberty model is written at one
+# library corner with the parasitics that sign-off pairs with it.
+set extraction_rules $platform_dir/IHP_rcx_patterns.rules
+set extraction_spread {min 0.88 nom 1.0 max 1.12}
+set view_corners {
+    slow {libs slow_libs rc max}
+    typ {libs typ_libs rc nom}
+    fast {libs fast_libs rc min}
+}
+set model_mode func
