@@ -1,4 +1,4 @@
-# Hand-off views of the routed chip in build/views
+# Hand-off views of the routed chip in build/views, and the pin order
 
 VIEWS_DIR  = $(BUILD)/views
 FINAL_ODB ?= $(FLOW_RESULTS)/final/final.odb
@@ -14,11 +14,11 @@ VIEW_MODES    = $(MODES)
 VIEW_SESSION = $(TOP).v $(TOP)_pg.v $(TOP).lef $(addsuffix .sdc,$(VIEW_MODES))
 VIEW_SPEFS   = $(foreach rc,$(VIEW_RC),$(TOP)_$(rc).spef)
 VIEW_MODELS  = $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
-VIEW_FILES   = $(TOP).gds $(VIEW_SESSION) $(VIEW_SPEFS) $(VIEW_MODELS)
+VIEW_FILES   = $(TOP).gds $(VIEW_SESSION) $(VIEW_SPEFS) $(VIEW_MODELS) pin_order.csv
 VIEW_CHECK   = $(if $(and $(VIEW_CORNERS),$(VIEW_RC)),,$(error flow/settings.tcl gave no view corners))\
                python3 scripts/check_views.py $(VIEWS_DIR) $(VIEW_FILES) --top $(TOP)
 
-.PHONY: views check-views
+.PHONY: views check-views pin-order pin-order-doc
 
 views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	$(VIEW_CHECK)
@@ -52,3 +52,15 @@ $(addprefix $(VIEWS_DIR)/,$(VIEW_MODELS)): $(VIEWS_DIR)/$(TOP)_%.lib: $(addprefi
 	    $(PNR_RUN) flow/timing_model.tcl > $(VIEWS_DIR)/logs/model_$*.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/logs/model_$*.log; false; }
 	cat $(VIEWS_DIR)/logs/model_$*_time.txt
+
+# Pin order of the routed die against the pad table of the settings
+$(VIEWS_DIR)/pin_order.csv: $(FINAL_DEF) $(call stamp,scripts/pin_order.py flow/settings.tcl)
+	mkdir -p $(@D)
+	python3 scripts/pin_order.py $(FINAL_DEF) --csv $@.new && mv $@.new $@
+
+pin-order: $(FINAL_DEF)
+	mkdir -p $(VIEWS_DIR)
+	python3 scripts/pin_order.py $(FINAL_DEF) --csv $(VIEWS_DIR)/pin_order.csv
+
+pin-order-doc: $(FINAL_DEF)
+	python3 scripts/pin_order.py $(FINAL_DEF) --doc doc/integration.rst
