@@ -1,0 +1,861 @@
+Chip integration
+================
+
+Altaya-WFD is one flat die in IHP SG13G2: a ring of 72 pads around a core
+with 13 SRAM macros, bonded at 70 um square bond pads on TopMetal2. This
+page gives what the package, the board and the tester need to place and
+connect it. Every figure names the layout it comes from. The current one is
+the layout of run 008 (commit 05b912c, rebuilt without change at f7b836f), at
+12 channel bits a core clock. The chip is being widened to 24 channel bits,
+so the die size and the BIST and scan results will change with the next
+layout. Those rows say so.
+
+All views for the hand-off are written by ``make views`` into
+``build/views/`` from the routed database (see Views below), so they can be
+rebuilt unchanged for the new outline.
+
+Die and core
+------------
+
+Coordinates are die coordinates in microns, with the origin at the lower
+left corner of the die and the die seen from above. The seal ring lies in
+the 70 um band along the die edge, inside the outline below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 008 (05b912c)
+     - at 24 channel bits
+   * - die outline
+     - 4100.16 x 2812.32 um
+     - to be filled from the layout at 24 channel bits
+   * - core area
+     - (360, 362.88) to (3740.16, 2449.44), 3380.16 x 2086.56 um
+     - to be filled from the layout at 24 channel bits
+   * - notch kept free (south-west of the core)
+     - (360, 362.88) to (1205.28, 884.52), 845.28 x 521.64 um
+     - to be filled from the layout at 24 channel bits
+   * - pads
+     - 72 (44 signal, 28 supply)
+     - to be filled from the layout at 24 channel bits
+   * - bond pads
+     - 70 x 70 um on TopMetal2, centres 105 um from the die edge
+     - same
+
+From the die edge inward there are 70 um of seal ring space, the bond pads
+and the 180 um deep pad cells. The core starts 40 um further in, where the
+TopMetal1 and TopMetal2 supply ring runs.
+
+Bond pads
+---------
+
+Pads are numbered counter-clockwise, seen from above, starting with the
+westmost pad of the south side. So the south side runs west to east, the
+east side south to north, the north side east to west and the west side
+north to south. The pitch is 100 um on the south and north sides, 95 um on
+the east side and 260 um on the west side. The corners have no pads.
+
+``make pin-order`` reads the bond pads from the routed DEF and fails when
+their order or position differs from the pad table in ``flow/settings.tcl``,
+which is the one place where the pad order is set. It also writes
+``build/views/pin_order.csv`` with the columns of the table below.
+
+.. pin order begin
+
+The two tables below are written by ``make pin-order-doc`` (``scripts/pin_order.py``) from the
+routed DEF (``build/flow/final/final.def``, die 4100.16 x 2812.32 um). To move a pad,
+edit the pad table in ``flow/settings.tcl`` and rebuild the layout, not these tables.
+
+.. list-table:: Pads per side
+   :header-rows: 1
+
+   * - side
+     - IOVDD
+     - IOVSS
+     - VDD
+     - VSS
+     - signal pads
+   * - south
+     - 2
+     - 2
+     - 0
+     - 0
+     - 21
+   * - east
+     - 2
+     - 2
+     - 2
+     - 2
+     - 14
+   * - north
+     - 2
+     - 2
+     - 2
+     - 2
+     - 9
+   * - west
+     - 2
+     - 2
+     - 2
+     - 2
+     - 0
+
+.. list-table:: Bond pads, counter-clockwise from the west end of the south side
+   :header-rows: 1
+
+   * - pad
+     - side
+     - x (um)
+     - y (um)
+     - port or supply net
+     - direction
+     - pad cell
+   * - 1
+     - south
+     - 1250.00
+     - 105.00
+     - IOVSS
+     - ground
+     - ``sg13g2_IOPadIOVss``
+   * - 2
+     - south
+     - 1350.00
+     - 105.00
+     - IOVDD
+     - power
+     - ``sg13g2_IOPadIOVdd``
+   * - 3
+     - south
+     - 1450.00
+     - 105.00
+     - ``rc_data[11]``
+     - input
+     - ``sg13g2_IOPadIn``
+   * - 4
+     - south
+     - 1550.00
+     - 105.00
+     - ``rc_data[10]``
+     - input
+     - ``sg13g2_IOPadIn``
+   * - 5
+     - south
+     - 1650.00
+     - 105.00
+     - ``rc_data[9]``
+     - input
+     - ``sg13g2_IOPadIn``
+   * - 6
+     - south
+     - 1750.00
+     - 105.00
+     - ``rc_data[8]``
+     - input
+     - ``sg13g2_IOPadIn``
+   * - 7
+     - south
+     - 1850.00
+     - 105.00
+     - ``rc_data[7]``
+     - input
+     - ``sg13g2_IOPadIn``
+   * - 8
+     - south
+     - 1950.00
+     - 105.00
+     - ``rc_data[6]``
+     - input
+     - ``sg13g2_IOPadIn``
+   * - 9
+     - south
+     - 2050.00
+     - 105.00
+     - ``rc_data[5]``
+     - input
+     - ``sg13g2_IOPadIn``
+   * - 10
+     - south
+     - 2150.00
+     - 105.00
+     - ``rc_data[4]``
+     - input
+     - ``sg13g2_IOPadIn``
+   * - 11
+     - south
+     - 2250.00
+     - 105.00
+     - ``rc_data[3]``
+     - input
+     - ``sg13g2_IOPadIn``
+   * - 12
+     - south
+     - 2350.00
+     - 105.00
+     - ``rc_data[2]``
+     - input
+     - ``sg13g2_IOPadIn``
+   * - 13
+     - south
+     - 2450.00
+     - 105.00
+     - ``rc_data[1]``
+     - input
+     - ``sg13g2_IOPadIn``
+   * - 14
+     - south
+     - 2550.00
+     - 105.00
+     - ``rc_data[0]``
+     - input
+     - ``sg13g2_IOPadIn``
+   * - 15
+     - south
+     - 2650.00
+     - 105.00
+     - ``rc_clk``
+     - input
+     - ``sg13g2_IOPadIn``
+   * - 16
+     - south
+     - 2750.00
+     - 105.00
+     - ``rc_wobble[7]``
+     - input
+     - ``sg13g2_IOPadIn``
+   * - 17
+     - south
+     - 2850.00
+     - 105.00
+     - ``rc_wobble[6]``
+     - input
+     - ``sg13g2_IOPadIn``
+   * - 18
+     - south
+     - 2950.00
+     - 105.00
+     - ``rc_wobble[5]``
+     - input
+     - ``sg13g2_IOPadIn``
+   * - 19
+     - south
+     - 3050.00
+     - 105.00
+     - ``rc_wobble[4]``
+     - input
+     - ``sg13g2_IOPadIn``
+   * - 20
+     - south
+     - 3150.00
+     - 105.00
+     - ``rc_wobble[3]``
+     - input
+     - ``sg13g2_IOPadIn``
+   * - 21
+     - south
+     - 3250.00
+     - 105.00
+     - ``rc_wobble[2]``
+     - input
+     - ``sg13g2_IOPadIn``
+   * - 22
+     - south
+     - 3350.00
+     - 105.00
+     - ``rc_wobble[1]``
+     - input
+     - ``sg13g2_IOPadIn``
+   * - 23
+     - south
+     - 3450.00
+     - 105.00
+     - ``rc_wobble[0]``
+     - input
+     - ``sg13g2_IOPadIn``
+   * - 24
+     - south
+     - 3550.00
+     - 105.00
+     - IOVDD
+     - power
+     - ``sg13g2_IOPadIOVdd``
+   * - 25
+     - south
+     - 3650.00
+     - 105.00
+     - IOVSS
+     - ground
+     - ``sg13g2_IOPadIOVss``
+   * - 26
+     - east
+     - 3995.00
+     - 385.00
+     - VDD
+     - power
+     - ``sg13g2_IOPadVdd``
+   * - 27
+     - east
+     - 3995.00
+     - 480.00
+     - VSS
+     - ground
+     - ``sg13g2_IOPadVss``
+   * - 28
+     - east
+     - 3995.00
+     - 575.00
+     - IOVDD
+     - power
+     - ``sg13g2_IOPadIOVdd``
+   * - 29
+     - east
+     - 3995.00
+     - 670.00
+     - IOVSS
+     - ground
+     - ``sg13g2_IOPadIOVss``
+   * - 30
+     - east
+     - 3995.00
+     - 765.00
+     - VSS
+     - ground
+     - ``sg13g2_IOPadVss``
+   * - 31
+     - east
+     - 3995.00
+     - 860.00
+     - VDD
+     - power
+     - ``sg13g2_IOPadVdd``
+   * - 32
+     - east
+     - 3995.00
+     - 955.00
+     - ``out_kind``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+   * - 33
+     - east
+     - 3995.00
+     - 1050.00
+     - ``out_erasure``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+   * - 34
+     - east
+     - 3995.00
+     - 1145.00
+     - ``out_last``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+   * - 35
+     - east
+     - 3995.00
+     - 1240.00
+     - ``out_first``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+   * - 36
+     - east
+     - 3995.00
+     - 1335.00
+     - ``out_valid``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+   * - 37
+     - east
+     - 3995.00
+     - 1430.00
+     - ``out_data[0]``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+   * - 38
+     - east
+     - 3995.00
+     - 1525.00
+     - ``out_data[1]``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+   * - 39
+     - east
+     - 3995.00
+     - 1620.00
+     - ``out_data[2]``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+   * - 40
+     - east
+     - 3995.00
+     - 1715.00
+     - ``out_data[3]``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+   * - 41
+     - east
+     - 3995.00
+     - 1810.00
+     - ``out_data[4]``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+   * - 42
+     - east
+     - 3995.00
+     - 1905.00
+     - ``out_data[5]``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+   * - 43
+     - east
+     - 3995.00
+     - 2000.00
+     - ``out_data[6]``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+   * - 44
+     - east
+     - 3995.00
+     - 2095.00
+     - ``out_data[7]``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+   * - 45
+     - east
+     - 3995.00
+     - 2190.00
+     - ``out_clk``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+   * - 46
+     - east
+     - 3995.00
+     - 2285.00
+     - IOVSS
+     - ground
+     - ``sg13g2_IOPadIOVss``
+   * - 47
+     - east
+     - 3995.00
+     - 2380.00
+     - IOVDD
+     - power
+     - ``sg13g2_IOPadIOVdd``
+   * - 48
+     - north
+     - 2830.00
+     - 2707.00
+     - IOVDD
+     - power
+     - ``sg13g2_IOPadIOVdd``
+   * - 49
+     - north
+     - 2730.00
+     - 2707.00
+     - IOVSS
+     - ground
+     - ``sg13g2_IOPadIOVss``
+   * - 50
+     - north
+     - 2630.00
+     - 2707.00
+     - VDD
+     - power
+     - ``sg13g2_IOPadVdd``
+   * - 51
+     - north
+     - 2530.00
+     - 2707.00
+     - VSS
+     - ground
+     - ``sg13g2_IOPadVss``
+   * - 52
+     - north
+     - 2430.00
+     - 2707.00
+     - ``scan_en``
+     - input
+     - ``sg13g2_IOPadIn``
+   * - 53
+     - north
+     - 2330.00
+     - 2707.00
+     - ``test_mode``
+     - input
+     - ``sg13g2_IOPadIn``
+   * - 54
+     - north
+     - 2230.00
+     - 2707.00
+     - ``rst_n``
+     - input
+     - ``sg13g2_IOPadIn``
+   * - 55
+     - north
+     - 2130.00
+     - 2707.00
+     - ``ring_clk``
+     - input
+     - ``sg13g2_IOPadIn``
+   * - 56
+     - north
+     - 2030.00
+     - 2707.00
+     - ``core_clk``
+     - input
+     - ``sg13g2_IOPadIn``
+   * - 57
+     - north
+     - 1930.00
+     - 2707.00
+     - ``ring_frame``
+     - input
+     - ``sg13g2_IOPadIn``
+   * - 58
+     - north
+     - 1830.00
+     - 2707.00
+     - ``ring_irq``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+   * - 59
+     - north
+     - 1730.00
+     - 2707.00
+     - ``ring_dout``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+   * - 60
+     - north
+     - 1630.00
+     - 2707.00
+     - ``ring_din``
+     - input
+     - ``sg13g2_IOPadIn``
+   * - 61
+     - north
+     - 1530.00
+     - 2707.00
+     - VSS
+     - ground
+     - ``sg13g2_IOPadVss``
+   * - 62
+     - north
+     - 1430.00
+     - 2707.00
+     - VDD
+     - power
+     - ``sg13g2_IOPadVdd``
+   * - 63
+     - north
+     - 1330.00
+     - 2707.00
+     - IOVSS
+     - ground
+     - ``sg13g2_IOPadIOVss``
+   * - 64
+     - north
+     - 1230.00
+     - 2707.00
+     - IOVDD
+     - power
+     - ``sg13g2_IOPadIOVdd``
+   * - 65
+     - west
+     - 105.00
+     - 2310.00
+     - IOVSS
+     - ground
+     - ``sg13g2_IOPadIOVss``
+   * - 66
+     - west
+     - 105.00
+     - 2050.00
+     - IOVDD
+     - power
+     - ``sg13g2_IOPadIOVdd``
+   * - 67
+     - west
+     - 105.00
+     - 1790.00
+     - VDD
+     - power
+     - ``sg13g2_IOPadVdd``
+   * - 68
+     - west
+     - 105.00
+     - 1530.00
+     - VSS
+     - ground
+     - ``sg13g2_IOPadVss``
+   * - 69
+     - west
+     - 105.00
+     - 1270.00
+     - VDD
+     - power
+     - ``sg13g2_IOPadVdd``
+   * - 70
+     - west
+     - 105.00
+     - 1010.00
+     - VSS
+     - ground
+     - ``sg13g2_IOPadVss``
+   * - 71
+     - west
+     - 105.00
+     - 750.00
+     - IOVDD
+     - power
+     - ``sg13g2_IOPadIOVdd``
+   * - 72
+     - west
+     - 105.00
+     - 490.00
+     - IOVSS
+     - ground
+     - ``sg13g2_IOPadIOVss``
+
+.. pin order end
+
+Supplies
+--------
+
+The core runs from VDD at 1.2 V (1.08 to 1.32 V over the corners) and the
+pad ring from IOVDD at 3.3 V (3.0 to 3.6 V). Each supply pad sits on its
+side's bond pad and feeds the pad ring's own buses. Core pads (VDD, VSS)
+also feed the supply ring round the core, which carries a TopMetal1 and
+TopMetal2 mesh over the whole core. The south side has IO supply pads only,
+so row S and the read-channel logic are fed through the mesh from the other
+three sides. All supply pads of one net must be bonded, because the IR drop
+figures in ``doc/power.rst`` count every pad as a source (15.0 mV on VDD at
+1.25 times the BIST power, run 008).
+
+VDD and VSS pads come in adjacent pairs, and IO supply pads in IOVDD and
+IOVSS pairs, so that each pair can be bonded to neighbouring package pins.
+
+Clocks and port budgets
+-----------------------
+
+The chip has three input clocks, which are asynchronous to each other, and
+forwards core_clk on ``out_clk``. Every port is sampled or launched on a
+rising edge. In the functional and BIST modes the board must meet these
+budgets, counted at the bond pad:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - ports
+     - budget at the pads
+   * - ``core_clk``
+     - 11.428 ns (87.5 MHz)
+     - none, the core domain has no port of its own
+     -
+   * - ``rc_clk``
+     - 15.151 ns (up to 66 MHz)
+     - ``rc_data[11:0]``, ``rc_wobble[7:0]``
+     - valid from 6.5 ns after the rc_clk edge until the next one
+   * - ``ring_clk``
+     - 40 ns (25 MHz)
+     - ``ring_frame``, ``ring_din``
+     - valid from 18 ns after the ring_clk edge until the next one
+   * - ``ring_clk``
+     - 40 ns
+     - ``ring_dout``, ``ring_irq``
+     - valid 20 ns after the ring_clk edge
+   * - ``out_clk``
+     - as core_clk
+     - ``out_data[7:0]``, ``out_valid``, ``out_first``, ``out_last``,
+       ``out_erasure``, ``out_kind``
+     - valid 5.0 ns before the next out_clk edge, held until that edge
+
+The constraints assume a 5 pF load on every output and a board driver of
+about the kit's ``sg13g2_buf_4`` on every input. The output pads are 16 mA
+cells, whose delay tables reach 15 pF. Because ``out_clk`` leaves through
+the same kind of pad as the data, the output bus is source-synchronous, and
+the controller should sample it with ``out_clk``. The Liberty models in
+``build/views`` give the chip's own setup, hold and clock-to-output times at
+each corner.
+
+Reset and mode pins
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - normal operation
+     - scan shift
+     - scan capture
+   * - ``rst_n``
+     - low at power-up, then high
+     - high
+     - high, or low to test the reset
+   * - ``test_mode``
+     - low (tie to IOVSS on the board)
+     - high
+     - high
+   * - ``scan_en``
+     - low (tie to IOVSS on the board)
+     - high
+     - low
+
+``rst_n`` is asynchronous. It asserts every domain reset at once, and each
+domain leaves reset on its own clock two clocks after ``rst_n`` rises, so
+every clock must run for the release to finish. ``test_mode`` and
+``scan_en`` must be driven or tied on the board, because an open input pad
+floats. While ``test_mode`` is high, core_clk clocks every register and
+rc_clk and ring_clk are ignored.
+
+Scan test
+---------
+
+Every flop is a scan flop, and the flops form eight chains of nearly equal
+length. Chain ``k`` enters at ``rc_data[k]`` and leaves at ``out_data[k]``,
+so the tester needs ``rc_data[7:0]``, ``out_data[7:0]``, core_clk and the
+three mode pins, and holds the other inputs at fixed values. The test clock is core_clk at up to 25 MHz (40 ns).
+Inputs must be valid 10 ns after the core_clk edge and outputs are valid
+10 ns before the next one (``constraints/shift.sdc`` and ``capture.sdc``).
+
+A pattern is loaded with ``test_mode`` and ``scan_en`` high and ``rst_n``
+high, one shift per core_clk period, as many shifts as the longest chain.
+The capture takes one core_clk pulse with ``scan_en`` low, and the response
+is shifted out while the next pattern shifts in. The first bit of a chain
+shows at ``out_data[k]`` before the first shift, because the last flop of
+each chain is the output register of its port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 008 (05b912c)
+     - at 24 channel bits
+   * - chains
+     - 8
+     - 8
+   * - flops per chain
+     - 456 to 457
+     - to be filled from the layout at 24 channel bits
+   * - shift through every chain, routed netlist
+     - passes (``make check-scan``)
+     - to be filled from the layout at 24 channel bits
+   * - stuck-at coverage
+     - none, no ATPG tool is installed
+     - none
+
+No stuck-at coverage figure exists, because no ATPG tool is installed here.
+The shift check (``tests/scan``) proves that every chain shifts and that a
+load of the reset control flops cannot reset the chip in test mode.
+
+Memory BIST through the ring
+----------------------------
+
+The 13 SRAMs are tested by the on-chip March C- engine, started and read
+through the register ring in functional mode (``test_mode`` and ``scan_en``
+low), with core_clk at its full 87.5 MHz and ring_clk at 25 MHz. A run takes
+10 x 2048 core clocks, about 234 us. The ring protocol is described in
+``doc/interface.rst``. Each frame is 32 ring clocks, and the response to a
+frame comes back during the next one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - frame on ``ring_din``
+     - meaning
+   * - 1
+     - 0x8100_0001
+     - write CONTROL = 1, hold the core datapath in soft reset
+   * - 2
+     - 0x8200_0001
+     - write COMMAND = 1, start BIST
+   * - 3
+     - 0x0300_0000, repeated
+     - read STATUS until bit 9 (bist_done) is set, or wait for ``ring_irq``
+       with IRQ_ENABLE bit 9 set
+   * - 4
+     - 0x0A00_0000
+     - read BIST_FAIL, one bit per macro (0 to 9 LDC, 10 and 11 BIS, 12
+       erasure)
+   * - 5
+     - 0x8100_0000
+     - write CONTROL = 0, release the datapath
+
+A passing chip reads STATUS with bit 9 set and bit 10 (bist_fail_any)
+clear, and BIST_FAIL reads 0. A start while the datapath is not in soft
+reset is refused and sets STATUS bit 13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 008 (05b912c)
+     - at 24 channel bits
+   * - BIST on the routed netlist, started and read through the ring
+     - not run on this layout
+     - to be filled from the layout at 24 channel bits
+
+Notch for the wobble ADC and PLL
+--------------------------------
+
+The south-west quarter of the core (the notch in the table above) is kept
+free of cells for the wobble ADC and the PLL of the next version. It has no
+placement rows and a hard placement blockage. It is not empty, though:
+
+* the router may run signal wires over it on Metal2 to Metal5 (in run 008
+  wires of 91 nets cross it),
+* the core's TopMetal1 and TopMetal2 supply mesh covers it,
+* the GDS fills it with metal, Activ and GatPoly fill squares.
+
+An analog block placed there will need a routing blockage, a cut in the
+mesh and a fill keep-out over its area. The south side has no pads between
+the south-west corner and x = 1210 um, the east edge of the notch, which
+leaves room for the analog block's own pads in a later ring.
+
+Views
+-----
+
+``make views`` builds the views below from the final routed database, and
+its last step (``scripts/check_views.py``) fails when one of them is missing,
+empty or cut short. Nothing in ``build/views`` is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``altaya_wfd.gds``
+     - the final GDS with seal ring and fill (linked from the layout build)
+   * - ``altaya_wfd.lef``
+     - abstract of the die: outline, the bond pads as pins (supply pads as
+       ports of VDD, VSS, IOVDD and IOVSS), every layer in use blocked
+   * - ``altaya_wfd.v``, ``altaya_wfd_pg.v``
+     - routed netlist without and with supply connections, core fill cells
+       left out
+   * - ``altaya_wfd_min.spef``, ``_nom``, ``_max``
+     - parasitics of the routed wires, nominal extraction with every
+       capacitance scaled by 0.88 and 1.12 for the min and max corners
+   * - ``altaya_wfd_slow.lib``, ``_typ``, ``_fast``
+     - timing models of the chip at its ports, functional mode, with the
+       max, nominal and min parasitics
+   * - ``func.sdc``, ``bist.sdc``, ``shift.sdc``, ``capture.sdc``
+     - the constraints of each mode as the timer reads them on the routed
+       design, clocks propagated
+   * - ``pin_order.csv``
+     - the bond-pad table above
+
+The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
+(1.32 V, -40 C), with the pad ring at 3.0, 3.3 and 3.6 V. Each model is
+written in a layout session of its own, because with several corners loaded
+the layout tool gives every model the slow corner's clock-to-output. The models are
+written without driving cells on the inputs, so the reader adds the board's
+own. Three limits of the models are worth knowing:
+
+* their voltage map gives IOVDD the core voltage, although the pad delays
+  come from the pad library at its own IO voltage,
+* exceptions with ``-to`` or ``-through`` are left out, which can only make
+  the models tighter (the crossings are bounded from clock to clock),
+* they cover the functional mode only, and the test modes are timed from
+  ``shift.sdc`` and ``capture.sdc``.

@@ -73,6 +73,9 @@ the floorplan and scan checks and the scan shift simulation.
 | `make place` | floorplan, pads, macros, grid, scan and placement into `build/flow/` |
 | `make checks` | scan shift through every chain and the four-state reset check |
 | `make signoff` | every stage to GDS, the whole sign-off run and the project's own checks |
+| `make views` | hand-off views of the routed chip into `build/views/` (GDS, LEF abstract, netlists, SPEF, Liberty models, SDC of every mode, pin order), then checks that none is missing or empty |
+| `make pin-order` | bond-pad order of the routed DEF against the pad table of `flow/settings.tcl` |
+| `make pin-order-doc` | rewrites the pad tables of `doc/integration.rst` from the routed DEF |
 
 `build/` may be a link to a cache folder; a clean checkout starts empty.
 Each layout stage, synthesis and the GDS merge is redone when the content of
@@ -103,5 +106,5 @@ GDS.
 | `flow/` | layout scripts by stage |
 | `scripts/` | analysis and floorplan checks |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `doc/` | specification, format notes, interface, floorplan, review |
+| `doc/` | specification, format notes, interface, floorplan, power, integration, review |
 | `runs/` | run table, records and the layout picture |
