@@ -11,6 +11,7 @@ OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "p2c"}
 SCAN_FLOP = re.compile(r"sg13g2_sdf")
 SEQUENTIAL = re.compile(r"sg13g2_(s?df|dl|slgcp)|RM_IHPSG13")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
+INVERTER = re.compile(r"sg13g2_inv_")
 
 # The ring's soft-reset bits and the flops of the synchronizers in clock_reset
 # mostly feed other flops, not reset pins, so they are named here as well as
@@ -95,17 +96,20 @@ def trace_chains(instances, scan_in, scan_out):
             pads[pins["pad"]] = name
 
     def scan_loads(net):
-        """Scan inputs on a net, through any buffers that placement put on it."""
+        """Scan inputs on a net, through any buffers and inverters that the layout put on it,
+        each with the number of inversions on the way."""
         found = []
-        pending = [net]
+        pending = [(net, 0)]
         while pending:
-            net = pending.pop()
+            net, inversions = pending.pop()
             for name, pin in loads[net]:
                 cell, pins = instances[name]
                 if pin == "SCD" and SCAN_FLOP.match(cell):
-                    found.append(name)
+                    found.append((name, inversions))
                 elif pin == "A" and BUFFER.match(cell) and "X" in pins:
-                    pending.append(pins["X"])
+                    pending.append((pins["X"], inversions))
+                elif pin == "A" and INVERTER.match(cell) and "Y" in pins:
+                    pending.append((pins["Y"], inversions + 1))
         return found
 
     errors = []
@@ -118,19 +122,23 @@ def trace_chains(instances, scan_in, scan_out):
             chains.append([])
             continue
 
-        # The output register, back from the pad through buffers
+        # The output register, back from the pad through buffers and inverters
         net = instances[out_pad][1]["c2p"]
         end = None
+        end_inversions = 0
         while net in drivers:
             driver = drivers[net][0]
             cell, pins = instances[driver]
-            if BUFFER.match(cell):
+            if BUFFER.match(cell) or INVERTER.match(cell):
+                end_inversions += bool(INVERTER.match(cell))
                 net = pins["A"]
                 continue
             end = driver
             break
         if end is None or not SCAN_FLOP.match(instances[end][0]):
             errors.append(f"{port_out} is not driven by a scan flop")
+        if end_inversions % 2:
+            errors.append(f"{port_out} is the inverse of its scan flop")
 
         net = instances[in_pad][1]["p2c"]
         chain = []
@@ -140,9 +148,11 @@ def trace_chains(instances, scan_in, scan_out):
             if not next_flops:
                 break
             if len(next_flops) > 1:
-                errors.append(f"chain {port_in} forks at net {net}: {', '.join(next_flops)}")
+                errors.append(f"chain {port_in} forks at net {net}: {', '.join(name for name, _ in next_flops)}")
                 break
-            flop = next_flops[0]
+            flop, inversions = next_flops[0]
+            if inversions % 2:
+                errors.append(f"chain {port_in} inverts on its way into {flop}")
             if flop in seen:
                 errors.append(f"chain {port_in} loops at {flop}")
                 break
