@@ -3,11 +3,11 @@
 CHECKS_DIR   = $(BUILD)/checks
 CHECK_MODELS = $(KIT_MODELS) tests/scan/bondpad_70x70.v
 
-.PHONY: checks check-scan check-reset check-reset-rtl check-reset-netlist check-simulator
+.PHONY: checks check-scan check-reset check-reset-rtl check-reset-netlist check-simulator check-bist
 
 checks: check-scan check-reset
 
-SIGNOFF_EXTRA += check-scan check-reset
+SIGNOFF_EXTRA += check-scan check-reset check-bist
 
 check-simulator:
 	$(if $(and $(SIM_TOP),$(SIM_THREADS)),,$(error tools/tools.mk must define SIM_TOP and SIM_THREADS))
@@ -54,3 +54,17 @@ check-reset-netlist: check-simulator $(RESET_NETLIST)
 	grep -E 'unknown|reads|ID |answered|checked|RESET|ERROR' $(RESET_DIR)/netlist.log; \
 	cat $(RESET_DIR)/netlist_time.txt; \
 	test $$status -eq 0 && grep -q '^RESET PASS' $(RESET_DIR)/netlist.log
+
+# Memory BIST on the routed netlist, started and read through the ring, with
+# stuck read bits forced at two macros' pins in its second run
+BIST_NETLIST ?= $(FLOW_RESULTS)/final/final.v
+BIST_DIR      = $(CHECKS_DIR)/bist
+
+check-bist: check-simulator $(BIST_NETLIST)
+	mkdir -p $(BIST_DIR)
+	/usr/bin/time -f 'bist netlist %e s' -o $(BIST_DIR)/time.txt \
+	    $(SIM_RUN) $(SIM_GATE_FLAGS) $(SIM_THREADS) $(SIM_TOP) chip_bist_tb +define+NETLIST \
+	    $(CHECK_MODELS) $(BIST_NETLIST) tests/unit/ring/chip_bist_tb.sv > $(BIST_DIR)/bist.log 2>&1; status=$$?; \
+	grep -E '^(FAIL|BENCH)|run:|rror' $(BIST_DIR)/bist.log; \
+	cat $(BIST_DIR)/time.txt; \
+	test $$status -eq 0 && grep -q '^BENCH PASS' $(BIST_DIR)/bist.log

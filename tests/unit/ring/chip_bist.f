@@ -9,6 +9,7 @@ $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bis
 ../../../rtl/reset_sync.sv
 ../../../rtl/clock_mux.sv
 ../../../rtl/clock_gate.sv
+../../../rtl/reset_mux.sv
 ../../../rtl/clock_reset.sv
 ../../../rtl/sram_2048x64.sv
 ../../../rtl/sram_512x32.sv

@@ -1,4 +1,15 @@
 // Memory BIST on the whole chip, started and read through the ring
+
+// Read data of two macros, where the faulty run forces stuck bits. NETLIST
+// selects the macros' own output pins in a flat netlist.
+`ifdef NETLIST
+`define LDC_7_READ dut.\core.buffer.ldc_store[7].ram.macro .A_DOUT
+`define ERASURE_READ dut.\core.buffer.erasure_store.macro .A_DOUT
+`else
+`define LDC_7_READ dut.core.buffer.ldc_store[7].ram.macro_dout
+`define ERASURE_READ dut.core.buffer.erasure_store.macro_dout
+`endif
+
 module chip_bist_tb;
 
   logic core_clk = 1'b0;
@@ -78,6 +89,7 @@ module chip_bist_tb;
     check(ring_irq === 1'b1, {what, ": BIST done interrupt"});
     read_register(7'h03, status);
     check(status[9] && !status[8] && status[11], {what, ": STATUS after BIST"});
+    $display("%s run: done after %0d ring clocks of waiting, STATUS 0x%04h", what, wait_count, status);
   endtask
 
   logic [15:0] value;
@@ -99,17 +111,19 @@ module chip_bist_tb;
     write_register(7'h04, 16'h0200);
     run_bist("clean");
     read_register(7'h0A, value);
+    $display("clean run: BIST_FAIL 0x%04h", value);
     check(value == 16'h0000, $sformatf("clean BIST_FAIL 0x%04h", value));
     read_register(7'h03, value);
     check(!value[10], "clean bist_fail_any");
 
     // Stuck bits in LDC half 1 M2 and in the erasure macro
-    force dut.core.buffer.ldc_store[7].ram.macro_dout[40] = 1'b1;
-    force dut.core.buffer.erasure_store.macro_dout[3] = 1'b0;
+    force `LDC_7_READ[40] = 1'b1;
+    force `ERASURE_READ[3] = 1'b0;
     run_bist("faulty");
-    release dut.core.buffer.ldc_store[7].ram.macro_dout[40];
-    release dut.core.buffer.erasure_store.macro_dout[3];
+    release `LDC_7_READ[40];
+    release `ERASURE_READ[3];
     read_register(7'h0A, value);
+    $display("faulty run: BIST_FAIL 0x%04h", value);
     check(value == 16'h1080, $sformatf("faulty BIST_FAIL 0x%04h", value));
     read_register(7'h03, value);
     check(value[10], "faulty bist_fail_any");
