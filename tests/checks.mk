@@ -12,21 +12,31 @@ SIGNOFF_EXTRA += check-scan check-reset check-bist
 check-simulator:
 	$(if $(and $(SIM_TOP),$(SIM_THREADS)),,$(error tools/tools.mk must define SIM_TOP and SIM_THREADS))
 
-# Scan shift through every chain of the stitched netlist. The chain order
-# normally comes from the simulated netlist itself. SCAN_ORDER_NETLIST can
-# name another one, so that a damaged copy is judged against the good order.
+# Scan shift through every chain of the stitched netlist, then capture
+# patterns whose expected response an RTL run with the same register state
+# writes. The chain order normally comes from the simulated netlist itself.
+# SCAN_ORDER_NETLIST can name another one, so that a damaged copy is judged
+# against the good order.
 SCAN_NETLIST       ?= $(PLACED_NETLIST)
 SCAN_ORDER_NETLIST ?= $(SCAN_NETLIST)
 SCAN_DIR            = $(CHECKS_DIR)/scan
+SCAN_PATTERNS      ?= 4
+SCAN_SEED          ?= 1
 
 check-scan: check-simulator $(SCAN_NETLIST) $(SCAN_ORDER_NETLIST)
 	mkdir -p $(SCAN_DIR)
 	python3 scripts/scan_chains.py $(SCAN_ORDER_NETLIST) --out $(SCAN_DIR) | tee $(SCAN_DIR)/chains.log
-	/usr/bin/time -f 'scan shift %e s' -o $(SCAN_DIR)/time.txt \
-	    $(SIM_RUN) $(SIM_GATE_FLAGS) $(SIM_THREADS) $(SIM_TOP) scan_tb \
+	python3 scripts/scan_capture.py $(SCAN_DIR)/chains.txt --netlist $(SCAN_NETLIST) --out $(SCAN_DIR) \
+	    --patterns $(SCAN_PATTERNS) --seed $(SCAN_SEED)
+	$(SIM_RUN) $(SIM_GATE_FLAGS) $(SIM_THREADS) $(SIM_TOP) capture_rtl_tb \
+	    $(KIT_MODELS) $(RTL_FILES) $(SCAN_DIR)/capture_rtl_tb.sv > $(SCAN_DIR)/capture_rtl.log 2>&1 \
+	    || { tail -20 $(SCAN_DIR)/capture_rtl.log; false; }
+	grep '^CAPTURE RTL' $(SCAN_DIR)/capture_rtl.log
+	/usr/bin/time -f 'scan shift and capture %e s' -o $(SCAN_DIR)/time.txt \
+	    $(SIM_RUN) $(SIM_GATE_FLAGS) $(SIM_THREADS) $(SIM_TOP) scan_tb +incdir+$(SCAN_DIR) +capture=$(SCAN_DIR) \
 	    $(CHECK_MODELS) $(SCAN_NETLIST) $(SCAN_DIR)/scan_chains_pkg.sv tests/scan/scan_tb.sv \
 	    > $(SCAN_DIR)/scan.log 2>&1; status=$$?; \
-	grep -E '^(chain|[0-9]+ shifts|SCAN|ERROR)' $(SCAN_DIR)/scan.log; \
+	grep -E '^(chain|capture|[0-9]+ shifts|SCAN|ERROR)' $(SCAN_DIR)/scan.log; \
 	cat $(SCAN_DIR)/time.txt; \
 	test $$status -eq 0 && grep -q '^SCAN PASS' $(SCAN_DIR)/scan.log
 

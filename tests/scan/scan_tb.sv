@@ -1,4 +1,5 @@
-// Scan shift through all eight chains of the stitched netlist
+// Scan shift through all eight chains of the stitched netlist, then capture
+// patterns whose response comes from the RTL with the same register state
 `timescale 1ns/1ps
 
 module scan_tb;
@@ -97,6 +98,30 @@ module scan_tb;
     end
   endtask
 
+  // Pattern count and the tasks that force the SRAMs' read data, written
+  // with the patterns by scripts/scan_capture.py
+  `include "capture.svh"
+
+  logic [7:0] capture_in [CAPTURE_PATTERNS * LONGEST];
+  logic [CAPTURE_INPUT_BITS-1:0] capture_inputs [CAPTURE_PATTERNS];
+  logic [63:0] capture_macro [CAPTURE_PATTERNS];
+  logic [7:0] capture_expected [CAPTURE_PATTERNS * LONGEST];
+
+  // One clock with scan_en low, the pattern's inputs held and the SRAMs'
+  // read data forced, as in the RTL run that gave the expected response
+  task automatic capture(input int pattern);
+    {rc_data, rc_wobble, ring_frame, ring_din} = capture_inputs[pattern];
+    scan_en = 1'b0;
+    macro_force_word = capture_macro[pattern];
+    force_macros();
+    #(CLOCK_PERIOD / 2);
+    core_clk = 1'b1;
+    #(CLOCK_PERIOD / 2);
+    core_clk = 1'b0;
+    release_macros();
+    scan_en = 1'b1;
+  endtask
+
   int errors = 0;
 
   initial begin
@@ -149,8 +174,57 @@ module scan_tb;
     end
 
     $display("%0d shifts, %0d reset control flops loaded with 1 and with 0", shifted_in.size(), CONTROL_FLOPS);
+
+    // Capture patterns. Each unload shifts the next pattern in.
+    begin
+      string folder;
+      if (!$value$plusargs("capture=%s", folder)) begin
+        $fatal(1, "no +capture=FOLDER with the capture patterns");
+      end
+      $readmemb({folder, "/capture_in.mem"}, capture_in);
+      $readmemb({folder, "/capture_inputs.mem"}, capture_inputs);
+      $readmemb({folder, "/capture_macro.mem"}, capture_macro);
+      $readmemb({folder, "/capture_expected.mem"}, capture_expected);
+    end
+    for (int index = 0; index < LONGEST; index++) begin
+      shift(capture_in[index]);
+    end
+    for (int pattern = 0; pattern < CAPTURE_PATTERNS; pattern++) begin
+      int checked;
+      int unknown;
+      int wrong;
+      checked = 0;
+      unknown = 0;
+      wrong = 0;
+      capture(pattern);
+      for (int index = 0; index < LONGEST; index++) begin
+        logic [7:0] expected;
+        expected = capture_expected[pattern * LONGEST + index];
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          if ($isunknown(expected[chain])) begin
+            unknown++;
+          end else begin
+            checked++;
+            if (out_data[chain] !== expected[chain]) begin
+              if (wrong < 4) begin
+                $display("capture %0d: chain %0d, position %0d out %b, expected %b", pattern, chain,
+                         CHAIN_LENGTH[chain] - 1 - index, out_data[chain], expected[chain]);
+              end
+              wrong++;
+            end
+          end
+        end
+        shift(pattern + 1 < CAPTURE_PATTERNS ? capture_in[(pattern + 1) * LONGEST + index] : 8'($urandom));
+      end
+      $display("capture %0d: %0d bits compared, %0d unknown in the RTL, %0d mismatches", pattern, checked,
+               unknown, wrong);
+      if (wrong != 0 || checked == 0) begin
+        errors++;
+      end
+    end
+
     if (errors != 0) begin
-      $error("SCAN FAIL: %0d of %0d chains", errors, CHAINS);
+      $error("SCAN FAIL: %0d of %0d chains and capture patterns", errors, CHAINS + CAPTURE_PATTERNS);
     end else begin
       $display("SCAN PASS");
     end
