@@ -715,9 +715,10 @@ Scan test
 Every flop is a scan flop, and the flops form eight chains of nearly equal
 length. Chain ``k`` enters at ``rc_data[k]`` and leaves at ``out_data[k]``,
 so the tester needs ``rc_data[7:0]``, ``out_data[7:0]``, core_clk and the
-three mode pins, and holds the other inputs at fixed values. The test clock is core_clk at up to 25 MHz (40 ns).
-Inputs must be valid 10 ns after the core_clk edge and outputs are valid
-10 ns before the next one (``constraints/shift.sdc`` and ``capture.sdc``).
+three mode pins, and holds the other inputs at fixed values. The test clock
+is core_clk at up to 25 MHz (40 ns). Inputs must be valid 10 ns after the
+core_clk edge and outputs are valid 10 ns before the next one
+(``constraints/shift.sdc`` and ``capture.sdc``).
 
 A pattern is loaded with ``test_mode`` and ``scan_en`` high and ``rst_n``
 high, one shift per core_clk period, as many shifts as the longest chain.
@@ -738,16 +739,32 @@ each chain is the output register of its port.
    * - flops per chain
      - 456 to 457
      - to be filled from the layout at 24 channel bits
-   * - shift through every chain, routed netlist
-     - passes (``make check-scan``)
+   * - shift through every chain, placed and routed netlists
+     - passes
+     - to be filled from the layout at 24 channel bits
+   * - capture patterns, placed and routed netlists
+     - 4 of 4 pass, 3,653 to 3,654 bits compared in each, no mismatch
      - to be filled from the layout at 24 channel bits
    * - stuck-at coverage
      - none, no ATPG tool is installed
      - none
 
-No stuck-at coverage figure exists, because no ATPG tool is installed here.
-The shift check (``tests/scan``) proves that every chain shifts and that a
-load of the reset control flops cannot reset the chip in test mode.
+``make check-scan`` runs both on the placed netlist, and with
+``SCAN_NETLIST=build/flow/final/final.v`` on the routed one. The shift part
+proves that every chain shifts and that a load of the reset control flops
+cannot reset the chip in test mode. Each capture pattern is a random load of
+every chain with random values on the other inputs, one capture clock and
+the unload. The expected response comes from an RTL simulation that puts the
+same values into the registers the flops are named after, with the SRAMs'
+read data forced to the same word in both runs. Registers that reset to 1
+are held inverted in the netlist, because the kit's scan flops all reset to
+0, and the RTL bench takes that into account. A copy of the routed netlist
+with the D inputs of two flops swapped still shifts, but fails three of the
+four capture patterns.
+
+The capture patterns check the netlist against the RTL. They are no
+production test, and no stuck-at coverage figure exists, because no ATPG
+tool is installed here.
 
 Memory BIST through the ring
 ----------------------------
@@ -787,14 +804,22 @@ A passing chip reads STATUS with bit 9 set and bit 10 (bist_fail_any)
 clear, and BIST_FAIL reads 0. A start while the datapath is not in soft
 reset is refused and sets STATUS bit 13.
 
+``make check-bist`` runs this sequence on the routed netlist with the
+simulator, twice: once clean and once with one read bit of
+``ldc_store[7]`` held at 1 and one of the erasure macro held at 0. The second run must report
+exactly those two macros (BIST_FAIL 0x1080).
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - run 008 (05b912c)
      - at 24 channel bits
-   * - BIST on the routed netlist, started and read through the ring
-     - not run on this layout
+   * - clean run on the routed netlist
+     - done about 232 us after the start, BIST_FAIL 0x0000
+     - to be filled from the layout at 24 channel bits
+   * - run with the two stuck bits
+     - BIST_FAIL 0x1080, STATUS bit 10 set
      - to be filled from the layout at 24 channel bits
 
 Notch for the wobble ADC and PLL

@@ -51,7 +51,8 @@ failing test called for it (listed in the specification).
 | supply current density, both workloads | under 70% of the DC limit | worst 23.1% of that bar | `make check-em` |
 | port-register clock arrival | 3% or 500 ps of the mean (with macros) | worst 0.347 ns core_clk, 1.059 ns ring_clk (bar 1.2) | `make check-skew` |
 | signal layers | Metal1 to Metal5 (sign-off's routing limit is TopMetal2, since it counts the ports, which are TopMetal2 bond pads) | pass | `make check-layers`, part of `make signoff` |
-| scan chains | 8, balanced, shift through each | 8 of 456 to 457 flops, shift passes | `make check-scan` |
+| scan chains | 8, balanced, shift through each | 8 of 456 to 457 flops, shift and 4 capture patterns against the RTL pass on the placed and routed netlists (at e898d9c) | `make check-scan` |
+| memory BIST through the ring, routed netlist | clean run reads no fail, stuck bits are found | BIST_FAIL 0x0000, and 0x1080 with two stuck bits (at ceca885) | `make check-bist` |
 | outputs known after reset (four-state) | none unknown | pass on RTL and netlist | `make check-reset` |
 | router markers, antennas | none | 0, 0 | sign-off routing, antenna |
 | LVS | clean | 25 of 25 items pass (so_decks2; also on run 007's layout) | sign-off lvs |
