@@ -95,6 +95,16 @@ standard-cell area without macros and pads.
      - 0 router markers; front-end, well and back-end decks clean but
        the kit's Pad.fR; density deck not run to the end; lvs clean
      - 0.452
+   * - 009 hand-off views
+     - e898d9c
+     - views, pin order, scan capture and memory BIST on run 008's
+       routed database; no sign-off run
+     - as run 008
+     - as run 008
+     - as run 008
+     - as run 008
+     - as run 008
+     - 0.452
 
 ``signoff.csv`` is generated: ``signoff run signoff/altaya_wfd.toml --record``
 wrote it in run 006 (so_all, every check but drc), again with the same
