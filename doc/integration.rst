@@ -12,7 +12,9 @@ layout. Those rows say so.
 
 All views for the hand-off are written by ``make views`` into
 ``build/views/`` from the routed database (see Views below), so they can be
-rebuilt unchanged for the new outline.
+rebuilt unchanged for the new outline. The scan and BIST results below come
+from run 009 (``runs/009-hand-off-views.rst``), which ran the checks on run
+008's routed database at e898d9c.
 
 Die and core
 ------------

@@ -72,7 +72,8 @@ the floorplan and scan checks and the scan shift simulation.
 | `make bench` | testbench runs on the RTL (`signoff run --only lock,design,bench`) |
 | `make synth` | synthesis at the slow corner into `build/synth/` |
 | `make place` | floorplan, pads, macros, grid, scan and placement into `build/flow/` |
-| `make checks` | scan shift through every chain and the four-state reset check |
+| `make checks` | scan shift and capture patterns through every chain, and the four-state reset check |
+| `make check-bist` | memory BIST started and read through the ring on the routed netlist |
 | `make signoff` | every stage to GDS, the whole sign-off run and the project's own checks |
 | `make views` | hand-off views of the routed chip into `build/views/` (GDS, LEF abstract, netlists, SPEF, Liberty models, SDC of every mode, pin order), then checks that none is missing or empty |
 | `make pin-order` | bond-pad order of the routed DEF against the pad table of `flow/settings.tcl` |
