@@ -624,17 +624,16 @@ Supplies
 --------
 
 The core runs from VDD at 1.2 V (1.08 to 1.32 V over the corners) and the
-pad ring from IOVDD at 3.3 V (3.0 to 3.6 V). Each supply pad sits on its
-side's bond pad and feeds the pad ring's own buses. Core pads (VDD, VSS)
-also feed the supply ring round the core, which carries a TopMetal1 and
-TopMetal2 mesh over the whole core. The south side has IO supply pads only,
-so row S and the read-channel logic are fed through the mesh from the other
-three sides. All supply pads of one net must be bonded, because the IR drop
-figures in ``doc/power.rst`` count every pad as a source (15.0 mV on VDD at
-1.25 times the BIST power, run 008).
-
-VDD and VSS pads come in adjacent pairs, and IO supply pads in IOVDD and
-IOVSS pairs, so that each pair can be bonded to neighbouring package pins.
+pad ring from IOVDD at 3.3 V (3.0 to 3.6 V). The pad cells abut, so their
+VDD, VSS, IOVDD and IOVSS buses run round the whole die, and every supply
+pad feeds its bus. The core pads (VDD, VSS) also feed the supply ring round
+the core, which carries a TopMetal1 and TopMetal2 mesh over the whole core.
+The south side has IO supply pads only, so row S and the read-channel logic
+are fed through the mesh from the other three sides. All supply pads of one
+net must be bonded, because the IR drop figures in ``doc/power.rst`` count
+every pad as a source (15.0 mV on VDD at 1.25 times the BIST power, run
+008). Each VDD pad has a VSS pad next to it, and each IOVDD pad an IOVSS
+pad.
 
 Clocks and port budgets
 -----------------------
@@ -838,8 +837,8 @@ placement rows and a hard placement blockage. It is not empty, though:
 
 An analog block placed there will need a routing blockage, a cut in the
 mesh and a fill keep-out over its area. The south side has no pads between
-the south-west corner and x = 1210 um, the east edge of the notch, which
-leaves room for the analog block's own pads in a later ring.
+the south-west corner and x = 1210 um, the east edge of the notch, so the
+analog block's own pads can go there in a later ring.
 
 Views
 -----
@@ -875,10 +874,12 @@ empty or cut short. Nothing in ``build/views`` is committed.
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
 (1.32 V, -40 C), with the pad ring at 3.0, 3.3 and 3.6 V. Each model is
-written in a layout session of its own, because with several corners loaded
-the layout tool gives every model the slow corner's clock-to-output. The models are
-written without driving cells on the inputs, so the reader adds the board's
-own. Three limits of the models are worth knowing:
+written in a layout session of its own, because with several corners
+loaded the layout tool gives every model the slow corner's clock-to-output.
+The models are written without driving cells on the inputs, so the reader
+adds the board's own. In run 009 the slow and fast models gave the same
+port slacks as flat timing of the routed design, or up to 70 ps less on the
+out_clk paths. Three limits of the models are worth knowing:
 
 * their voltage map gives IOVDD the core voltage, although the pad delays
   come from the pad library at its own IO voltage,
