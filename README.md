@@ -76,6 +76,7 @@ the floorplan and scan checks and the scan shift simulation.
 | `make check-bist` | memory BIST started and read through the ring on the routed netlist |
 | `make signoff` | every stage to GDS, the whole sign-off run and the project's own checks |
 | `make views` | hand-off views of the routed chip into `build/views/` (GDS, LEF abstract, netlists, SPEF, Liberty models, SDC of every mode, pin order), then checks that none is missing or empty |
+| `make check-views` | the check of `make views` alone, on what `build/views/` holds |
 | `make pin-order` | bond-pad order of the routed DEF against the pad table of `flow/settings.tcl` |
 | `make pin-order-doc` | rewrites the pad tables of `doc/integration.rst` from the routed DEF |
 
