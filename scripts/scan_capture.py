@@ -10,7 +10,9 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from scan_chains import parse_netlist  # noqa: E402
 
-MACRO = re.compile(r"RM_IHPSG13_1P_(\d+)x(\d+)_")
+# The kit's SRAMs by port count and size, and their read data outputs
+MACRO = re.compile(r"RM_IHPSG13_([12])P_(\d+)x(\d+)_")
+READ_PORTS = {"1": ["A_DOUT"], "2": ["A_DOUT", "B_DOUT"]}
 
 # Inputs held during the capture clock, beside test_mode, scan_en and rst_n
 CAPTURE_INPUTS = [("rc_data", 12), ("rc_wobble", 8), ("ring_frame", 1), ("ring_din", 1)]
@@ -59,13 +61,15 @@ def write_netlist_include(path, macros, patterns):
         "",
     ]
     lines.append("task force_macros();")
-    for name, width in macros:
-        lines.append(f"  force dut.\\{name} .A_DOUT = macro_force_word[{width - 1}:0];")
+    for name, width, ports in macros:
+        for port in ports:
+            lines.append(f"  force dut.\\{name} .{port} = macro_force_word[{width - 1}:0];")
     lines.append("endtask")
     lines.append("")
     lines.append("task release_macros();")
-    for name, _ in macros:
-        lines.append(f"  release dut.\\{name} .A_DOUT;")
+    for name, _, ports in macros:
+        for port in ports:
+            lines.append(f"  release dut.\\{name} .{port};")
     lines.append("endtask")
     path.write_text("\n".join(lines) + "\n")
 
@@ -134,11 +138,13 @@ def write_rtl_bench(path, chains, macros, patterns, folder):
         for bit, (index, position, _), invert in bits:
             lines.append(f"    captured[{index}][{position}] = {invert}bits[{bit}];")
     lines += ["  endtask", "", f"  logic [{MACRO_BITS - 1}:0] macro_force_word;", "", "  task force_macros();"]
-    for name, width in macros:
-        lines.append(f"    force dut.{name}.A_DOUT = macro_force_word[{width - 1}:0];")
+    for name, width, ports in macros:
+        for port in ports:
+            lines.append(f"    force dut.{name}.{port} = macro_force_word[{width - 1}:0];")
     lines += ["  endtask", "", "  task release_macros();"]
-    for name, _ in macros:
-        lines.append(f"    release dut.{name}.A_DOUT;")
+    for name, _, ports in macros:
+        for port in ports:
+            lines.append(f"    release dut.{name}.{port};")
     lines += [
         "  endtask",
         "",
@@ -189,8 +195,11 @@ def main():
 
     chains = read_chains(arguments.chains)
     longest = max(len(chain) for chain in chains)
-    macros = sorted((name, int(MACRO.match(cell).group(2)))
-                    for name, (cell, _) in parse_netlist(arguments.netlist).items() if MACRO.match(cell))
+    macros = []
+    for name, (cell, _) in sorted(parse_netlist(arguments.netlist).items()):
+        found = MACRO.match(cell)
+        if found:
+            macros.append((name, int(found.group(3)), READ_PORTS[found.group(1)]))
     generator = random.Random(arguments.seed)
 
     out = pathlib.Path(arguments.out)
