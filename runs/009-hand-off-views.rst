@@ -97,6 +97,9 @@ Fail-once runs
 
 Each check was run once on a damaged input:
 
+* ``make views VIEWS_DIR=...`` on a copy of the views whose typical model
+  was emptied afterwards, so that make left it alone: ``FAIL
+  altaya_wfd_typ.lib 0 bytes empty``, ``VIEWS FAIL: 1 of 15 views``.
 * ``make check-views VIEWS_DIR=...`` on a copy of the views with
   ``shift.sdc`` removed, the typical model emptied and the max SPEF cut to
   1 MB: 3 of 15 views fail (missing, empty, no ``*D_NET`` and ``*END``).
