@@ -52,7 +52,8 @@ failing test called for it (listed in the specification).
 | supply current density, both workloads | under 70% of the DC limit | worst 23.1% of that bar | `make check-em` |
 | port-register clock arrival | 3% or 500 ps of the mean (with macros) | worst 0.347 ns core_clk, 1.059 ns ring_clk (bar 1.2) | `make check-skew` |
 | signal layers | Metal1 to Metal5 (sign-off's routing limit is TopMetal2, since it counts the ports, which are TopMetal2 bond pads) | pass | `make check-layers`, part of `make signoff` |
-| scan chains | 8, balanced, shift through each | 8 of 456 to 457 flops, shift passes | `make check-scan` |
+| scan chains | 8, balanced, shift through each | 8 of 456 to 457 flops, shift and 4 capture patterns against the RTL pass on the placed and routed netlists (at e898d9c) | `make check-scan` |
+| memory BIST through the ring, routed netlist | clean run reads no fail, stuck bits are found | BIST_FAIL 0x0000, and 0x1080 with two stuck bits (at ceca885) | `make check-bist` |
 | outputs known after reset (four-state) | none unknown | pass on RTL and netlist | `make check-reset` |
 | router markers, antennas | none | 0, 0 | sign-off routing, antenna |
 | LVS | clean | 25 of 25 items pass (so_decks2; also on run 007's layout) | sign-off lvs |
@@ -72,8 +73,13 @@ the floorplan and scan checks and the scan shift simulation.
 | `make bench` | testbench runs on the RTL (`signoff run --only lock,design,bench`) |
 | `make synth` | synthesis at the slow corner into `build/synth/` |
 | `make place` | floorplan, pads, macros, grid, scan and placement into `build/flow/` |
-| `make checks` | scan shift through every chain and the four-state reset check |
+| `make checks` | scan shift and capture patterns through every chain, and the four-state reset check |
+| `make check-bist` | memory BIST started and read through the ring on the routed netlist |
 | `make signoff` | every stage to GDS, the whole sign-off run and the project's own checks |
+| `make views` | hand-off views of the routed chip into `build/views/` (GDS, LEF abstract, netlists, SPEF, Liberty models, SDC of every mode, pin order), then checks that none is missing or empty |
+| `make check-views` | the check of `make views` alone, on what `build/views/` holds |
+| `make pin-order` | bond-pad order of the routed DEF against the pad table of `flow/settings.tcl` |
+| `make pin-order-doc` | rewrites the pad tables of `doc/integration.rst` from the routed DEF |
 
 `build/` may be a link to a cache folder; a clean checkout starts empty.
 Each layout stage, synthesis and the GDS merge is redone when the content of
@@ -104,5 +110,5 @@ GDS.
 | `flow/` | layout scripts by stage |
 | `scripts/` | analysis and floorplan checks |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `doc/` | specification, format notes, interface, floorplan, review |
+| `doc/` | specification, format notes, interface, floorplan, power, integration, review |
 | `runs/` | run table, records and the layout picture |
