@@ -410,9 +410,9 @@ phase accumulator. Its nominal step is ``NCO_INC`` (11397, which is 65536 x
 12 / 69), and it advances by one step for each sample, so by two for a pair.
 Lane 1 looks up its tables at the phase plus one step. The loop is exactly
 four register stages from the FIFO output to the NCO update for both lanes:
-the sample and the cosine of its phase are registered (stage 1), multiplied,
-summed over the lanes and scaled into the proportional and integral terms
-(stage 2), added into the integrator (stage 3), and summed into the
+the sample and the cosine of its phase are registered (stage 1), multiplied
+and summed over the lanes (stage 2), scaled into the proportional term and
+added into the integrator (stage 3), and summed into the
 correction that the phase register adds with the nominal steps (stage 4). Assertions in the unit hold
 this latency. The detailed arithmetic is in the unit description of the wobble
 loop (``wobble.rst``).

@@ -60,13 +60,12 @@ and two assertions in the unit hold that latency.
      - lane 1's phase adder, table lookups, wrap when the phase's top bit falls
        between two samples
    * - 2
-     - per lane: quadrature product, ``wob_*`` outputs; proportional and
-       integral terms
+     - per lane: quadrature product, ``wob_*`` outputs; the cycle's error
      - three 8 x 8 signed multiplies per lane, sum of the lanes' quadrature
-       products, both shifts
+       products
    * - 3
      - proportional term, integrator
-     - the integrator add and its saturation
+     - both shifts, the integrator add and its saturation
    * - 4
      - phase
      - phase + step + proportional + integrator / 256

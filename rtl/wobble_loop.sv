@@ -107,14 +107,13 @@ module wobble_loop #(
   end
 
   // Stage 2: mixers
-  // The loop filter's scaling is done here, beside the multiply, so that stage 3 holds only the
-  // integrator's add. The scaled terms keep the error's sign, which the saturation test needs.
+  // The lanes' products are summed here, beside the multiply, so that stage 3 holds only the loop
+  // filter's shifts and the integrator's add.
   logic [LANES-1:0][15:0]       s1_product;
   logic signed [ERROR_BITS-1:0] s1_error;
   logic [LANES-1:0]             s2_valid;
   logic [LANES-1:0][15:0]       s2_product;
-  logic signed [ERROR_BITS-1:0] s2_proportional;
-  logic signed [INTEG_BITS-1:0] s2_integral;
+  logic signed [ERROR_BITS-1:0] s2_error;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -132,8 +131,7 @@ module wobble_loop #(
     if (!rst_n) begin
       s2_valid        <= '0;
       s2_product      <= '0;
-      s2_proportional <= '0;
-      s2_integral     <= '0;
+      s2_error        <= '0;
       wob_inphase     <= '0;
       wob_harmonic    <= '0;
       wob_wrap        <= '0;
@@ -148,8 +146,7 @@ module wobble_loop #(
         end
       end
       if (s1_valid[0]) begin
-        s2_proportional <= s1_error >>> cfg_kp_shift;
-        s2_integral     <= INTEG_BITS'(s1_error) >>> cfg_ki_shift;
+        s2_error <= s1_error;
       end
     end
   end
@@ -163,12 +160,12 @@ module wobble_loop #(
   logic signed [INTEG_BITS-1:0] integrator_sum;
   logic signed [INTEG_BITS-1:0] integrator_next;
 
-  assign integrator_sum = integrator + s2_integral;
+  assign integrator_sum = integrator + (INTEG_BITS'(s2_error) >>> cfg_ki_shift);
 
   // Saturate rather than wrap, so that a long unlocked stretch cannot flip the frequency estimate.
   always_comb begin
     integrator_next = integrator_sum;
-    if (integrator[INTEG_BITS-1] == s2_integral[INTEG_BITS-1]
+    if (integrator[INTEG_BITS-1] == s2_error[ERROR_BITS-1]
         && integrator_sum[INTEG_BITS-1] != integrator[INTEG_BITS-1]) begin
       integrator_next = integrator[INTEG_BITS-1] ? {1'b1, {(INTEG_BITS-1){1'b0}}} : {1'b0, {(INTEG_BITS-1){1'b1}}};
     end
@@ -182,7 +179,7 @@ module wobble_loop #(
     end else begin
       s3_valid <= s2_valid;
       if (s2_valid[0]) begin
-        s3_proportional <= s2_proportional;
+        s3_proportional <= s2_error >>> cfg_kp_shift;
         integrator      <= integrator_next;
       end
     end
