@@ -291,8 +291,8 @@ the usual response.
      - OFFERED_HI
      - ro
      - 0
-     - [31:16] of the count of core cycles in which the FIFO offered an
-       entry
+     - [31:16] of the count of core cycles in which the FIFO offered at
+       least one entry
    * - 0x0F
      - OFFERED_LO
      - ro
@@ -302,7 +302,8 @@ the usual response.
      - ACCEPTED_HI
      - ro
      - 0
-     - [31:16] of the count of entries taken by the decoder
+     - [31:16] of the count of entries taken by the decoder, up to two a
+       core cycle
    * - 0x11
      - ACCEPTED_LO
      - ro

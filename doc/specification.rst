@@ -21,16 +21,18 @@ Design level and units
 ----------------------
 
 The chip is one level, ``altaya_wfd``, laid out flat. It holds the pad ring
-and the core logic ``wfd_core``. One core cycle carries ``CHANNEL_BITS`` (12)
-channel bits, which is one byte of 17PP.
+and the core logic ``wfd_core``. One core cycle carries up to ``CHANNEL_BITS``
+channel bits, a parameter of ``wfd_core`` that may be 12 or 24 (any other
+value stops elaboration). ``altaya_wfd`` sets 24, so a core cycle takes one or
+two 12-bit entries, that is one or two bytes of 17PP.
 
-The first synthesis at 12 bits gave 15,432 logic cells (3,654 registers),
-against the 32,000 that the requirements estimate. The units that would
-double at 24 bits (sync search, flywheel, 17PP decoder and row splitter) hold
-about 3,300 of them, so 24 bits would give about 18,700. Neither value lands
-near 32,000, so the planned size is corrected to the count at 12 and
-``CHANNEL_BITS`` stays at 12. Going to 24 would add logic that the 12-bit
-input can't feed, only to come nearer an estimate.
+The requirements accept 12 to 24 channel bits per cycle and name it as the
+parameter that moves area most, and the plan takes whichever value lands
+nearer their estimate of 32,000 cells. The first synthesis at 12 bits gave
+15,432 logic cells. At 24 every unit from the FIFO's read side to the cluster
+buffer's write side handles two entries a cycle, the wobble path included, so
+the chip is built at 24. The planned size is the count at 24 (section "Outline
+and RTL freeze"), with no logic added or removed to reach any figure.
 
 .. list-table::
    :header-rows: 1
@@ -40,32 +42,36 @@ input can't feed, only to come nearer an estimate.
      - function
    * - ``rc_fifo``
      - rc_clk to core_clk
-     - 16-entry FIFO of {12 channel bits, wobble sample}, Gray pointers,
-       reset handshake between its sides, sticky overflow flag
+     - 16-entry FIFO of {12 channel bits, wobble sample} in an even and an
+       odd bank, a Gray pointer pair per bank, one or two entries a cycle on
+       the read side, reset handshake between its sides, sticky overflow flag
    * - ``wobble_loop``
      - core
-     - NCO, sine and cosine lookup, mixer, PI loop filter, lock detector
+     - NCO, two sample lanes each with cosine, sine and harmonic lookup and
+       three mixers, PI loop filter on both lanes' errors, lock detector
    * - ``adip_demod``
      - core
-     - MSK and saw-tooth (HMW) correlators per wobble
+     - MSK and saw-tooth (HMW) correlators per wobble, up to two samples a
+       cycle
    * - ``adip_assembler``
      - core
      - ADIP unit sync, unit classification, word assembly with slip
        tolerance of one wobble
    * - ``sync_search``
      - core
-     - NRZI to NRZ, frame sync body search at 12 alignments a cycle, sync ID
+     - NRZI to NRZ, frame sync body search at 24 alignments a cycle, sync ID
    * - ``flywheel``
      - core
-     - frame timing, sync window, lock and coast, frame number in its
-       address unit
+     - frame timing counted in entries by lane, sync window, lock and coast,
+       frame number in its address unit
    * - ``decoder_17pp``
      - core
-     - 17PP decoding, DC-control bit removal, run-length check
+     - 17PP decoding in two byte lanes, DC-control bit removal, run-length
+       check
    * - ``row_splitter``
      - core
-     - row into LDC segments and BIS bytes, segment erasure flags, address
-       unit number from BIS, cluster alignment
+     - up to two bytes a cycle into LDC segments and BIS bytes, segment
+       erasure flags, address unit number from BIS, cluster alignment
    * - ``cluster_buffer``
      - core
      - write side in row order, read side in codeword order, buffer swap,
@@ -99,11 +105,65 @@ latest. Channel bits are NRZI: a 1 on the disc side is a change of level.
 ``rc_wobble`` is a signed two's-complement sample taken once per read-channel
 clock, so one sample every 12 channel bits.
 
-The FIFO registers both buses on rc_clk and writes them as one 20-bit entry.
-Its read side in the core offers one entry a cycle whenever its synchronized
-write pointer is ahead of its read pointer. The core takes every entry that is
-offered, so the decoder never stalls. An entry that finds the FIFO full is
+The FIFO registers both buses on rc_clk and writes them as one 20-bit entry,
+in turn into an even and an odd bank of eight. Each bank has its own Gray
+write and read pointer, and each pointer crosses through its own two-flop
+synchronizer. The read side takes the next entry as soon as that bank's
+synchronized write pointer shows it, and with two lanes also the entry after
+it from the other bank. It never waits for a pair. A lone entry comes from
+whichever bank is next, and a pair takes one entry from each bank, so no
+pointer moves by more than one Gray code a clock. With a 40 MHz core against
+a 66 MHz read channel, for example, the read side takes a pair in about two
+cycles of three.
+
+The second entry is only taken behind the first. Should the other bank's
+pointer arrive a cycle before the next bank's, its entry waits, so the order
+holds whatever the synchronizers resolve. The core takes every entry that is
+offered, so the decoder never stalls. An entry that finds its bank full is
 dropped and sets the sticky overflow flag.
+
+Lanes
+~~~~~
+
+The entries taken in one cycle travel through the core side by side as lane 0
+and lane 1. Lane 0 always holds the older entry, and lane 1 is valid only
+together with lane 0. Every unit with state that spans entries (NRZI level,
+sync window, entry counter, 17PP window and code state, byte packer, row and
+cluster state) hands lane 1 the state that lane 0 leaves in the same cycle, so
+a pair gives exactly the result of the same two entries taken one after the
+other. The same holds downstream for bytes: the decoder delivers up to two
+bytes a cycle, lane 0 first in stream order.
+
+At 24 bits the core's capacity is 2.1 Gbit/s of channel data. At the rated
+clocks (core 87.5 MHz, read channel 66 MHz) the synchronized write pointer
+advances at most once per core cycle, so lane 1 carries data only in the
+cycle or two after the core has fallen behind, for instance after the FIFO's
+reset handshake. Lane 1 carries data mainly when the core clock runs below the
+read-channel clock: at a core clock of 40 MHz against 66 MHz about two cycles
+in three take a pair, and the decoder keeps pace with a 66 MHz read channel
+down to a core clock of about 33 MHz. The throughput figure printed by the
+testbench (``FIGURE channel_mbps``) keeps its definition: channel bits
+accepted, over the cycles in which the read side offered at least one entry,
+at the bench's core period. Only the sustained run at 87.5 MHz prints it.
+
+Counters and tables count entries and bytes in stream order, lane 0 before
+lane 1. ``ACCEPTED`` adds one for each valid lane, and ``OFFERED`` one for
+each cycle in which the read side offered at least one entry, as the
+throughput figure needs,
+``ILLEGAL_RUNS`` adds one for each flagged byte of either lane, and a frame
+boundary, sync, row end (155 is odd, so rows end in either lane), segment
+end, write-word boundary, cluster boundary or wobble wrap may fall in either
+lane.
+
+A reset of one domain treats a pair as one unit. When the core datapath
+leaves reset, the FIFO's read side first completes its handshake (at least 63
+cycles in ``STOPPED``), and in its first cycle in ``RUN`` it takes whatever is
+offered, which may already be a pair, whose lane 0 is the first entry written
+after the handshake. When the read-channel side is flushed, the read side
+leaves ``RUN`` in the cycle in which it sees the write side's ready flag
+fall, and takes nothing in that cycle, so both entries of a pair are dropped
+together and lane 1 is never taken without lane 0. A reset of the ring domain
+alone does not touch the data path.
 
 FIFO reset handshake
 ~~~~~~~~~~~~~~~~~~~~
@@ -116,9 +176,9 @@ side of the FIFO as a synchronous flush.
 * A side in ``RUN`` goes to ``STOPPED`` when it is flushed or when the other
   side's ready flag falls.
 * In ``STOPPED`` (ready low) a side waits until the other side's ready is low,
-  then clears its own pointer. It then waits until it is no longer flushed and
-  the other side's synchronized pointer is zero, and goes to ``ARMED`` (ready
-  high).
+  then clears its own pointers in both banks. It then waits until it is no
+  longer flushed and the other side's synchronized pointers are both zero, and
+  goes to ``ARMED`` (ready high).
 * In ``ARMED`` it goes to ``RUN`` when the other side's ready is high, and
   back to ``STOPPED`` if it is flushed.
 * The read side stays in ``STOPPED`` for at least 63 core cycles. A read
@@ -137,12 +197,22 @@ flag.
 Decoder chain
 ~~~~~~~~~~~~~
 
-``sync_search`` converts NRZI to NRZ, keeps a window of the last 48 NRZ bits
-and tests the 24-bit sync body at all 12 bit positions of the newest entry in
-one cycle. A hit gives the alignment (0 to 11, the position of the sync's
-first bit in the entry) and the 6-bit sync ID that follows the body.
+``sync_search`` converts NRZI to NRZ and tests every entry for the 24-bit
+sync body at all 12 of its bit positions, against the 48 NRZ bits that begin
+with it. A sync that starts anywhere in the entry then lies wholly inside that
+window, so an entry is reported three entries after it arrives. A hit gives
+the alignment (0 to 11, the position of the sync's first bit in the entry) and
+the 6-bit sync ID that follows the body.
 
-``flywheel`` counts channel bits from the last accepted sync. A recording
+With two lanes the unit keeps this cycle's entries beside the three entries
+before them, and tests both lanes' entries, so 24 alignments are tested a
+cycle. Lane 1 continues the NRZI conversion from lane 0's last level. Each
+lane reports exactly what one entry a cycle would give for the same entry.
+The output valids repeat the input valids three cycles later, and each lane
+then carries the entry that lay three entries earlier in the stream.
+
+``flywheel`` counts entries from the last accepted sync, one for each valid
+lane, and a frame boundary can fall in either lane. A recording
 frame is 1932 channel bits, so the next sync is expected 161 entries later at
 the same alignment (1932 = 161 x 12). The frame's data starts 30 bits after
 its sync, so the byte boundaries move by 6 bits from one frame to the next.
@@ -160,9 +230,30 @@ lock is found again from two new syncs. The frame number
 within its address unit comes from the sync ID sequence (format notes, frame
 sync).
 
+Every entry is marked one entry late, so that a coasted frame can be marked
+at its predicted entry. With two lanes, lane 0 marks the entry held from the
+last valid lane of the previous cycle with entries, and lane 1 marks lane 0's
+entry. Lane 0 decides against the registered state and lane 1 against the
+state that lane 0 leaves, and the entry count steps by the number of valid
+lanes. The marks of a pair are therefore exactly those of two single entries,
+whichever lane a sync, an accept, a coast or a loss falls in. A break acts on
+the next valid entry, which is lane 0 of the first cycle with entries after
+``stream_break`` falls. Lane 1 of that cycle is an ordinary entry, and entries
+that arrive while ``stream_break`` is high are handled as usual.
+
+Lane 1's sync window costs little extra depth. An accept, a coast or a new
+candidate in lane 0 sets the count to 1 or 2, and a loss, a timed-out
+candidate or a break leaves lane 1 no window either. Lane 1 can therefore only meet its window
+when lane 0 changed nothing, and it tests the window against the registered
+count one entry on. The lane bench (``tests/unit/decoder_chain/lanes.sh``)
+runs both units at one and at two lanes on the same entry streams and compares
+the sync and mark streams. For the flywheel, ``proof.sh`` in the same folder
+also proves from any state that one cycle at two lanes gives the state and
+marks of the same entries taken one a cycle.
+
 ``decoder_17pp`` takes the NRZ bits of each frame after its 30-bit sync,
 decodes 1902 channel bits into 1268 bits, drops the 28 DC-control bits and
-delivers 155 bytes, one a cycle, with a flag on every byte whose channel bits
+delivers 155 bytes, up to two a cycle, with a flag on every byte whose channel bits
 broke the run-length rule (fewer than 1 or more than 7 zeros between ones, or
 more than six successive minimum runs). A run is charged to the bytes whose
 triples hold its closing one, so a run that straddles two bytes flags both.
@@ -211,7 +302,9 @@ macro.
      - word ``128 x half + row / 4``, bits ``4 x (row mod 4) + segment``
 
 The write side packs eight LDC bytes into one word and writes it when the
-word is full. The three BIS bytes of a row are written as one word. A
+word is full. It takes up to two bytes a cycle, and a pair may straddle two
+words (byte lane 7 of one and lane 0 of the next), so a word is written at
+most once every four cycles and never spans two rows. The three BIS bytes of a row are written as one word. A
 finished row's four erasure flags are written in the next free cycle with a
 bit mask, without a read. The BIS word holds the row's three BIS bytes in bits
 23:0 and their erasure flags in bits 26:24. The BIS word and the erasure
@@ -242,6 +335,63 @@ and the erasure macro is not read for them. Erasure reads have priority, and
 writes wait for a free cycle. The data of a byte whose row was never written
 since power-up is undefined, and ``out_erasure`` is high for it.
 
+Byte lanes into the cluster buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With two lanes the decoder, the row splitter and the write side each take
+``LANES`` items a cycle, lane 0 the older, and pass their state from lane 0
+to lane 1 within the cycle. Each mark lane yields at most one decoder event:
+a byte, the loss of the row in progress, or both, in which case the loss
+comes after the byte. Events leave the decoder compacted, so lane 1 carries
+one only when lane 0 does. A lane without an event shows the frame state
+after the whole cycle, which makes lane 1's ``frame_locked`` the lock status
+that the ring reads.
+
+The splitter compacts its LDC bytes the same way and gives each one its own
+row number, because a pair can hold the last byte of one row and the first
+of the next. The row end travels with the row's last LDC byte (index 154,
+column 151), flagged by that lane's ``bis_valid`` and ``row_valid``. For
+example, a pair of bytes 154 and 0 ends row 37 in lane 0 and opens row 38
+in lane 1, and a pair of bytes 38 and 39 sends the BIS byte to the BIS word
+and LDC column 38 out in lane 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``byte_valid``, ``frame_lost``
+     - per lane
+     - decoder event: a byte, a lost row, or both
+   * - ``byte_data``, ``byte_index``, ``byte_bad``
+     - per lane
+     - the byte, its index in the row (0 to 154) and its run-length flag
+   * - ``frame_number``, ``frame_number_valid``, ``frame_coasted``, ``frame_locked``
+     - per lane
+     - frame state as of the lane's event
+   * - ``ldc_valid``, ``ldc_data``, ``ldc_column``, ``row``
+     - per lane
+     - LDC byte with its column (0 to 151) and row in the cluster (0 to 495)
+   * - ``bis_valid``, ``row_valid``
+     - per lane
+     - the lane's byte ends its row
+   * - ``bis_data``, ``bis_erasure``, ``row_erasure``
+     - shared
+     - BIS bytes and erasure flags of the row that ends
+   * - ``cluster_begin``, ``cluster_end``
+     - shared
+     - cluster events of the cycle, an end taking effect before a begin
+
+The write side finishes at most one LDC word a cycle, since only one byte of
+a pair can sit in byte lane 7. Row starts, row ends and the last byte of an
+address field are decided from the splitter's state as the cycle began,
+corrected only for a row end or a lost row in an earlier lane, to keep two
+row decisions out of one timing path. This is exact because a 155-byte row
+never brings two of these bytes into one pair, and the RTL asserts it. The
+splitter also asserts that a cycle ends one row at most, and the write side
+that it finishes one word at most.
+
 Output bus
 ~~~~~~~~~~
 
@@ -257,12 +407,14 @@ Wobble and ADIP
 
 One wobble is 69 channel bits, so 5.75 samples. ``wobble_loop`` keeps a 16-bit
 phase accumulator. Its nominal step is ``NCO_INC`` (11397, which is 65536 x
-12 / 69). The loop is exactly four register stages from the FIFO output to
-the NCO update: the sample and the cosine of the current phase are registered
-(stage 1), multiplied (stage 2), scaled into the proportional term and the
-integrator (stage 3), and summed into the correction that the phase register
-adds with the nominal step (stage 4). An assertion in the unit holds this
-latency. The detailed arithmetic is in the unit description of the wobble
+12 / 69), and it advances by one step for each sample, so by two for a pair.
+Lane 1 looks up its tables at the phase plus one step. The loop is exactly
+four register stages from the FIFO output to the NCO update for both lanes:
+the sample and the cosine of its phase are registered (stage 1), multiplied
+and summed over the lanes (stage 2), scaled into the proportional term and
+added into the integrator (stage 3), and summed into the
+correction that the phase register adds with the nominal steps (stage 4). Assertions in the unit hold
+this latency. The detailed arithmetic is in the unit description of the wobble
 loop (``wobble.rst``).
 
 ADIP units are 56 wobbles, two recording frames. The demodulator correlates

@@ -57,12 +57,18 @@ class Stream:
         code, _ = channel_code.encode(data, "0")
         self.bits.extend(code[:length])
 
-    def add_frames(self, count, first_number):
+    def add_frames(self, count, first_number, address=None):
         terminated = False
         for offset in range(count):
             number = (first_number + offset) % 31
             sync_id = SYNC_IDS[ID_SEQUENCE[number]]
             row = [self.rng.randrange(256) for _ in range(155)]
+            if address is not None:
+                unit = address + (first_number + offset) // 31
+                for segment, index in enumerate((38, 77, 116)):
+                    field = 3 * number + segment
+                    if number < 3 and field < 4:
+                        row[index] = (unit >> (8 * (3 - field))) & 0xFF
             data = frame_data(row, self.rng)
             code, next_terminated = channel_code.encode(data, sync_id[-1])
             assert len(code) == 1902
@@ -190,6 +196,10 @@ def write(stream, events, directory, gap_rate, rng):
     with open(os.path.join(directory, "entries.hex"), "w") as handle:
         handle.write("".join(f"{line:04x}\n" for line in lines))
 
+    # Entry of each sync's first bit, counted without gaps, for the lane bench's breaks
+    with open(os.path.join(directory, "syncs.hex"), "w") as handle:
+        handle.write("".join(f"{frame['start'] // 12:05x}\n" for frame in stream.frames))
+
     bad_count = 0
     with open(os.path.join(directory, "events.hex"), "w") as handle:
         for event in events:
@@ -201,7 +211,7 @@ def write(stream, events, directory, gap_rate, rng):
                 word |= entry_line[event["channel"] // 12]
                 bad_count += int(event["bad"])
             handle.write(f"{word:016x}\n")
-    return len(lines), len(events), bad_count
+    return len(lines), len(events), bad_count, len(stream.frames)
 
 
 def main():
@@ -272,9 +282,10 @@ def main():
     for name, (stream, coast, gap_rate) in cases.items():
         events = expected_rows(stream, coast)
         directory = os.path.join(arguments.out, name)
-        entries, event_total, bad = write(stream, events, directory, gap_rate, rng)
+        entries, event_total, bad, frames = write(stream, events, directory, gap_rate, rng)
         with open(os.path.join(directory, "plusargs"), "w") as handle:
-            handle.write(f"+vectors={directory} +coast={coast} +entries={entries} +events={event_total} +bad={bad}\n")
+            handle.write(f"+vectors={directory} +coast={coast} +entries={entries} +events={event_total} +bad={bad}"
+                         f" +frames={frames}\n")
         print(name, entries, event_total, bad)
 
 
