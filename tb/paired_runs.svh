@@ -121,12 +121,19 @@ endtask
 
 // The decoder's pipeline moves only with new entries, so the stream ends in a
 // read-channel break, which keeps a row whose lookahead has arrived. The last
-// pairs captured the lookahead, and the read-channel reset lets through it
-// and at most one entry of zeros behind it in the reset's synchronizer. A
-// few hundred more entries of zeros, without lock, then clear the pipeline.
-// Zeros in lock would let the flywheel coast into a row 0 and begin a third
-// cluster.
+// pairs captured the lookahead, and one more rc_clk edge writes it and
+// captures an entry of zeros. The read-channel reset lets that entry through
+// and at most one more, and a few hundred entries of zeros without lock then
+// clear the pipeline. Four or more zeros in lock would let the flywheel coast
+// into a row 0 and begin a third cluster. +stop_at_lookahead leaves out the
+// first entry of zeros, so that the lookahead is the last entry before the
+// break, as the break run has it.
 task automatic end_stream();
+  if (!$test$plusargs("stop_at_lookahead")) begin
+    resume_train();
+    @(posedge rc_clk);
+    pause_train();
+  end
   ring_write(ADDR_CONTROL, 16'h0002);
   resume_train();
   wait_status(RC_IN_RESET, 1'b1, 4, "read-channel reset at the end of the stream");
