@@ -546,12 +546,13 @@ run has a watchdog, and its last line is ``BENCH PASS`` or ``BENCH FAIL``.
      - workload
      - every byte of clusters 0x400 to 0x402 (half 0 filled twice), the last
        ADIP word, ILLEGAL_RUNS, CLUSTERS_OUT and CLUSTERS_DROPPED, no overflow
-       or overrun, OFFERED equal to ACCEPTED and at most 128 below the
-       entries driven, and the decode rate
+       or overrun, ACCEPTED at most 128 below the entries driven, both
+       counters growing by exactly the rc_clk edges after a pause once the
+       FIFO runs, and the decode rate
    * - ``slow``
      - 39.6 MHz
-     - erasure, ended by a read-channel break after the last row of
-       cluster 0x622
+     - erasure, ended by a read-channel break just after the lookahead of
+       cluster 0x622's last row
      - every byte of both clusters, ILLEGAL_RUNS and illegal_run_seen, the
        cluster counts, no overflow or overrun, lock and alignment
        mid-stream, the last ADIP word, and the entry counters at every pause
@@ -610,18 +611,16 @@ run has a watchdog, and its last line is ``BENCH PASS`` or ``BENCH FAIL``.
        of cluster 0x400, with every row from the cut on read out erased, and
        at 25.25 ns a break right after row 5's lookahead
 
-The workload run alone prints ``FIGURE channel_mbps``, which is
-12 x ACCEPTED / (OFFERED x core period). It counts the channel bits taken
-over the core cycles in which the FIFO offered at least one entry, and must
-be at least 1050 Mbit/s.
+The workload run alone prints ``FIGURE channel_mbps`` (section "Lanes"),
+12 x ACCEPTED / (OFFERED x core period), which must be at least
+1050 Mbit/s. Before its pause the run allows up to 16 more entries than
+cycles, the most that the backlog of the FIFO's first handshake can hold.
 
 Entries in pairs
 ~~~~~~~~~~~~~~~~
 
-The core takes every entry that the FIFO offers in a cycle, one or two. At
-the rated clocks a core cycle never holds two rc_clk edges, so pairs need a
-core clock below the read-channel clock. The slow and reset runs clock the
-core at 25.25 ns from a second rc_clk source at 15.150 ns, exactly three
+The slow and reset runs, and the last break of the break run, clock the core
+at 25.25 ns and take rc_clk from a second source at 15.150 ns, exactly three
 fifths of the core period, which the bench starts at a chosen time. Started
 12.5 ns after a core edge, it gives the core cycles one entry, then two,
 two, one, two, two and so on, and no rc_clk edge comes within 2.4 ns of a
