@@ -72,6 +72,7 @@
       "+test=reset +core_period_ns=25.25",
       "+test=erasure",
       "+test=coast",
+      "+test=coast +core_period_ns=25.25",
       "+test=adip",
       "+test=seek",
       "+test=overflow",

@@ -529,8 +529,8 @@ written by ``model/make_cases.py`` and described with their files in
 ``tests/cases/README.rst``.
 
 A run is chosen by ``+test=NAME``. The sign-off command adds
-``+period_ns=11.428``, the rated core period, to every run, so the two runs at
-a slow core clock give their own period with ``+core_period_ns=25.25``. Every
+``+period_ns=11.428``, the rated core period, to every run, so the runs at a
+slow core clock give their own period with ``+core_period_ns=25.25``. Every
 run has a watchdog, and its last line is ``BENCH PASS`` or ``BENCH FAIL``.
 
 .. list-table::
@@ -580,7 +580,7 @@ run has a watchdog, and its last line is ``BENCH PASS`` or ``BENCH FAIL``.
      - every byte and flag of both clusters with 41 illegal runs, 38 of them
        written while the other half is read out, and ILLEGAL_RUNS
    * - ``coast``
-     - 87.5 MHz
+     - 87.5 MHz, and 39.6 MHz in a second run
      - coast
      - the first 4,000 bytes after missed syncs, a lost lock and a relock
    * - ``adip``
@@ -619,8 +619,8 @@ cycles, the most that the backlog of the FIFO's first handshake can hold.
 Entries in pairs
 ~~~~~~~~~~~~~~~~
 
-The slow and reset runs, and the last break of the break run, clock the core
-at 25.25 ns and take rc_clk from a second source at 15.150 ns, exactly three
+The slow, reset and second coast runs, and the last break of the break run,
+clock the core at 25.25 ns and take rc_clk from a second source at 15.150 ns, exactly three
 fifths of the core period, which the bench starts at a chosen time. Started
 12.5 ns after a core edge, it gives the core cycles one entry, then two,
 two, one, two, two and so on, and no rc_clk edge comes within 2.4 ns of a
@@ -650,6 +650,10 @@ input latency shifts the stream against the pairing.
      - slow, reset
      - by count: rows are 161 entries apart, one more than a multiple of
        five, so two rows in every five put these in lane 1
+   * - coast in lane 1
+     - coast at 25.25 ns
+     - by count: of the coasted rows 100 to 102, and of rows 300 to 302, at
+       least one each
    * - wobble wrap in lane 1
      - slow, reset
      - by count: one wrap every 5.75 entries

@@ -110,12 +110,17 @@ endtask
 
 // Missed syncs within the coast count, a loss beyond it, and relock, all
 // in cluster 0. Coasted and lost rows are erased in every segment, and the
-// first two codewords visit every row.
+// first two codewords visit every row. With a core period of its own the run
+// takes rc_clk from the train, and then at least one of the coasts at rows
+// 100 to 102 and one of those at rows 300 to 302 fall into lane 1, since two
+// rows in every five do.
 task automatic run_coast();
   load_case("coast");
   if (params[PARAM_COAST][15:0] != COAST_DEFAULT)
     ring_write(ADDR_FLYWHEEL, params[PARAM_COAST][15:0]);
   stream_case("coast", 4000);
+  if ($test$plusargs("core_period_ns="))
+    start_train();
   finish_stream("coast");
   expect_no_overflow("coast");
   expect_status(FRAME_LOCKED, 1'b1, "relock");
