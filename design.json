@@ -70,7 +70,6 @@
       "+test=slow +core_period_ns=25.25",
       "+test=bist",
       "+test=reset +core_period_ns=25.25",
-      "+test=erasure",
       "+test=coast",
       "+test=coast +core_period_ns=25.25",
       "+test=adip",

@@ -30,7 +30,7 @@ Testbench runs are named by their ``+test`` argument.
      - Reads have priority, a flag word is read only when the read side
        leaves its four rows, and a finished row's flags are written with a
        bit mask in a free cycle.
-     - ``erasure``
+     - ``slow``
    * - R3
      - Row M's corridors did not fit the core width and carried too few
        tracks for the nets between channels A and B.

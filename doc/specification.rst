@@ -553,10 +553,11 @@ run has a watchdog, and its last line is ``BENCH PASS`` or ``BENCH FAIL``.
      - 39.6 MHz
      - erasure, ended by a read-channel break just after the lookahead of
        cluster 0x622's last row
-     - every byte of both clusters, ILLEGAL_RUNS and illegal_run_seen, the
-       cluster counts, no overflow or overrun, lock and alignment
-       mid-stream, the last ADIP word, and the entry counters at every pause
-       of the stream
+     - every byte and flag of both clusters with 41 illegal runs, 38 of them
+       written while the other half is read out, ILLEGAL_RUNS and
+       illegal_run_seen, the cluster counts, no overflow or overrun, lock and
+       alignment mid-stream, the last ADIP word, and the entry counters at
+       every pause of the stream
    * - ``bist``
      - 87.5 MHz
      - none
@@ -574,11 +575,6 @@ run has a watchdog, and its last line is ``BENCH PASS`` or ``BENCH FAIL``.
        and ring resets in the fill of cluster 0x402 (a write during the
        reset ignored, defaults after it, a frame in its first clock, wobble
        lock lost on bad loop settings and regained on the defaults)
-   * - ``erasure``
-     - 87.5 MHz
-     - erasure
-     - every byte and flag of both clusters with 41 illegal runs, 38 of them
-       written while the other half is read out, and ILLEGAL_RUNS
    * - ``coast``
      - 87.5 MHz, and 39.6 MHz in a second run
      - coast

@@ -99,15 +99,6 @@ task automatic run_bist();
   wait_status(CORE_IN_RESET, 1'b0, 4, "datapath released after BIST");
 endtask
 
-// Illegal runs in cluster 1 while cluster 0 is read out
-task automatic run_erasure();
-  stream_case("erasure", 0);
-  finish_stream("erasure");
-  expect_no_overflow("erasure");
-  expect_status(ILLEGAL_RUN_SEEN, 1'b1, "erasure");
-  ring_expect(ADDR_ILLEGAL_RUNS, params[PARAM_ILLEGAL_RUNS][15:0], "illegal runs");
-endtask
-
 // Missed syncs within the coast count, a loss beyond it, and relock, all
 // in cluster 0. Coasted and lost rows are erased in every segment, and the
 // first two codewords visit every row. With a core period of its own the run

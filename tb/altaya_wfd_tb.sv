@@ -439,7 +439,6 @@ module altaya_wfd_tb;
       "bist":       run_bist();
       "reset":      run_reset();
       "slow":       run_slow();
-      "erasure":    run_erasure();
       "coast":      run_coast();
       "adip":       run_adip();
       "seek":       run_seek();

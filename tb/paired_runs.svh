@@ -144,13 +144,14 @@ task automatic end_stream();
   pause_train();
 endtask
 
-// Two clusters of the erasure case at a slow core. Most cycles take a pair,
-// so row ends, segment ends, syncs, wobble wraps and illegal runs fall into
-// lane 1 in two of every five rows, and idle stretches restart the stream
-// with one entry and then two. Each pause is also a counter check. The
-// stream stops on the lookahead of cluster 1's last row, and the run goes
-// on until that cluster has been read out. The FIFO's overflow flag is read
-// before the break that ends the stream, which clears it.
+// Two clusters of the erasure case at a slow core, with 38 of its 41 illegal
+// runs written into cluster 1 while cluster 0 is read out. Most cycles take a
+// pair, so row ends, segment ends, syncs, wobble wraps and illegal runs fall
+// into lane 1 in two of every five rows, and idle stretches restart the
+// stream with one entry and then two. Each pause is also a counter check.
+// The stream stops on the lookahead of cluster 1's last row, and the run
+// goes on until that cluster has been read out. The FIFO's overflow flag is
+// read before the break that ends the stream, which clears it.
 task automatic run_slow();
   int cluster_end [2];
 
