@@ -70,18 +70,12 @@ def adip():
                 slips=slips, spoils=spoils, amplitude=48, noise=4.0)
 
 
-def short():
-    return dict(seed=16, cluster=0x0950, unit=14, frame=0, frames=410, cut=1,
-                faults=stimulus.Faults(), first_adip_address=0x0F4000, adip_unit=30)
-
-
 SCENARIOS = {
     "workload": workload,
     "seek": seek,
     "erasure": erasure,
     "coast": coast,
     "adip": adip,
-    "short": short,
 }
 
 
