@@ -34,13 +34,13 @@ set top_module altaya_wfd
 set threads 4
 
 # Floorplan
-# The core is 7042 sites by 552 rows, with 81 um channels between the
+# The core is 7042 sites by 584 rows, with 111.24 um channels between the
 # macro rows. Its lower edge is moved up to the next row boundary (96
 # rows), so about 360 um of pad ring and seal ring space surround it.
 set site CoreSite
-set die_area {0 0 4100.16 2812.32}
-set core_area {360 362.88 3740.16 2449.44}
-set notch {360 362.88 1205.28 884.52}
+set die_area {0 0 4100.16 2872.80}
+set core_area {360 362.88 3740.16 2509.92}
+set notch {360 362.88 1205.28 914.76}
 set signal_layer_min Metal2
 set signal_layer_max Metal5
 set track_pitch_x 0.48
@@ -107,14 +107,14 @@ set pad_sides {
 set macro_halo 20
 set row_min_length 10
 set macro_slots {
-    N1 {inst ldc_store[0]/ram/macro x 381.12 y 1798.28 orient R0}
-    N2 {inst ldc_store[1]/ram/macro x 1205.60 y 1798.28 orient R0}
-    N3 {inst ldc_store[2]/ram/macro x 2070.08 y 1798.28 orient R0}
-    N4 {inst ldc_store[3]/ram/macro x 2934.56 y 1798.28 orient R0}
-    M1 {inst ldc_store[5]/ram/macro x 381.12 y 1090.58 orient MX}
-    M2 {inst ldc_store[6]/ram/macro x 1205.60 y 1090.58 orient MX}
-    M3 {inst ldc_store[7]/ram/macro x 2070.08 y 1090.58 orient MX}
-    M4 {inst ldc_store[8]/ram/macro x 2934.56 y 1090.58 orient MX}
+    N1 {inst ldc_store[0]/ram/macro x 381.12 y 1858.76 orient R0}
+    N2 {inst ldc_store[1]/ram/macro x 1205.60 y 1858.76 orient R0}
+    N3 {inst ldc_store[2]/ram/macro x 2070.08 y 1858.76 orient R0}
+    N4 {inst ldc_store[3]/ram/macro x 2934.56 y 1858.76 orient R0}
+    M1 {inst ldc_store[5]/ram/macro x 381.12 y 1120.82 orient MX}
+    M2 {inst ldc_store[6]/ram/macro x 1205.60 y 1120.82 orient MX}
+    M3 {inst ldc_store[7]/ram/macro x 2070.08 y 1120.82 orient MX}
+    M4 {inst ldc_store[8]/ram/macro x 2934.56 y 1120.82 orient MX}
     S1A {inst bis_store[0]/ram/macro x 1205.60 y 818.24 orient MX}
     S1E {inst erasure_store/macro x 1662.24 y 890.80 orient MX}
     S1B {inst bis_store[1]/ram/macro x 1205.60 y 546.90 orient MX}
