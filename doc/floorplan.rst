@@ -1,8 +1,8 @@
 Floorplan
 =========
 
-The die is 4100.16 x 2812.32 um. A ring of 72 IO pads surrounds a core of
-3380.16 x 2086.56 um (7042 sites by 552 rows), whose south-west quarter is
+The die is 4100.16 x 2872.80 um. A ring of 72 IO pads surrounds a core of
+3380.16 x 2147.04 um (7042 sites by 584 rows), whose south-west quarter is
 left empty for the wobble ADC and PLL of the next version. The thirteen SRAMs
 sit in three rows, and the logic fills the two channels between them, the
 corridors through the rows and slot S1. All coordinates below are die
@@ -22,7 +22,7 @@ is 42.88 um.
 The width comes from row M. Four 2048x64 macros (784.48 um each), two 80 um
 corridors and one 40 um gap take 3337.92 um, and 21.12 um on each side keeps
 the 20 um halos inside the core. The height is three macro rows (626.7 um),
-two 81 um channels and the edge margins (20 um at the bottom, 24.46 um at the
+two 111.24 um channels and the edge margins (20 um at the bottom, 24.46 um at the
 top, which rounds the core to whole rows). The channel height is derived
 below from the routed cell area.
 
@@ -33,24 +33,24 @@ below from the routed cell area.
      - y (um)
      - contents
    * - row N
-     - 1798.28 to 2424.98
+     - 1858.76 to 2485.46
      - N1 to N4, LDC half 0, R0, pins south
    * - channel A
-     - 1717.28 to 1798.28
+     - 1747.52 to 1858.76
      - buffer controller, output port, BIST sequencer, port registers of rows N and M
    * - row M
-     - 1090.58 to 1717.28
+     - 1120.82 to 1747.52
      - M1 to M4, LDC half 1, MX, pins north
    * - channel B
-     - 1009.58 to 1090.58
+     - 1009.58 to 1120.82
      - decoder datapath, BIST repeater slice, port registers of row S
    * - row S
      - 382.88 to 1009.58
      - notch, S1, S2 and S3, all MX, pins north
 
 The notch covers the quarter of the core by width and height, rounded out to
-whole sites and rows: 845.28 x 521.64 um (138 rows), from (360, 362.88) to
-(1205.28, 884.52). Above it, channel B widens down to the notch, and the
+whole sites and rows: 845.28 x 551.88 um (146 rows), from (360, 362.88) to
+(1205.28, 914.76). Above it, channel B widens down to the notch, and the
 rows there join channel B at its west end. It has no rows and a hard placement blockage.
 
 Macros
@@ -65,11 +65,11 @@ Macros
      - orientation
    * - N1, N2, N3, N4
      - ``ldc_store[0]`` to ``ldc_store[3]``
-     - x 381.12, 1205.60, 2070.08, 2934.56, y 1798.28
+     - x 381.12, 1205.60, 2070.08, 2934.56, y 1858.76
      - R0
    * - M1, M2, M3, M4
      - ``ldc_store[5]`` to ``ldc_store[8]``
-     - same x, y 1090.58
+     - same x, y 1120.82
      - MX
    * - S2, S3
      - ``ldc_store[4]``, ``ldc_store[9]``
@@ -115,45 +115,42 @@ crossing nets. Each micron taken from both channels removes 2 x 3380.16 um2
 of free area, and the notch (a quarter of the core height) gives 423 um2
 back, so the free area falls by 6338 um2 per micron of channel height.
 
-We size the channels from the cell area of the first routed layout, which
-had 180 um channels.
+We size the channels from the routed cell area. At 12 channel bits per cycle
+the first routed layout had 180 um channels, and the derivation gave 78.3 um,
+built as 81 um (0.4462 mm2 of cells in 0.8662 mm2, 51.51%). At 24 bits the
+logic grows by about a fifth, and we derived the channels again from routed
+layouts at 24 bits, with the same L, slots and corridors.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - value
-   * - routed cell area with 180 um channels
-     - 0.4396 mm2
-   * - free area for 52%
-     - 0.8453 mm2
-   * - free area with 180 um channels
-     - 1.4900 mm2
-   * - channel height for 52%
-     - 180 - (1.4900 - 0.8453) / 0.006338 = 78.3 um
-   * - channel height first chosen, A and B
-     - 80 um (40 um of rows between the halos)
-   * - free area at 80 um
-     - 0.8534 mm2, 51.5% of the routed cell area above
-   * - routed cell area at 80 um, with setup margin at global route
-     - 0.4583 mm2, 53.70%
-   * - channel height now, A and B
-     - 81 um (one more row in the core)
-   * - free area at 81 um
+   * - free area at 81 um (12-bit outline)
      - 0.8662 mm2
-   * - routed cell area at 81 um
-     - 0.4462 mm2, 51.51%
+   * - routed cell area at 24 bits, 105.57 um channels
+     - 0.5330 mm2, 52.59% of 1.0135 mm2
+   * - routed cell area at 24 bits, 109.35 um channels
+     - 0.5395 mm2, 52.23% of 1.0329 mm2
+   * - free area for 52%
+     - 0.5395 / 0.52 = 1.0375 mm2
+   * - channel height for 52%
+     - 109.35 + (1.0375 - 1.0329) / 0.006338 = 110.1 um
+   * - channel height built, A and B
+     - 111.24 um, the next height at which the core is a whole number of rows
+   * - free area at 111.24 um
+     - 1.0457 mm2
+   * - routed cell area at 111.24 um
+     - 0.5385 mm2, 51.50%
    * - core
-     - 3380.16 x 2086.56 um
+     - 3380.16 x 2147.04 um (584 rows)
    * - die
-     - 4100.16 x 2812.32 um
+     - 4100.16 x 2872.80 um
 
-We first rounded up to 80 um, so that a few hundred more repair cells would
-still fit under 52%. Once setup was repaired with margin at global route,
-the routed layout at 80 um read 53.70%. The core must stay a whole number of rows, so both
-channels went to 81 um and the top margin to 24.46 um, which adds one row
-(3.78 um) to the core and 0.0128 mm2 of free area. The placed design has
-these areas:
+The core must stay a whole number of rows of 3.78 um, so the two channels
+grow together in steps of 1.89 um, and the top margin stays at 24.46 um. The
+notch remains a quarter of the core's height, rounded out to 146 rows. The
+placed design has these areas:
 
 .. list-table::
    :header-rows: 1
@@ -161,15 +158,15 @@ these areas:
    * - area
      - mm2
    * - core
-     - 7.0529
+     - 7.2573
    * - notch
-     - 0.4409
+     - 0.4665
    * - macros
      - 5.1039
    * - free of macros, halos and notch
-     - 0.8662
+     - 1.0457
    * - placement rows in it
-     - 0.8261
+     - 1.0056
 
 The corridor blockages take about 0.08 mm2 of the rows, so the placer's
 target density is set to 0.70.

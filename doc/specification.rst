@@ -546,29 +546,30 @@ Changes after freeze, each called for by a failing test:
        arrived before the break read out erased
 
 The outline follows from the routed cell area and the 52% utilization
-target. Only the two channels between the macro rows can give area: row S's
-height is set by its macros, and the row M corridors keep their 80 and 40 um
-for routing. Each micron taken from both channels removes 6,338 um2 of free
-area.
+target, with the L, the macro slots and the corridors as at 12 bits. Only the
+two channels between the macro rows can give area: row S's height is set by
+its macros, and the row M corridors keep their 80 and 40 um for routing. Each
+micron added to both channels adds 6,338 um2 of free area.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
-   * - routed cell area at 180 um channels
-     - 0.440 mm2
+   * - routed cell area at 24 bits, 109.35 um channels
+     - 0.5395 mm2
    * - free area needed at 52%
-     - 0.845 mm2
+     - 1.0375 mm2
    * - channel height for 52%
-     - 78.3 um
+     - 110.1 um
    * - channel height built
-     - 81 um (80 um read 53.7% once slew repair had added buffers)
+     - 111.24 um (the next whole-row step)
    * - core
-     - 3380.16 x 2086.56 um (552 rows), with the south-west notch
+     - 3380.16 x 2147.04 um (584 rows), from (360, 362.88) to (3740.16,
+       2509.92), with the south-west notch of 845.28 x 551.88 um
    * - die
-     - 4100.16 x 2812.32 um
-   * - final utilization
-     - 51.5% (0.446 mm2 of cells in 0.866 mm2)
+     - 4100.16 x 2872.80 um
+   * - utilization of the routed layout
+     - 51.50% (0.5385 mm2 of cells in 1.0457 mm2)
 
 The floorplan notes give the rows, corridors, pad order and grid in full.
