@@ -551,8 +551,8 @@ run has a watchdog, and its last line is ``BENCH PASS`` or ``BENCH FAIL``.
        FIFO runs, and the decode rate
    * - ``slow``
      - 39.6 MHz
-     - erasure, ended by a read-channel break just after the lookahead of
-       cluster 0x622's last row
+     - erasure, ended by a read-channel break after the lookahead of
+       cluster 0x622's last row and one entry of zeros
      - every byte and flag of both clusters with 41 illegal runs, 38 of them
        written while the other half is read out, ILLEGAL_RUNS and
        illegal_run_seen, the cluster counts, no overflow or overrun, lock and
@@ -616,12 +616,12 @@ Entries in pairs
 ~~~~~~~~~~~~~~~~
 
 The slow, reset and second coast runs, and the last break of the break run,
-clock the core at 25.25 ns and take rc_clk from a second source at 15.150 ns, exactly three
-fifths of the core period, which the bench starts at a chosen time. Started
-12.5 ns after a core edge, it gives the core cycles one entry, then two,
-two, one, two, two and so on, and no rc_clk edge comes within 2.4 ns of a
-core edge. The bench can also send pairs alone, two rc_clk edges in one core
-cycle and none in the next.
+clock the core at 25.25 ns and take rc_clk from a second source at
+15.150 ns, exactly three fifths of the core period, which the bench starts at
+a chosen time. Started 12.5 ns after a core edge, it gives the core cycles
+one entry, then two, two, one, two, two and so on, and no rc_clk edge comes
+within 2.4 ns of a core edge. The bench can also send pairs alone, two rc_clk
+edges in one core cycle and none in the next.
 
 The bench counts rc_clk edges and the core cycles that saw at least one.
 Once the FIFO runs, every edge writes exactly one entry, whatever the FIFO's
