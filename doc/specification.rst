@@ -551,8 +551,8 @@ run has a watchdog, and its last line is ``BENCH PASS`` or ``BENCH FAIL``.
        FIFO runs, and the decode rate
    * - ``slow``
      - 39.6 MHz
-     - erasure, ended by a read-channel break after the lookahead of
-       cluster 0x622's last row and one entry of zeros
+     - erasure, ended by a read-channel break right after the lookahead of
+       cluster 0x622's last row, whose syncs start at bit 9 of an entry
      - every byte and flag of both clusters with 41 illegal runs, 38 of them
        written while the other half is read out, ILLEGAL_RUNS and
        illegal_run_seen, the cluster counts, no overflow or overrun, lock and
@@ -711,6 +711,13 @@ Changes after freeze, each called for by a failing test:
        start would
      - bench run ``break`` at entry 10949: a row whose code and lookahead had
        arrived before the break read out erased
+   * - (this change)
+     - ``flywheel``: a lost mark carries the alignment of the row that it
+       cuts, not that of the entry before it
+     - bench run ``slow``, ended right after the lookahead of a row whose
+       sync starts at bit 9: the decoder timed the cut as for an alignment
+       under 7 and the last row of cluster 0x622 read out erased, so the
+       cluster was never complete (also at 12 bits)
 
 The outline follows from the routed cell area and the 52% utilization
 target, with the L, the macro slots and the corridors as at 12 bits. Only the

@@ -477,8 +477,9 @@ module flywheel #(
   end
 
   // Marks
-  // A broken entry keeps the previous mark's alignment and frame number, which sit in
-  // lane 1's outputs when the last cycle with entries had two.
+  // A broken entry keeps the previous mark's frame number, which sits in lane 1's outputs
+  // when the last cycle with entries had two. A lost mark carries the alignment of the row
+  // that it cuts, because the decoder times the cut from it.
   logic last_pair;
 
   always_ff @(posedge core_clk or negedge datapath_rst_n) begin
@@ -508,7 +509,7 @@ module flywheel #(
         if (broken) begin
           mark_start[0]              <= 1'b0;
           mark_coasted[0]            <= 1'b0;
-          mark_alignment[0]          <= last_pair ? mark_alignment[LANES-1] : mark_alignment[0];
+          mark_alignment[0]          <= expected_alignment;
           mark_frame_number[0]       <= last_pair ? mark_frame_number[LANES-1] : mark_frame_number[0];
           mark_frame_number_valid[0] <= last_pair ? mark_frame_number_valid[LANES-1] : mark_frame_number_valid[0];
         end else if (coast[0]) begin
@@ -519,7 +520,7 @@ module flywheel #(
           mark_frame_number_valid[0] <= frame_number_valid;
         end else begin
           mark_start[0]              <= held_start;
-          mark_alignment[0]          <= held_alignment;
+          mark_alignment[0]          <= lose[0] ? expected_alignment : held_alignment;
           mark_coasted[0]            <= 1'b0;
           mark_frame_number[0]       <= held_frame_number;
           mark_frame_number_valid[0] <= held_frame_number_valid;
@@ -538,7 +539,7 @@ module flywheel #(
           mark_frame_number_valid[LANES-1] <= frame_number_valid;
         end else begin
           mark_start[LANES-1]              <= next_start[0];
-          mark_alignment[LANES-1]          <= sync_alignment[0];
+          mark_alignment[LANES-1]          <= lose[LANES-1] ? expected_alignment : sync_alignment[0];
           mark_coasted[LANES-1]            <= 1'b0;
           mark_frame_number[LANES-1]       <= next_number[0];
           mark_frame_number_valid[LANES-1] <= next_number_valid[0];

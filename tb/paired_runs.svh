@@ -121,15 +121,15 @@ endtask
 
 // The decoder's pipeline moves only with new entries, so the stream ends in a
 // read-channel break, which keeps a row whose lookahead has arrived. The last
-// pairs captured the lookahead, and one more rc_clk edge writes it and
-// captures an entry of zeros. The read-channel reset lets that entry through
-// and at most one more, and a few hundred entries of zeros without lock then
-// clear the pipeline. Four or more zeros in lock would let the flywheel coast
-// into a row 0 and begin a third cluster. +stop_at_lookahead leaves out the
-// first entry of zeros, so that the lookahead is the last entry before the
-// break, as the break run has it.
+// pairs captured the lookahead, so that it is the last entry before the
+// break, as in the break run, here with the erasure stream's syncs at bit 9.
+// The read-channel reset lets at most one entry of zeros through, and a few
+// hundred entries of zeros without lock then clear the pipeline. Four or more
+// zeros in lock would let the flywheel coast into a row 0 and begin a third
+// cluster. +zeros_before_break lets one entry of zeros through ahead of the
+// break instead.
 task automatic end_stream();
-  if (!$test$plusargs("stop_at_lookahead")) begin
+  if ($test$plusargs("zeros_before_break")) begin
     resume_train();
     @(posedge rc_clk);
     pause_train();
