@@ -711,7 +711,7 @@ Changes after freeze, each called for by a failing test:
        start would
      - bench run ``break`` at entry 10949: a row whose code and lookahead had
        arrived before the break read out erased
-   * - (this change)
+   * - 9f26a9b
      - ``flywheel``: a lost mark carries the alignment of the row that it
        cuts, not that of the entry before it
      - bench run ``slow``, ended right after the lookahead of a row whose
