@@ -15,10 +15,13 @@ SYNTH_ENV    = SYNTH_TOP='$(TOP)' \
                SYNTH_THREADS='$(THREADS)'
 SYNTH_RUN    = $(SYNTH_ENV) $(SYNTH) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT)
 
-# Layout
-PNR         = laypnr
-PNR_OPTIONS = -exit -threads $(THREADS)
-PNR_RUN     = $(PNR) $(PNR_OPTIONS)
+# Layout. A step that needs the layout tool's own commands or options is a hook in tools/hooks,
+# which the scripts source from FLOW_HOOKS. A stage's hooks start with its name.
+PNR          = laypnr
+PNR_OPTIONS  = -exit -threads $(THREADS)
+PNR_HOOK_DIR = $(abspath tools/hooks)
+PNR_RUN      = env FLOW_HOOKS=$(PNR_HOOK_DIR) $(PNR) $(PNR_OPTIONS)
+pnr_hooks    = $(wildcard tools/hooks/$(1)_*.tcl)
 
 # Simulation, four-state; netlists run without the kit's specify blocks
 SIM            = poppy sim
