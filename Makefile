@@ -67,7 +67,7 @@ include tools/tools.mk
 -include flow/checks.mk
 SIGNOFF_EXTRA += check-ir check-em check-skew
 
-.PHONY: rtl-lint cases synth eqcheck eqcheck-placed early early-synth check-floorplan check-placed bench mutants ci \
+.PHONY: rtl-lint cases synth equiv equiv-placed early early-synth check-floorplan check-placed bench mutants ci \
         signoff clean
 
 # RTL lint. Only findings in our own files count. The pads' supply pins are waived, because the RTL
@@ -97,12 +97,12 @@ $(SYNTH_NETLIST): $(call stamp,$(RTL_FILES) $(wildcard constraints/*.sdc) $(SYNT
 	$(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 # Equivalence of the synthesized and the placed netlist with the RTL
-eqcheck: $(SYNTH_NETLIST)
-	$(EQUIV_RUN) --netlist $(SYNTH_NETLIST) --stages $(SYNTH_DIR)/stages --work $(BUILD)/eqcheck/synth
+equiv: $(SYNTH_NETLIST)
+	$(EQUIV_RUN) --netlist $(SYNTH_NETLIST) --stages $(SYNTH_DIR)/stages --work $(BUILD)/equiv/synth
 
-eqcheck-placed: $(PLACED_NETLIST)
+equiv-placed: $(PLACED_NETLIST)
 	$(EQUIV_RUN) $(EQUIV_SCAN_OFF) --netlist $(PLACED_NETLIST) --stages $(SYNTH_DIR)/stages \
-	    --work $(BUILD)/eqcheck/placed
+	    --work $(BUILD)/equiv/placed
 
 # Constraints and taps on the placed design
 early: $(PLACED_DEF)
@@ -133,12 +133,12 @@ SIGNOFF_EXTRA += check-layers
 
 # What CI runs on every landing, in this order
 .NOTPARALLEL: ci
-ci: rtl-lint bench mutants synth eqcheck check-reset early-synth check-placed early check-floorplan check-scan eqcheck-placed
+ci: rtl-lint bench mutants synth equiv check-reset early-synth check-placed early check-floorplan check-scan equiv-placed
 
 # Every level from a clean checkout to GDS, the whole sign-off and our own checks
-signoff: synth eqcheck $(FINAL_DEF) $(FINAL_GDS)
+signoff: synth equiv $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(CONFIG) -j $(THREADS)
 	$(if $(SIGNOFF_EXTRA),$(MAKE) $(SIGNOFF_EXTRA))
 
 clean:
-	rm -rf $(BUILD)/lint $(SYNTH_DIR) $(BUILD)/eqcheck $(BUILD)/signoff_* $(BUILD)/check_placed
+	rm -rf $(BUILD)/lint $(SYNTH_DIR) $(BUILD)/equiv $(BUILD)/signoff_* $(BUILD)/check_placed

@@ -495,8 +495,8 @@ The detailed routes read 0.99 ns of setup slack before that repair, against
 
 The repair on extracted wires now also mends slew and capacitance, but it
 runs two rounds at most. Its later rounds move a few cells near by, and in
-them the placer's site lookup stopped with an internal error (LPN-0009, a
-row index one past the last row) with 80 and 81 um channels. Holding the
+them the placer's site lookup stopped the layout tool with an internal
+error about a row index one past the last row, with 80 and 81 um channels. Holding the
 nets at the pads didn't help. Both rounds were kept on this layout.
 
 .. list-table:: Slack on extracted wires after detailed routing (ns)

@@ -7,9 +7,7 @@ estimate_parasitics -placement
 
 # Trees for core_clk, rc_clk and ring_clk behind their test muxes, with the
 # SRAM clock pins among the sinks of core_clk
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
-    -distance_between_buffers $cts_buffer_distance \
-    -max_skew $cts_max_skew
+run_hook cts_clock_tree
 
 # Port budgets
 set ::clock_tree_built 1

@@ -19,12 +19,7 @@ detailed_route -output_drc [file join $report_dir drc_first.rpt] -verbose 1
 # runs after the repair, so the database keeps the router's own patches.
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
-# The repair is held to two rounds. Its later rounds, which change a few
-# cells near by, stopped with an internal error in the placer's site lookup
-# (LPN-0009, a row index one past the last row) with 80 and 81 um
-# channels, with or without the pad nets held.
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin -rounds 2 \
-    -extract_args [list -ext_model_file $rules]
+run_hook detailed_route_repair
 puts "cells added on extracted wires: [expr {[llength [$block getInsts]] - $cells_before}]"
 detailed_route -output_drc [file join $report_dir drc.rpt] -verbose 1
 puts "antenna nets after routing: [check_antennas]"
@@ -32,5 +27,8 @@ puts "antenna nets after routing: [check_antennas]"
 # The database is written before extraction, which drops the router's patches
 save_stage detailed_route
 
-extract_parasitics -for_timing -ext_model_file $rules
+set spef [file join $report_dir detailed_route.spef]
+extract_parasitics -ext_model_file $rules
+write_spef $spef
+read_spef $spef
 report_corners detailed_route

@@ -10,6 +10,6 @@ check_placement -verbose
 
 set report_dir [file join $results_dir fill]
 file mkdir $report_dir
-detailed_route -check_only -output_drc [file join $report_dir drc.rpt]
+drt::check_drc -output_file [file join $report_dir drc.rpt]
 
 save_stage fill

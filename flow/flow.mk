@@ -12,9 +12,9 @@ FLOW_ENV      = FLOW_RESULTS=$(abspath $(FLOW_RESULTS)) \
 floorplan: $(FLOW_RESULTS)/pdn/pdn.odb
 place: $(FLOW_RESULTS)/place/place.odb
 
-# One stage: its script, the stage before and the settings, by content
+# One stage: its script, its hooks, the stage before and the settings, by content
 define flow_stage
-$(FLOW_RESULTS)/$(1)/$(1).odb: $(call stamp,flow/$(1).tcl $(FLOW_COMMON) $(2))
+$(FLOW_RESULTS)/$(1)/$(1).odb: $(call stamp,flow/$(1).tcl $(FLOW_COMMON) $(call pnr_hooks,$(1)) $(2))
 	mkdir -p $$(@D)
 	$(FLOW_ENV) /usr/bin/time -f '$(1) %e s' -o $$(@D)/time.txt $(PNR_RUN) flow/$(1).tcl > $$(@D)/$(1).log 2>&1 \
 	    || { tail -20 $$(@D)/$(1).log; false; }

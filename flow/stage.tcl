@@ -17,6 +17,12 @@ proc save_stage {name} {
     write_def [file join $folder $name.def]
 }
 
+# A step that needs the layout tool's own commands, run at the top level so
+# that it sees the stage's variables
+proc run_hook {name} {
+    uplevel #0 [list source [file join $::env(FLOW_HOOKS) $name.tcl]]
+}
+
 proc find_pad {port} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $port]

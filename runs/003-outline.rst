@@ -66,8 +66,8 @@ use is now 15.4%.
      - 1,536
 
 The setup and capacitance misses come from a workaround. The post-route
-electrical repair crashed the layout tool on this outline (LPN-0009, an index
-out of range in its site lookup), so it was skipped, and the read select
+electrical repair crashed the layout tool on this outline (an index out of
+range in its site lookup), so it was skipped, and the read select
 path in channel A kept slews of 1.5 to 1.75 ns. The flow's own report read
 +0.120 ns there. The next pass repairs slew and setup before detailed
 routing, with sign-off's RC, and widens the mesh for the BIST drop.

@@ -13,8 +13,8 @@ extraction read +0.425 ns, because weak cells (``a22oi_1``, ``nand2_1``,
 ``buf_1``) still drove the long read select wires with 1.1 to 2 ns of slew. A
 1 ns slew limit from global route on fixed it: the repair there inserted 804
 buffers and resized 994 cells. The post-route electrical repair now runs
-for two rounds. Its third round crashed the layout tool (LPN-0009, an index
-one past the last row) at both 80 and 81 um channels, for a cause we have
+for two rounds. Its third round crashed the layout tool (an index one past
+the last row) at both 80 and 81 um channels, for a cause we have
 not found.
 
 Grid. Re-solving the previous layout with only the mesh redrawn gave 24.98

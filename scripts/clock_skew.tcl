@@ -35,8 +35,11 @@ set_propagated_clock [all_clocks]
 # Wires
 # A routed DEF is extracted, a DEF from the tree stage is estimated.
 if {$::env(SKEW_ROUTED)} {
+    set spef [file rootname $::env(SKEW_OUT)].spef
     define_process_corner -ext_model_index 0 slow
-    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
 } else {
     source $platform_dir/setRC.tcl
     estimate_parasitics -placement

@@ -37,10 +37,12 @@ set_propagated_clock [all_clocks]
 
 # Extracted wires
 define_process_corner -ext_model_index 0 typical
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/typical.spef
+read_spef $out_dir/typical.spef
 
 # Activity of the workload window
-read_vcd -nets -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
+source [file join $::env(FLOW_HOOKS) power_grid_activity.tcl]
 
 # BIST accesses
 # The macros' Liberty conditions the access energy on A_MEN, A_WEN and

@@ -70,6 +70,7 @@ the floorplan and scan checks and the scan shift simulation.
 | `make cases` | regenerates the bench stimulus from the reference model (`model/`) |
 | `make bench` | testbench runs on the RTL (`signoff run --only lock,design,bench`) |
 | `make synth` | synthesis at the slow corner into `build/synth/` |
+| `make equiv`, `make equiv-placed` | the synthesized and the placed netlist proved equal to the RTL |
 | `make place` | floorplan, pads, macros, grid, scan and placement into `build/flow/` |
 | `make checks` | scan shift through every chain and the four-state reset check |
 | `make signoff` | every stage to GDS, the whole sign-off run and the project's own checks |
