@@ -1,5 +1,5 @@
 # Repair on extracted wires, between the two detailed routes
-# Held to two rounds, because the third stops with LPN-0009 (a row index one
-# past the last row).
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin -rounds 2 \
+# The repair ends by itself once a round mends nothing more (RCX-0970), well
+# before the cap of 20 rounds.
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin -rounds 20 -more_rounds \
     -extract_args [list -ext_model_file $rules]
