@@ -1,5 +1,6 @@
 # Repair on extracted wires, between the two detailed routes
-# The repair ends by itself once a round mends nothing more (RCX-0970), well
-# before the cap of 20 rounds.
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin -rounds 20 -more_rounds \
+# Rounds run until one mends nothing more (RCX-0970), far below the cap of
+# 20. A round that has to take turns or change a few cells stops the run with
+# LPN-0009 (tools/README.rst), so the extra kinds of -more_rounds stay off.
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin -rounds 20 \
     -extract_args [list -ext_model_file $rules]
