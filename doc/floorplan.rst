@@ -398,6 +398,48 @@ With 80 um channels the rows lie up to 980 um apart across a macro row, so
 the trunk needs more levels than it did with 180 um channels (13 levels,
 about 2.1 ns).
 
+Sign-off holds the registers on port paths to a spread around their mean
+clock arrival, at every corner. Because the design has macros, the bar for
+each clock is 3% of its period or 500 ps, whichever is larger. That gives
+0.5 ns for core_clk and rc_clk and 1.2 ns for ring_clk, whose period is
+40 ns. ``make check-skew`` measures the arrivals on the routed layout with
+``scripts/clock_skew.py``:
+
+.. list-table:: Port registers, worst arrival against the mean (ns)
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - slow corner, mean and worst
+     - fast corner, mean and worst
+     - bar
+   * - core_clk
+     - 13
+     - 4.454, 4.802 (+0.347)
+     - 1.940, 2.083 (+0.142)
+     - 0.5
+   * - rc_clk
+     - 20
+     - 3.435, 3.422 (-0.013)
+     - 1.498, 1.489 (-0.009)
+     - 0.5
+   * - ring_clk
+     - 104
+     - 3.225, 4.284 (+1.059)
+     - 1.359, 1.783 (+0.424)
+     - 1.2
+
+The core_clk port registers are the 13 output-bus registers in channel A.
+They hang on leaves of the one balanced tree, and the 0.25 ns skew bound
+keeps them within 0.35 ns of each other, so ``out_data[4]``, the latest,
+stays under 0.5 ns at the slow corner. The 20 rc_clk input registers sit
+together behind the south pad on a short trunk of their own and are within
+13 ps. For ring_clk the 102 input-side registers lie within about 0.12 ns
+of each other. The registers that drive ``ring_irq`` and ``ring_dout``
+(``ring_irq`` and ``output_shift[31]``) read about 1 ns after the mean at
+the slow corner, which is what sets ring_clk's figure. They pass because
+the bar follows the 40 ns period.
+
 After the tree the stage sets ``clock_tree_built``, reads the functional SDC
 again for the port budgets, propagates the clocks and repairs setup to a
 margin of 0.1 ns.
@@ -411,7 +453,10 @@ at the slow and fast corner. In shift and capture the scan inputs
 4 ns tree, so their paths need about 1.7 ns of delay at the slow corner. The
 SRAM clock pins get 0.15 ns of hold uncertainty instead of the SDC's 50 ps,
 so every macro input keeps 0.1 ns beyond what the estimate shows, and the
-rest of the design keeps 30 ps. Hold is repaired three times, because every
+rest of the design keeps 30 ps. Only the functional clock pin ``A_CLK`` gets
+it, though. The BIST inputs are checked against ``A_BIST_CLK`` with the
+SDC's 50 ps, and three of S2's keep only 0.04 to 0.09 ns at the fast corner
+(run 009). Hold is repaired three times, because every
 step that makes wires more exact makes some short paths shorter.
 
 .. list-table:: Hold cells
@@ -493,11 +538,13 @@ buffers and resized 994 cells. Setup is repaired there to a margin of
 The detailed routes read 0.99 ns of setup slack before that repair, against
 -0.37 ns without the slew limit.
 
-The repair on extracted wires now also mends slew and capacitance, but it
-runs two rounds at most. Its later rounds move a few cells near by, and in
-them the placer's site lookup stopped the layout tool with an internal
-error about a row index one past the last row, with 80 and 81 um channels. Holding the
-nets at the pads didn't help. Both rounds were kept on this layout.
+The repair on extracted wires also mends slew and capacitance. It runs
+until a round mends nothing more, which takes two rounds on the current
+layout (run 009). A round that has to repair slews one net at a time, or
+change a few cells near by, stops the layout tool with an internal error in
+its site lookup. That happened with 80 and 81 um channels, and run 009 shows
+that the rows of the floorplan play no part in it. The fault is described
+in ``tools/README.rst``.
 
 .. list-table:: Slack on extracted wires after detailed routing (ns)
    :header-rows: 1

@@ -95,6 +95,16 @@ standard-cell area without macros and pads.
      - 0 router markers; front-end, well and back-end decks clean but
        the kit's Pad.fR; density deck not run to the end; lvs clean
      - 0.452
+   * - 009 routed repair uncapped
+     - 1edce82
+     - layout rebuilt to GDS with the repair on extracted wires uncapped
+       (the same final DEF as run 008); slack and electrical
+     - +0.773
+     - 0
+     - +0.042
+     - as run 008
+     - 0 router markers, 0 after fill
+     - 0.452
 
 ``signoff.csv`` is generated: ``signoff run signoff/altaya_wfd.toml --record``
 wrote it in run 006 (so_all, every check but drc), again with the same
