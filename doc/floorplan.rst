@@ -433,12 +433,13 @@ The core_clk port registers are the 13 output-bus registers in channel A.
 They hang on leaves of the one balanced tree, and the 0.25 ns skew bound
 keeps them within 0.35 ns of each other, so ``out_data[4]``, the latest,
 stays under 0.5 ns at the slow corner. The 20 rc_clk input registers sit
-together behind the south pad on a short trunk of their own and are within
-13 ps. For ring_clk the 102 input-side registers lie within about 0.12 ns
-of each other. The registers that drive ``ring_irq`` and ``ring_dout``
-(``ring_irq`` and ``output_shift[31]``) read about 1 ns after the mean at
-the slow corner, which is what sets ring_clk's figure. They pass because
-the bar follows the 40 ns period.
+together at the core's south edge below S1, next to the read-channel pads,
+and arrive within 17 ps of each other. The ring_clk input registers lie
+within 0.17 ns of each other. The two registers that drive ``ring_irq`` and
+``ring_dout`` (``ring_irq`` and ``output_shift[31]``) are timed from the
+start of their output paths and read about 1 ns after the mean at the slow
+corner, which sets ring_clk's figure. They pass because the bar follows the
+40 ns period.
 
 After the tree the stage sets ``clock_tree_built``, reads the functional SDC
 again for the port budgets, propagates the clocks and repairs setup to a
@@ -456,8 +457,8 @@ so every macro input keeps 0.1 ns beyond what the estimate shows, and the
 rest of the design keeps 30 ps. Only the functional clock pin ``A_CLK`` gets
 it, though. The BIST inputs are checked against ``A_BIST_CLK`` with the
 SDC's 50 ps, and three of S2's keep only 0.04 to 0.09 ns at the fast corner
-(run 009). Hold is repaired three times, because every
-step that makes wires more exact makes some short paths shorter.
+(run 009). Hold is repaired three times, because every step that makes
+wires more exact makes some short paths shorter.
 
 .. list-table:: Hold cells
    :header-rows: 1
