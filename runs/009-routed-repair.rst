@@ -137,9 +137,10 @@ mode. At the fast corner ``bist_addr[9]`` reaches ``A_BIST_ADDR[9]`` through
    * - slack
      - +0.042
 
-The macro's own hold time takes most of the margin, and the capture clock at
-S2 arrives 94 ps after the launching flop's, almost all of it given back as
-common path. At the slow corner the worst path is ``bist_wen`` to
+The data arrives 0.424 ns after the launching clock. The macro asks for
+0.336 ns of hold after its own clock, which comes 94 ps after the flop's,
+and the common path gives 99 ps back, so the 50 ps of uncertainty leaves
++0.042 ns. At the slow corner the worst path is ``bist_wen`` to
 ``A_BIST_WEN`` of the same macro, +0.235 ns, with a hold time of 0.346 ns.
 
 .. list-table:: SRAM input hold by port (ns)
@@ -173,7 +174,7 @@ Not checked
 
 The fault is still there for a layout whose repair needs the rounds that
 take one net at a time. The detailed_route stage will then stop, where the
-cap used to end the repair short without a word. The IR, current density, drc and lvs checks were not
-run on this layout, which is the same as run 008's. The power script now
-reads its extraction through SPEF and its activity through a hook, and was
-not run since.
+cap used to end the repair short without a word. The IR, current density,
+drc and lvs checks were not run on this layout, which is the same as run
+008's. The power script now reads its extraction through SPEF and its
+activity through a hook, and it was not run since.
