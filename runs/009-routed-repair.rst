@@ -177,4 +177,5 @@ take one net at a time. The detailed_route stage will then stop, where the
 cap used to end the repair short without a word. The IR, current density,
 drc and lvs checks were not run on this layout, which is the same as run
 008's. The power script now reads its extraction through SPEF and its
-activity through a hook, and it was not run since.
+activity through a hook. It ran to the end on a dummy activity file, but
+its figures were not compared with run 008's.
