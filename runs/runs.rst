@@ -105,6 +105,16 @@ standard-cell area without macros and pads.
      - as run 008
      - as run 008
      - 0.452
+   * - 010 routed repair uncapped
+     - 1edce82
+     - layout rebuilt to GDS with the repair on extracted wires uncapped
+       (the same final DEF as run 008); slack and electrical
+     - +0.773
+     - 0
+     - +0.042
+     - as run 008
+     - 0 router markers, 0 after fill
+     - 0.452
 
 ``signoff.csv`` is generated: ``signoff run signoff/altaya_wfd.toml --record``
 wrote it in run 006 (so_all, every check but drc), again with the same
