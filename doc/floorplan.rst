@@ -452,10 +452,10 @@ at the slow and fast corner. In shift and capture the scan inputs
 4 ns tree, so their paths need about 1.7 ns of delay at the slow corner. The
 SRAM clock pins get 0.15 ns of hold uncertainty instead of the SDC's 50 ps,
 so every macro input keeps 0.1 ns beyond what the estimate shows, and the
-rest of the design keeps 30 ps. Only the functional clock pin ``A_CLK`` gets
-it, though. The BIST inputs are checked against ``A_BIST_CLK`` with the
-SDC's 50 ps, and three of S2's keep only 0.04 to 0.09 ns at the fast corner
-(run 009). Hold is repaired three times, because every step that makes
+rest of the design keeps 30 ps. Both clock pins of each macro get it, the
+functional ``A_CLK`` and ``A_BIST_CLK``, against which the BIST inputs are
+checked. With ``A_CLK`` alone, three of S2's BIST inputs kept only 0.04 to
+0.09 ns at the fast corner (run 010). Hold is repaired three times, because every step that makes
 wires more exact makes some short paths shorter.
 
 .. list-table:: Hold cells
@@ -539,9 +539,9 @@ The detailed routes read 0.99 ns of setup slack before that repair, against
 
 The repair on extracted wires also mends slew and capacitance. It runs
 until a round mends nothing more, which takes two rounds on the current
-layout (run 009). A round that has to repair slews one net at a time, or
+layout (run 010). A round that has to repair slews one net at a time, or
 change a few cells near by, stops the layout tool with an internal error in
-its site lookup. That happened with 80 and 81 um channels, and run 009 shows
+its site lookup. That happened with 80 and 81 um channels, and run 010 shows
 that the rows of the floorplan play no part in it. The fault is described
 in ``tools/README.rst``.
 

@@ -90,7 +90,9 @@ proc set_sram_hold_uncertainty {uncertainty} {
     global sram_masters
     set pins {}
     foreach master $sram_masters {
-        lappend pins {*}[get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $master"] -filter "name == A_CLK"]
+        set macros [get_cells -hierarchical -filter "ref_name == $master"]
+        lappend pins {*}[get_pins -of_objects $macros -filter "name == A_CLK"]
+        lappend pins {*}[get_pins -of_objects $macros -filter "name == A_BIST_CLK"]
     }
     puts "SRAM clock pins with hold uncertainty $uncertainty: [llength $pins]"
     foreach mode $::timing_modes {
