@@ -202,6 +202,9 @@ module altaya_wfd_tb;
     if (expected_name == "")
       expected_name = name;
     $readmemh({"tests/cases/", expected_name, "_expected.hex"}, expected);
+    // A case file may stop short of the last slot, whose value is then zero
+    foreach (params[slot])
+      params[slot] = '0;
     $readmemh({"tests/cases/", name, "_parameters.hex"}, params);
     stim_count = int'(params[PARAM_STIM_COUNT]);
     expect_count = int'(params[PARAM_EXPECT_COUNT]);
