@@ -31,8 +31,10 @@ parameter that moves area most, and the plan takes whichever value lands
 nearer their estimate of 32,000 cells. The first synthesis at 12 bits gave
 15,432 logic cells. At 24 every unit from the FIFO's read side to the cluster
 buffer's write side handles two entries a cycle, the wobble path included, so
-the chip is built at 24. The planned size is the count at 24 (section "Outline
-and RTL freeze"), with no logic added or removed to reach any figure.
+the chip is built at 24. The planned size is corrected to the count at 24,
+with no logic added or removed to reach any figure: 22,327 cells from
+synthesis (4,197 registers) and 20,933 logic cells in the routed layout,
+buffers and ties aside (run 012).
 
 .. list-table::
    :header-rows: 1
@@ -687,13 +689,16 @@ benches.
 Outline and RTL freeze
 ----------------------
 
-The RTL is frozen at commit e50d59b, the last commit that changed ``rtl/``.
-After it an RTL change needs a reason from a report, a review or a failing
-test. At freeze the bench passes all eleven runs, coverage meets 90% of lines
-and branches, the mutant bars are met, and the sign-off command proves the
-routed netlist equal to the RTL.
+The RTL at 24 channel bits is frozen at commit 9f26a9b, the last commit that
+changed ``rtl/``. The freeze at 12 bits (commit e50d59b) was reopened for the
+move to 24 bits, for the reason given in the design review (section "Change
+to 24 channel bits per cycle"). After the freeze an RTL change needs a reason
+from a report, a review or a failing test. At the freeze the bench passes all
+eleven runs, coverage meets 90% of lines and branches, and the sign-off
+command proves the synthesized and the routed netlist equal to the RTL
+(run 012 in ``runs/`` gives the figures and what was still open).
 
-Changes after freeze, each called for by a failing test:
+Changes after the freeze at 12 bits, each called for by a failing test:
 
 .. list-table::
    :header-rows: 1
