@@ -115,6 +115,16 @@ standard-cell area without macros and pads.
      - as run 008
      - 0 router markers, 0 after fill
      - 0.452
+   * - 012 24 channel bits
+     - 490fefd
+     - routed, GDS merged at the derived outline; sign-off but mutants,
+       drc and lvs (so_rec24), mutants on 9f26a9b (so_mut24, bars missed)
+     - +0.406
+     - 0
+     - +0.069
+     - 5 tracks on 5 gcell edges at global route
+     - 0 router markers
+     - 0.541
 
 ``signoff.csv`` is generated: ``signoff run signoff/altaya_wfd.toml --record``
 wrote it in run 006 (so_all, every check but drc), again with the same
