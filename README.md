@@ -17,47 +17,44 @@ named in each row; open items are listed in `signoff/pending`.
 
 ## Status
 
-Figures are from commit 05b912c (run 008 in `runs/`): the layout rebuilt
-after the read-channel break fixes of commits 9613fe7 and c76ed72, judged by
-a sign-off run of every check but mutants, drc and lvs (so_rec, which also
-wrote `runs/signoff.csv`), a run of the mutants (so_mut4), and the
-project's own checks (run at 60da16c, whose RTL, constraints and layout are
-the same). A run of lvs and drc on this layout (so_decks2) passed lvs and
-gave the front-end, well and back-end decks' reports, and was stopped in
-the density deck, which needs three more hours.
+The chip now decodes 24 channel bits per core cycle (run 012 in `runs/`).
+Layout figures are from commit 490fefd: the RTL frozen at 9f26a9b, laid out
+at the outline derived for 52% at 24 bits, and judged by a sign-off run of
+every check but mutants, drc and lvs (so_rec24, which also wrote
+`runs/signoff.csv`) and by the project's own checks. Its only failure, the
+reset run in gate simulation, came from the bench and passes since commit
+23aa2c7 (so_gate24). drc and lvs have not run on this layout, so there is no
+whole sign-off run at 24 bits yet.
 
-The layout before the fixes (run 004, commit e66e731) went through a whole
-sign-off run, run 007. Every check passed, the kit's density deck included,
-but routing's top_layer item (a tool row). Its verdict read FAIL only
-because `signoff/pending` still listed drc, and that row is gone now.
+The 12-bit layout of run 008 went through a whole sign-off run at commit
+f7b836f (run 011), as the baseline before the change.
 
 CI figures are from a clean checkout of the final commit through `make ci`.
-The RTL was frozen at commit e50d59b and changed after it only where a
-failing test called for it (listed in the specification).
+The RTL at 24 bits is frozen at commit 9f26a9b (specification, section
+"Outline and RTL freeze").
 
 | target | specification | measured | source |
 |---|---|---|---|
 | decode rate, sustained 12x | at least 1050 Mbit/s | 1050.05 | bench run `test=workload` |
-| testbench, RTL and both netlists | every run passes | 12 of 12; gate simulation 24 of 24 | sign-off bench, gatesim |
-| coverage, lines and branches | 90% | 98.2% and 97.5% | sign-off coverage |
-| mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 15 of 20 | sign-off mutants, `make mutants` |
-| logic cells at 12 channel bits | about 32,000 planned | 15,406 (planned size corrected, `runs/001`) | synthesis |
-| equivalence and RTL match of the routed netlist | proved | pass | sign-off equiv, rtl |
-| setup, every mode, slow corner, extracted | no negative slack | +0.773 ns | sign-off slack |
-| hold, every mode and corner | no negative slack | +0.042 ns (fast corner) | sign-off slack |
+| testbench, RTL and both netlists | every run passes | 11 of 11; gate simulation 22 of 22 | sign-off bench (so_rec24), gatesim (so_gate24) |
+| coverage, lines and branches | 90% | 98.7% and 98.0% | sign-off coverage (so_rec24) |
+| mutants caught | 26 of 30 and 14 of 20 | 25 of 30 and 11 of 20 on the bench of 9f26a9b (missed) | sign-off mutants (so_mut24) |
+| logic cells at 24 channel bits | about 32,000 planned | 20,933 routed, 22,327 from synthesis (planned size corrected, run 012) | sign-off size, synthesis |
+| equivalence and RTL match of the routed netlist | proved | pass (48 of 15,856 compare points by 20,000 random cycles) | sign-off equiv, rtl |
+| setup, every mode, slow corner, extracted | no negative slack | +0.406 ns | sign-off slack |
+| hold, every mode and corner | no negative slack | +0.069 ns | sign-off slack |
 | clock-domain crossings, constraints, exceptions | every one listed and bounded | pass | sign-off crossings, sdc, constrained, exceptions |
-| utilization of the area free of macros, halos and notch | 52% | 52.1% | `scripts/utilization.py` |
-| static IR drop at 1.25 x peak, BIST on all 13 macros | at most 24 mV per rail | VDD 15.0, VSS 7.4 mV | `make check-ir` |
-| static IR drop at 1.25 x peak, sustained read | at most 24 mV per rail | VDD 2.5, VSS 1.6 mV | `make check-ir` |
-| supply current density, both workloads | under 70% of the DC limit | worst 23.1% of that bar | `make check-em` |
-| port-register clock arrival | 3% or 500 ps of the mean (with macros) | worst 0.347 ns core_clk, 1.059 ns ring_clk (bar 1.2) | `make check-skew` |
+| utilization of the area free of macros, halos and notch | 52% | 51.74% | `scripts/utilization.py` |
+| static IR drop at 1.25 x peak, BIST on all 13 macros | at most 24 mV per rail | VDD 15.1, VSS 7.5 mV | `make check-ir` |
+| static IR drop at 1.25 x peak, sustained read | at most 24 mV per rail | VDD 2.6, VSS 1.6 mV | `make check-ir` |
+| supply current density, both workloads | under 70% of the DC limit | worst 23.5% of that limit | `make check-em` |
+| port-register clock arrival | 3% or 500 ps of the mean (with macros) | worst 0.242 ns core_clk, 1.087 ns ring_clk (bar 1.2) | `make check-skew` |
 | signal layers | Metal1 to Metal5 (sign-off's routing limit is TopMetal2, since it counts the ports, which are TopMetal2 bond pads) | pass | `make check-layers`, part of `make signoff` |
-| scan chains | 8, balanced, shift through each | 8 of 456 to 457 flops, shift and 4 capture patterns against the RTL pass on the placed and routed netlists (at e898d9c) | `make check-scan` |
-| memory BIST through the ring, routed netlist | clean run reads no fail, stuck bits are found | BIST_FAIL 0x0000, and 0x1080 with two stuck bits (at ceca885) | `make check-bist` |
+| scan chains | 8, balanced, shift through each | 8 of 524 to 525 flops, shift and 4 capture patterns pass on the placed and routed netlists | `make check-scan` |
 | outputs known after reset (four-state) | none unknown | pass on RTL and netlist | `make check-reset` |
-| router markers, antennas | none | 0, 0 | sign-off routing, antenna |
-| LVS | clean | 25 of 25 items pass (so_decks2; also on run 007's layout) | sign-off lvs |
-| DRC with density | clean | this layout: front-end and well decks no marker, back-end deck only the kit's 974 bond-pad Pad.fR markers, density deck stopped unfinished (so_decks2, drc not judged); on run 007's layout no marker in the front-end, well, back-end and density decks but the kit's 974 bond-pad Pad.fR markers, which sign-off does not count (Activ 39.1%, GatPoly 22.6%, Metal1 to Metal5 41.3 to 51.8%) | sign-off drc |
+| router markers, antennas | none | 0, 0 (global route left 5 tracks of overflow) | sign-off routing, antenna |
+| LVS | clean | not run at 24 bits; 25 of 25 on the 12-bit layout (run 011) | sign-off lvs |
+| DRC with density | clean | not run at 24 bits; 12-bit layout in run 011 | sign-off drc |
 
 ## Building and testing
 
