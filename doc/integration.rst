@@ -5,16 +5,15 @@ Altaya-WFD is one flat die in IHP SG13G2: a ring of 72 pads around a core
 with 13 SRAM macros, bonded at 70 um square bond pads on TopMetal2. This
 page gives what the package, the board and the tester need to place and
 connect it. Every figure names the layout it comes from. The current one is
-the layout of run 008 (commit 05b912c, rebuilt without change at f7b836f), at
-12 channel bits a core clock. The chip is being widened to 24 channel bits,
-so the die size and the BIST and scan results will change with the next
-layout. Those rows say so.
+the layout of run 012 (commit 490fefd), at 24 channel bits a core clock. The
+12-bit layout of run 008 (commit 05b912c) is kept beside it where the
+figures changed.
 
 All views for the hand-off are written by ``make views`` into
-``build/views/`` from the routed database (see Views below), so they can be
-rebuilt unchanged for the new outline. The scan and BIST results below come
-from run 009 (``runs/009-hand-off-views.rst``), which ran the checks on run
-008's routed database at e898d9c.
+``build/views/`` from the routed database (see Views below). The scan and
+BIST results of the 12-bit layout come from run 009
+(``runs/009-hand-off-views.rst``), and those at 24 bits from the same checks
+on the layout of run 012.
 
 Die and core
 ------------
@@ -27,20 +26,20 @@ the 70 um band along the die edge, inside the outline below.
    :header-rows: 1
 
    * - figure
-     - run 008 (05b912c)
-     - at 24 channel bits
+     - run 008 (05b912c, 12 bits)
+     - run 012 (490fefd, 24 bits)
    * - die outline
      - 4100.16 x 2812.32 um
-     - to be filled from the layout at 24 channel bits
+     - 4100.16 x 2872.80 um
    * - core area
      - (360, 362.88) to (3740.16, 2449.44), 3380.16 x 2086.56 um
-     - to be filled from the layout at 24 channel bits
+     - (360, 362.88) to (3740.16, 2509.92), 3380.16 x 2147.04 um
    * - notch kept free (south-west of the core)
      - (360, 362.88) to (1205.28, 884.52), 845.28 x 521.64 um
-     - to be filled from the layout at 24 channel bits
+     - (360, 362.88) to (1205.28, 914.76), 845.28 x 551.88 um
    * - pads
      - 72 (44 signal, 28 supply)
-     - to be filled from the layout at 24 channel bits
+     - same
    * - bond pads
      - 70 x 70 um on TopMetal2, centres 105 um from the die edge
      - same
@@ -66,7 +65,7 @@ which is the one place where the pad order is set. It also writes
 .. pin order begin
 
 The two tables below are written by ``make pin-order-doc`` (``scripts/pin_order.py``) from the
-routed DEF (``build/flow/final/final.def``, die 4100.16 x 2812.32 um). To move a pad,
+routed DEF (``build/flow/final/final.def``, die 4100.16 x 2872.80 um). To move a pad,
 edit the pad table in ``flow/settings.tcl`` and rebuild the layout, not these tables.
 
 .. list-table:: Pads per side
@@ -445,119 +444,119 @@ edit the pad table in ``flow/settings.tcl`` and rebuild the layout, not these ta
    * - 48
      - north
      - 2830.00
-     - 2707.00
+     - 2767.00
      - IOVDD
      - power
      - ``sg13g2_IOPadIOVdd``
    * - 49
      - north
      - 2730.00
-     - 2707.00
+     - 2767.00
      - IOVSS
      - ground
      - ``sg13g2_IOPadIOVss``
    * - 50
      - north
      - 2630.00
-     - 2707.00
+     - 2767.00
      - VDD
      - power
      - ``sg13g2_IOPadVdd``
    * - 51
      - north
      - 2530.00
-     - 2707.00
+     - 2767.00
      - VSS
      - ground
      - ``sg13g2_IOPadVss``
    * - 52
      - north
      - 2430.00
-     - 2707.00
+     - 2767.00
      - ``scan_en``
      - input
      - ``sg13g2_IOPadIn``
    * - 53
      - north
      - 2330.00
-     - 2707.00
+     - 2767.00
      - ``test_mode``
      - input
      - ``sg13g2_IOPadIn``
    * - 54
      - north
      - 2230.00
-     - 2707.00
+     - 2767.00
      - ``rst_n``
      - input
      - ``sg13g2_IOPadIn``
    * - 55
      - north
      - 2130.00
-     - 2707.00
+     - 2767.00
      - ``ring_clk``
      - input
      - ``sg13g2_IOPadIn``
    * - 56
      - north
      - 2030.00
-     - 2707.00
+     - 2767.00
      - ``core_clk``
      - input
      - ``sg13g2_IOPadIn``
    * - 57
      - north
      - 1930.00
-     - 2707.00
+     - 2767.00
      - ``ring_frame``
      - input
      - ``sg13g2_IOPadIn``
    * - 58
      - north
      - 1830.00
-     - 2707.00
+     - 2767.00
      - ``ring_irq``
      - output
      - ``sg13g2_IOPadOut16mA``
    * - 59
      - north
      - 1730.00
-     - 2707.00
+     - 2767.00
      - ``ring_dout``
      - output
      - ``sg13g2_IOPadOut16mA``
    * - 60
      - north
      - 1630.00
-     - 2707.00
+     - 2767.00
      - ``ring_din``
      - input
      - ``sg13g2_IOPadIn``
    * - 61
      - north
      - 1530.00
-     - 2707.00
+     - 2767.00
      - VSS
      - ground
      - ``sg13g2_IOPadVss``
    * - 62
      - north
      - 1430.00
-     - 2707.00
+     - 2767.00
      - VDD
      - power
      - ``sg13g2_IOPadVdd``
    * - 63
      - north
      - 1330.00
-     - 2707.00
+     - 2767.00
      - IOVSS
      - ground
      - ``sg13g2_IOPadIOVss``
    * - 64
      - north
      - 1230.00
-     - 2707.00
+     - 2767.00
      - IOVDD
      - power
      - ``sg13g2_IOPadIOVdd``
@@ -732,20 +731,20 @@ each chain is the output register of its port.
    :header-rows: 1
 
    * - figure
-     - run 008 (05b912c)
-     - at 24 channel bits
+     - run 008 (05b912c, 12 bits)
+     - run 012 (490fefd, 24 bits)
    * - chains
      - 8
      - 8
    * - flops per chain
      - 456 to 457
-     - to be filled from the layout at 24 channel bits
+     - 524 to 525
    * - shift through every chain, placed and routed netlists
      - passes
-     - to be filled from the layout at 24 channel bits
+     - passes
    * - capture patterns, placed and routed netlists
      - 4 of 4 pass, 3,653 to 3,654 bits compared in each, no mismatch
-     - to be filled from the layout at 24 channel bits
+     - 4 of 4 pass, 4,197 bits compared in each, no mismatch
    * - stuck-at coverage
      - none, no ATPG tool is installed
      - none
@@ -814,14 +813,15 @@ exactly those two macros (BIST_FAIL 0x1080).
    :header-rows: 1
 
    * - figure
-     - run 008 (05b912c)
-     - at 24 channel bits
+     - run 008 (05b912c, 12 bits)
+     - run 012 (490fefd, 24 bits)
    * - clean run on the routed netlist
      - done about 232 us after the start, BIST_FAIL 0x0000
-     - to be filled from the layout at 24 channel bits
+     - done after 5,789 ring clocks of waiting (about 232 us), BIST_FAIL
+       0x0000
    * - run with the two stuck bits
      - BIST_FAIL 0x1080, STATUS bit 10 set
-     - to be filled from the layout at 24 channel bits
+     - BIST_FAIL 0x1080, STATUS bit 10 set
 
 Notch for the wobble ADC and PLL
 --------------------------------
