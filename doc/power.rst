@@ -64,8 +64,8 @@ number of cuts.
 Results
 -------
 
-Database: ``build/flow_outline/final/final.def`` (routed and filled, 81 um
-channels). Run with ``make check-ir check-em``.
+Database: the routed and filled layout of run 012 (commit 490fefd, 24
+channel bits, 111.24 um channels). Run with ``make check-ir check-em``.
 
 .. list-table::
    :header-rows: 1
@@ -76,17 +76,30 @@ channels). Run with ``make check-ir check-em``.
      - VSS drop at 1.25 x
      - worst wire use (0.7 x limit)
    * - bist
-     - 208.2 mW (173.5 mA)
-     - 14.94 mV
-     - 7.59 mV
-     - 23.1% (VSS TopMetal2)
+     - 210.2 mW (175.2 mA)
+     - 15.08 mV
+     - 7.49 mV
+     - 23.5% (VSS TopMetal2)
    * - read
-     - 27.7 mW (23.1 mA)
-     - 2.37 mV
-     - 1.50 mV
-     - 11.1% (VSS Metal1)
+     - 30.6 mW (25.5 mA)
+     - 2.60 mV
+     - 1.58 mV
+     - 17.7% (VDD TopMetal2)
 
-Both workloads meet the IR and current limits. With the mesh at a 75.6 um
+The 12-bit layout gave 14.94 and 7.59 mV for BIST and 2.37 and 1.50 mV for
+the read, with 23.1% as the worst wire use. The wider logic adds little
+current, and the grid is the same.
+
+.. image:: bist_drop_vdd.png
+   :width: 600
+   :alt: VDD drop map in BIST at 1.25 x power
+
+The map shows the VDD drop at 1.25 times the BIST power, at every cell and
+macro supply pin, in 20 um cells from blue (no drop) through green and
+yellow to red at the 24 mV limit. It is written by
+``scripts/drop_map.py build/flow/power/bist/VDD.voltage.csv doc/bist_drop_vdd.png``.
+
+Both workloads meet the IR and current limits. On the 12-bit layout, with the mesh at a 75.6 um
 pitch the BIST drop on VDD was 24.89 mV, because the SRAMs and the logic of
 channel A between N2/N3 and M2/M3 lie far from every pad. Halving the mesh
 pitch to 37.8 um brought it to 14.94 mV, which leaves 9 mV under the limit.
@@ -103,7 +116,8 @@ Clock arrival at the port registers
 paths, and writes each one's clock insertion delay at the slow and fast
 corners. ``scripts/clock_skew.py`` compares the worst distance from the
 mean with the specification's bar (2% of the period or 300 ps, and 3% or
-500 ps with macros). Run with ``make check-skew``.
+500 ps with macros). Run with ``make check-skew``. The figures are those of
+the layout of run 012 (commit 490fefd).
 
 .. list-table::
    :header-rows: 1
@@ -117,42 +131,42 @@ mean with the specification's bar (2% of the period or 300 ps, and 3% or
    * - slow
      - core_clk
      - 13
-     - 4.592
-     - 0.324
+     - 4.623
+     - 0.242
      - 0.300 (0.500)
    * - slow
      - rc_clk
      - 20
-     - 3.606
-     - 0.032
+     - 3.307
+     - 0.010
      - 0.303 (0.500)
    * - slow
      - ring_clk
-     - 102
-     - 3.178
-     - 0.936
+     - 104
+     - 3.277
+     - 1.087
      - 0.800 (1.200)
    * - fast
      - core_clk
      - 13
-     - 2.011
-     - 0.110
+     - 2.018
+     - 0.082
      - 0.300 (0.500)
    * - fast
      - rc_clk
      - 20
-     - 1.570
-     - 0.013
+     - 1.405
+     - 0.005
      - 0.303 (0.500)
    * - fast
      - ring_clk
-     - 102
-     - 1.353
-     - 0.380
+     - 104
+     - 1.380
+     - 0.441
      - 0.800 (1.200)
 
-The check passes on the bar with macros. At the slow corner core_clk and
-ring_clk exceed the tighter bar.
+The check passes on the bar with macros. At the slow corner ring_clk
+exceeds the tighter bar, and core_clk now meets it.
 
 What is not checked
 -------------------
