@@ -137,7 +137,7 @@ SIGNOFF_EXTRA += check-layers
 
 # What CI runs on every landing, in this order
 .NOTPARALLEL: ci
-ci: rtl-lint bench mutants synth equiv check-reset early-synth check-placed early check-floorplan check-scan equiv-placed
+ci: rtl-lint bench units mutants synth equiv check-reset early-synth check-placed early check-floorplan check-scan equiv-placed
 
 # Every level from a clean checkout to GDS, the whole sign-off and our own checks
 signoff: synth equiv $(FINAL_DEF) $(FINAL_GDS)

@@ -3,7 +3,7 @@
 CHECKS_DIR   = $(BUILD)/checks
 CHECK_MODELS = $(KIT_MODELS) tests/scan/bondpad_70x70.v
 
-.PHONY: checks check-scan check-reset check-reset-rtl check-reset-netlist check-simulator check-bist
+.PHONY: checks check-scan check-reset check-reset-rtl check-reset-netlist check-simulator units check-bist
 
 checks: check-scan check-reset
 
@@ -78,3 +78,21 @@ check-bist: check-simulator $(BIST_NETLIST)
 	grep -E '^(FAIL|BENCH)|run:|rror' $(BIST_DIR)/bist.log; \
 	cat $(BIST_DIR)/time.txt; \
 	test $$status -eq 0 && grep -q '^BENCH PASS' $(BIST_DIR)/bist.log
+
+# Unit benches: each unit at one and two lanes on the same streams, the
+# flywheel's pair proof, and the ring, reset and BIST benches
+UNIT_SCRIPTS = tests/unit/wobble/run.sh \
+               tests/unit/decoder_chain/run.sh \
+               tests/unit/decoder_chain/lanes.sh \
+               tests/unit/decoder_chain/proof.sh \
+               tests/unit/decoder_chain/decoder_lanes.sh \
+               tests/unit/cluster/run.sh \
+               tests/unit/ring/run.sh
+UNITS_DIR = $(BUILD)/units
+
+units:
+	mkdir -p $(UNITS_DIR)
+	status=0; for script in $(UNIT_SCRIPTS); do \
+	    log=$(UNITS_DIR)/$$(echo $$script | tr / _).log; \
+	    if sh $$script > $$log 2>&1; then echo "pass  $$script"; else echo "FAIL  $$script (see $$log)"; status=1; fi; \
+	done; exit $$status

@@ -58,8 +58,9 @@ The RTL at 24 bits is frozen at commit 9f26a9b (specification, section
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the RTL lint,
-the testbench and its mutants through the sign-off command, synthesis and
+The test command is `make ci`, which `.ci/run` calls. It runs the RTL lint
+at 24 and at 12 channel bits, the testbench, the unit benches and the
+testbench's mutants through the sign-off command, synthesis and
 equivalence, the four-state reset check, the layout through detailed
 placement with scan stitching, the early sign-off run on the placed design,
 the floorplan and scan checks and the scan shift simulation.
@@ -68,6 +69,7 @@ the floorplan and scan checks and the scan shift simulation.
 |---|---|
 | `make cases` | regenerates the bench stimulus from the reference model (`model/`) |
 | `make bench` | testbench runs on the RTL (`signoff run --only lock,design,bench`) |
+| `make units` | unit benches: every datapath unit at one and two lanes on the same streams, the flywheel's pair proof, and the ring, reset and BIST benches |
 | `make synth` | synthesis at the slow corner into `build/synth/` |
 | `make equiv`, `make equiv-placed` | the synthesized and the placed netlist proved equal to the RTL |
 | `make place` | floorplan, pads, macros, grid, scan and placement into `build/flow/` |
