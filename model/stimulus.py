@@ -4,6 +4,7 @@ import recording
 import wobble
 
 UNIT_BITS = wobble.UNIT_WOBBLES * wobble.WOBBLE_BITS
+LATE_SYNC_BITS = 10
 
 
 def garbled_id(identifier):
@@ -20,11 +21,12 @@ def set_bits(stream, position, bits):
 class Faults:
     """Frame indices (counted from the first frame written) to damage."""
 
-    def __init__(self, illegal_runs=(), missed_syncs=(), garbled_ids=(), dropped_rows=()):
+    def __init__(self, illegal_runs=(), missed_syncs=(), garbled_ids=(), dropped_rows=(), late_syncs=()):
         self.illegal_runs = list(illegal_runs)
         self.missed_syncs = list(missed_syncs)
         self.garbled_ids = list(garbled_ids)
         self.dropped_rows = list(dropped_rows)
+        self.late_syncs = list(late_syncs)
 
 
 def inject_illegal_run(stream, frame_start, row_byte):
@@ -56,6 +58,15 @@ def apply_faults(stream, records, faults):
         start = records[index].start
         filler = stream[start] + ("0100" * recording.FRAME_BITS)[1:recording.FRAME_BITS]
         stream = set_bits(stream, start, filler)
+
+    # The frame's first bits are written twice, so its sync and every later
+    # one come LATE_SYNC_BITS late. The row before reads the same bits after
+    # its code as it did before, since they repeat the start of the sync.
+    for index in sorted(faults.late_syncs, reverse=True):
+        start = records[index].start
+        stream = stream[:start] + stream[start:start + LATE_SYNC_BITS] + stream[start:]
+        for record in records[index:]:
+            record.start += LATE_SYNC_BITS
 
     return stream, injected
 
