@@ -99,19 +99,29 @@ task automatic run_bist();
   wait_status(CORE_IN_RESET, 1'b0, 4, "datapath released after BIST");
 endtask
 
+// The field of unit 10 ends with BIS byte 2 of row 312, in entry 60335 of
+// the coast case. Pairs alone from entry 60319 on bring that byte out of the
+// decoder in lane 1, and storage may only resume at row 313 if the field is
+// taken there.
+localparam int FIELD_LAST_DRIVEN = 60318;
+localparam int FIELD_PAIRS = 20;
+
 // Missed syncs within the coast count, a loss beyond it, and relock, all
 // in cluster 0. Coasted and lost rows are erased in every segment, and the
 // first two codewords visit every row. With a core period of its own the run
 // takes rc_clk from the train, and then at least one of the coasts at rows
 // 100 to 102 and one of those at rows 300 to 302 fall into lane 1, since two
-// rows in every five do.
+// rows in every five do. The last byte of the first field after the relock
+// is sent in lane 1 by pairs alone.
 task automatic run_coast();
   load_case("coast");
   if (params[PARAM_COAST][15:0] != COAST_DEFAULT)
     ring_write(ADDR_FLYWHEEL, params[PARAM_COAST][15:0]);
   stream_case("coast", 4000);
-  if ($test$plusargs("core_period_ns="))
+  if ($test$plusargs("core_period_ns=")) begin
     start_train();
+    pairs_after(FIELD_LAST_DRIVEN, FIELD_PAIRS, "field of unit 10 after the relock", 1'b1);
+  end
   finish_stream("coast");
   expect_no_overflow("coast");
   expect_status(FRAME_LOCKED, 1'b1, "relock");

@@ -94,11 +94,12 @@ task automatic pause_and_check(input string what);
   resume_train();
 endtask
 
-// Pairs over a cluster's last row end. The train stops once the entry given
-// has been driven, and pairs follow. The two clusters stop one entry apart,
-// so in one of them the row's last code entry and its lookahead share a
-// cycle, and in the other the last code entry is the second of its pair.
-task automatic pairs_at_cluster_end(input int last_driven, input int pairs, input string what, input bit resume);
+// Pairs alone from a given entry on. The train stops once the entry given
+// has been driven, and pairs follow. The slow run uses them over each
+// cluster's last row end. The two clusters stop one entry apart, so in one of
+// them the row's last code entry and its lookahead share a cycle, and in the
+// other the last code entry is the second of its pair.
+task automatic pairs_after(input int last_driven, input int pairs, input string what, input bit resume);
   wait (stim_index > last_driven);
   pause_train();
   if (stim_index != last_driven + 1)
@@ -165,14 +166,14 @@ task automatic run_slow();
   pause_and_check("first 20000 lines");
   wait_line(60000);
   pause_and_check("cluster 0 fill");
-  pairs_at_cluster_end(cluster_end[0] - 5, PAIR_BURSTS, "cluster 0 end", 1'b1);
+  pairs_after(cluster_end[0] - 5, PAIR_BURSTS, "cluster 0 end", 1'b1);
   wait_line(130000);
   pause_and_check("cluster 1 fill");
   wait_line(131000);
   expect_status(WOBBLE_LOCKED, 1'b1, "slow core");
   expect_status(FRAME_LOCKED, 1'b1, "slow core");
   expect_status(CLUSTER_ALIGNED, 1'b1, "slow core");
-  pairs_at_cluster_end(cluster_end[1] - 6, 4, "cluster 1 end", 1'b0);
+  pairs_after(cluster_end[1] - 6, 4, "cluster 1 end", 1'b0);
   expect_no_overflow("slow core");
   end_stream();
 
