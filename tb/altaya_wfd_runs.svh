@@ -390,6 +390,40 @@ task automatic check_rc_release();
   rc_clk_enable = 1'b1;
 endtask
 
+// Frame reset counter in test mode. Its reset comes from rst_n directly
+// there, so it counts ring_frame from the first clock after rst_n rises, and
+// 16 clocks high raise the frame reset request. Test mode then ends with the
+// request high, which resets the ring domain. The node had taken the 16th
+// clock as the first bit of a write to IRQ_ENABLE, and the reset must drop
+// that write. The mode changes just after a rising core_clk edge, so that no
+// domain clock sees an extra rising edge.
+task automatic check_test_mode_frame_reset();
+  logic [31:0] command;
+
+  command = {1'b1, ADDR_IRQ_ENABLE, 8'h00, 16'h2AAA};
+  rst_n = 1'b0;
+  #(4.0 * ring_period_ns);
+  test_mode = 1'b1;
+  #(4.0 * ring_period_ns);
+  @(negedge core_clk);
+  rst_n = 1'b1;
+  ring_frame = 1'b1;
+  ring_din = command[31];
+  repeat (16) @(posedge core_clk);
+  #1.0;
+  test_mode = 1'b0;
+  ring_frame = 1'b0;
+  for (int bit_index = 30; bit_index >= 0; bit_index--) begin
+    ring_din = command[bit_index];
+    @(posedge ring_clk);
+    #(ring_period_ns / 4.0);
+  end
+  ring_din = 1'b0;
+  ring_idle(4);
+  ring_expect(ADDR_IRQ_ENABLE, 16'h0000, "write cut by the frame reset on leaving test mode");
+  ring_expect(ADDR_ID, ID_VALUE, "ID after leaving test mode");
+endtask
+
 // Register defaults, unused addresses and core config writes
 task automatic run_ring();
   logic [15:0] status;
@@ -473,4 +507,5 @@ task automatic run_ring();
   ring_expect(ADDR_CONTROL, 16'h0000, "CONTROL cleared");
 
   check_rc_release();
+  check_test_mode_frame_reset();
 endtask
