@@ -99,6 +99,22 @@ task automatic run_bist();
   wait_status(CORE_IN_RESET, 1'b0, 4, "datapath released after BIST");
 endtask
 
+// FLYWHEEL written while core_clk is stopped, followed by a write to
+// another register. The core must take the new coast count once its clock
+// runs again. It starts from 7, with which the six missed syncs at rows 300
+// to 305 would be coasted over instead of losing lock.
+task automatic stopped_core_config(input logic [15:0] coast);
+  ring_write(ADDR_FLYWHEEL, 16'h0007);
+  ring_idle(4);
+  rc_clk_enable = 1'b0;
+  core_clk_enable = 1'b0;
+  ring_write(ADDR_FLYWHEEL, coast);
+  ring_write(ADDR_IRQ_ENABLE, 16'h0000);
+  core_clk_enable = 1'b1;
+  rc_clk_enable = 1'b1;
+  core_cycles(8);
+endtask
+
 // The field of unit 10 ends with BIS byte 2 of row 312, in entry 60335 of
 // the coast case. Pairs alone from entry 60319 on bring that byte out of the
 // decoder in lane 1, and storage may only resume at row 313 if the field is
@@ -115,8 +131,7 @@ localparam int FIELD_PAIRS = 20;
 // is sent in lane 1 by pairs alone.
 task automatic run_coast();
   load_case("coast");
-  if (params[PARAM_COAST][15:0] != COAST_DEFAULT)
-    ring_write(ADDR_FLYWHEEL, params[PARAM_COAST][15:0]);
+  stopped_core_config(params[PARAM_COAST][15:0]);
   stream_case("coast", 4000);
   if ($test$plusargs("core_period_ns=")) begin
     start_train();

@@ -74,6 +74,7 @@ module altaya_wfd_tb;
   real rc_period_ns = 15.151;
   real ring_period_ns = 40.0;
   bit rc_clk_enable = 1'b1;
+  bit core_clk_enable = 1'b1;
 
   logic core_clk = 1'b0;
   logic rc_gated = 1'b0;
@@ -127,7 +128,7 @@ module altaya_wfd_tb;
   initial begin
     #3.1;
     forever begin
-      core_clk = 1'b1;
+      core_clk = core_clk_enable;
       #(core_period_ns / 2.0);
       core_clk = 1'b0;
       #(core_period_ns / 2.0);
