@@ -578,7 +578,10 @@ run has a watchdog, and its last line is ``BENCH PASS`` or ``BENCH FAIL``.
    * - ``coast``
      - 87.5 MHz, and 39.6 MHz in a second run
      - coast
-     - the first 4,000 bytes after missed syncs, a lost lock and a relock
+     - the first 4,000 bytes after missed syncs, a lost lock and a relock,
+       with the coast count written while core_clk is stopped and followed
+       by a write to IRQ_ENABLE, and at 25.25 ns the first field after the
+       relock ending in lane 1
    * - ``adip``
      - 87.5 MHz
      - adip
@@ -587,7 +590,9 @@ run has a watchdog, and its last line is ``BENCH PASS`` or ``BENCH FAIL``.
    * - ``seek``
      - 87.5 MHz
      - seek
-     - the first 5,000 bytes of the cluster stored after a seek
+     - the first 5,000 bytes of the cluster stored after a seek, whose row 0
+       is found by a unit count that carries into bit 24, with every sync
+       from row 100 on 10 channel bits late, so outside the window
    * - ``overflow``
      - 29.2 MHz
      - workload
@@ -599,7 +604,8 @@ run has a watchdog, and its last line is ``BENCH PASS`` or ``BENCH FAIL``.
      - register defaults, unused addresses, writes, core registers
        unchanged in core reset, the interrupt, soft resets in STATUS, and
        the read-channel domain leaving reset two rc_clk edges after
-       ``rst_n`` rises
+       ``rst_n`` rises, and a frame reset request counted in test mode that
+       resets the ring domain when test mode ends
    * - ``break``
      - 87.5 MHz
      - workload, then seek
@@ -663,6 +669,10 @@ input latency shifts the stream against the pairing.
        one entry later for cluster 0x622, so in one cluster the last code
        entry and its lookahead share a cycle and in the other the last code
        entry is the second of its pair
+   * - last byte of an address field in lane 1
+     - coast at 25.25 ns
+     - deterministic: pairs alone from entry 60319 on, which bring BIS byte 2
+       of row 312 out in lane 1
    * - row end in lane 1 just before a break
      - break
      - deterministic: row 5's last code entry is the second of a pair and
@@ -683,6 +693,54 @@ input latency shifts the stream against the pairing.
 
 Deterministic placement of each event in each lane is left to the unit
 benches.
+
+Mutants that survive
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in control
+logic, and the draw is fixed by the RTL. The mutants below survive every run.
+Mutants 13 and 19 need a state that no run can reach, and the others change
+nothing that the ports show, for the reason given. They stay listed without a
+test. Numbers are those of the sign-off's mutant table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 66
+
+   * - mutant
+     - change
+     - reason
+   * - 0
+     - ``decoder_17pp.sv:778``, bit 7 of lane 1's byte stuck at 0 in the
+       compaction mux
+     - The mux input only reaches an output slot that carries no event, and
+       the row splitter reads a slot's byte only with its valid bit.
+   * - 13
+     - ``ring_crossing.sv:105``, bit 14 of the held CLUSTERS_OUT stuck at 0
+     - It needs 16,384 clusters read out, about 1.3 x 10^9 core cycles.
+   * - 19
+     - ``sram_512x32.sv:64``, BIS macro compare enable stuck at 0
+     - Only a faulty macro can set the fail flag, and the macro model has no
+       faults that the ports can cause.
+   * - 90
+     - ``cluster_read.sv:54``, ``bis_lane`` without reset
+     - It is read only in the BIS phase, and every read-out start clears it.
+   * - 91
+     - ``row_splitter.sv:268``, field count ignored for ``unit_known``
+     - BIS bytes 0 and 1 of frame 2 always come before BIS byte 2 in the same
+       row, so a field that is still clean at its last byte has a count of 8.
+   * - 94
+     - ``ring_registers.sv:230``, CLUSTERS_OUT copied in every ring clock
+     - The copy comes from the same hold register, only a few ring clocks
+       sooner, and no snapshot has a minimum age.
+   * - 100
+     - ``row_splitter.sv:285``, a loss in lane 0 ignored for the row number
+     - The row number then changes only while the row is unusable after the
+       loss, and the next row start sets it again.
+   * - 104
+     - ``decoder_17pp.sv:240``, frame-number valid flag taken early
+     - It changes the flag of the previous row's last groups only, and the
+       byte packer takes the flag at a row's first group.
 
 Outline and RTL freeze
 ----------------------
