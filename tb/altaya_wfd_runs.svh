@@ -99,19 +99,44 @@ task automatic run_bist();
   wait_status(CORE_IN_RESET, 1'b0, 4, "datapath released after BIST");
 endtask
 
+// FLYWHEEL written while core_clk is stopped, followed by a write to
+// another register. The core must take the new coast count once its clock
+// runs again. It starts from 7, with which the six missed syncs at rows 300
+// to 305 would be coasted over instead of losing lock.
+task automatic stopped_core_config(input logic [15:0] coast);
+  ring_write(ADDR_FLYWHEEL, 16'h0007);
+  ring_idle(4);
+  rc_clk_enable = 1'b0;
+  core_clk_enable = 1'b0;
+  ring_write(ADDR_FLYWHEEL, coast);
+  ring_write(ADDR_IRQ_ENABLE, 16'h0000);
+  core_clk_enable = 1'b1;
+  rc_clk_enable = 1'b1;
+  core_cycles(8);
+endtask
+
+// The field of unit 10 ends with BIS byte 2 of row 312, in entry 60335 of
+// the coast case. Pairs alone from entry 60319 on bring that byte out of the
+// decoder in lane 1, and storage may only resume at row 313 if the field is
+// taken there.
+localparam int FIELD_LAST_DRIVEN = 60318;
+localparam int FIELD_PAIRS = 20;
+
 // Missed syncs within the coast count, a loss beyond it, and relock, all
 // in cluster 0. Coasted and lost rows are erased in every segment, and the
 // first two codewords visit every row. With a core period of its own the run
 // takes rc_clk from the train, and then at least one of the coasts at rows
 // 100 to 102 and one of those at rows 300 to 302 fall into lane 1, since two
-// rows in every five do.
+// rows in every five do. The last byte of the first field after the relock
+// is sent in lane 1 by pairs alone.
 task automatic run_coast();
   load_case("coast");
-  if (params[PARAM_COAST][15:0] != COAST_DEFAULT)
-    ring_write(ADDR_FLYWHEEL, params[PARAM_COAST][15:0]);
+  stopped_core_config(params[PARAM_COAST][15:0]);
   stream_case("coast", 4000);
-  if ($test$plusargs("core_period_ns="))
+  if ($test$plusargs("core_period_ns=")) begin
     start_train();
+    pairs_after(FIELD_LAST_DRIVEN, FIELD_PAIRS, "field of unit 10 after the relock", 1'b1);
+  end
   finish_stream("coast");
   expect_no_overflow("coast");
   expect_status(FRAME_LOCKED, 1'b1, "relock");
@@ -380,6 +405,40 @@ task automatic check_rc_release();
   rc_clk_enable = 1'b1;
 endtask
 
+// Frame reset counter in test mode. Its reset comes from rst_n directly
+// there, so it counts ring_frame from the first clock after rst_n rises, and
+// 16 clocks high raise the frame reset request. Test mode then ends with the
+// request high, which resets the ring domain. The node had taken the 16th
+// clock as the first bit of a write to IRQ_ENABLE, and the reset must drop
+// that write. The mode changes just after a rising core_clk edge, so that no
+// domain clock sees an extra rising edge.
+task automatic check_test_mode_frame_reset();
+  logic [31:0] command;
+
+  command = {1'b1, ADDR_IRQ_ENABLE, 8'h00, 16'h2AAA};
+  rst_n = 1'b0;
+  #(4.0 * ring_period_ns);
+  test_mode = 1'b1;
+  #(4.0 * ring_period_ns);
+  @(negedge core_clk);
+  rst_n = 1'b1;
+  ring_frame = 1'b1;
+  ring_din = command[31];
+  repeat (16) @(posedge core_clk);
+  #1.0;
+  test_mode = 1'b0;
+  ring_frame = 1'b0;
+  for (int bit_index = 30; bit_index >= 0; bit_index--) begin
+    ring_din = command[bit_index];
+    @(posedge ring_clk);
+    #(ring_period_ns / 4.0);
+  end
+  ring_din = 1'b0;
+  ring_idle(4);
+  ring_expect(ADDR_IRQ_ENABLE, 16'h0000, "write cut by the frame reset on leaving test mode");
+  ring_expect(ADDR_ID, ID_VALUE, "ID after leaving test mode");
+endtask
+
 // Register defaults, unused addresses and core config writes
 task automatic run_ring();
   logic [15:0] status;
@@ -463,4 +522,5 @@ task automatic run_ring();
   ring_expect(ADDR_CONTROL, 16'h0000, "CONTROL cleared");
 
   check_rc_release();
+  check_test_mode_frame_reset();
 endtask
