@@ -166,9 +166,14 @@ others) resting on 20,000 random cycles rather than a proof.
 Open
 ----
 
-* The mutant check at 24 bits failed its bars on the bench of 9f26a9b
+* The mutant check at 24 bits first failed its bars on the bench of 9f26a9b
   (so_mut24): 25 of 30 caught over all modules and 11 of 20 in control
-  logic, against 26 and 14. The mutants drawn are new, since the RTL changed.
+  logic, against 26 and 14. The mutants drawn are new, since the RTL
+  changed. New checks in the seek, coast and ring runs catch six of the
+  survivors, and so_mut24b (commit 1deae4d) passes with 27 of 30 and 15 of
+  20, with bench, coverage (98.65%, 98.03%) and gate simulation (22 of 22).
+  The eight survivors are listed in the specification with a reason each,
+  which rests on a reading of the RTL and not on a proof.
 * drc and lvs were not run on this layout, so there is no whole sign-off
   run at 24 bits yet.
 * Global routing of the final layout left 5 tracks of overflow on 5 gcell

@@ -118,7 +118,8 @@ standard-cell area without macros and pads.
    * - 012 24 channel bits
      - 490fefd
      - routed, GDS merged at the derived outline; sign-off but mutants,
-       drc and lvs (so_rec24), mutants on 9f26a9b (so_mut24, bars missed)
+       drc and lvs (so_rec24); mutants missed on 9f26a9b (so_mut24) and
+       met on 1deae4d (so_mut24b)
      - +0.406
      - 0
      - +0.069

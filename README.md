@@ -23,8 +23,10 @@ at the outline derived for 52% at 24 bits, and judged by a sign-off run of
 every check but mutants, drc and lvs (so_rec24, which also wrote
 `runs/signoff.csv`) and by the project's own checks. Its only failure, the
 reset run in gate simulation, came from the bench and passes since commit
-23aa2c7 (so_gate24). drc and lvs have not run on this layout, so there is no
-whole sign-off run at 24 bits yet.
+23aa2c7. The bench, coverage, gate simulation and mutants were run again on
+the final bench (so_mut24b, commit 1deae4d; the layout is unchanged since
+490fefd). drc and lvs have not run on this layout, so there is no whole
+sign-off run at 24 bits yet.
 
 The 12-bit layout of run 008 went through a whole sign-off run at commit
 f7b836f (run 011), as the baseline before the change.
@@ -36,9 +38,9 @@ The RTL at 24 bits is frozen at commit 9f26a9b (specification, section
 | target | specification | measured | source |
 |---|---|---|---|
 | decode rate, sustained 12x | at least 1050 Mbit/s | 1050.05 | bench run `test=workload` |
-| testbench, RTL and both netlists | every run passes | 11 of 11; gate simulation 22 of 22 | sign-off bench (so_rec24), gatesim (so_gate24) |
-| coverage, lines and branches | 90% | 98.7% and 98.0% | sign-off coverage (so_rec24) |
-| mutants caught | 26 of 30 and 14 of 20 | 25 of 30 and 11 of 20 on the bench of 9f26a9b (missed) | sign-off mutants (so_mut24) |
+| testbench, RTL and both netlists | every run passes | 11 of 11; gate simulation 22 of 22 | sign-off bench and gatesim (so_mut24b, commit 1deae4d) |
+| coverage, lines and branches | 90% | 98.7% and 98.0% | sign-off coverage (so_mut24b) |
+| mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 15 of 20 (eight survivors listed with reasons in the specification) | sign-off mutants (so_mut24b, commit 1deae4d) |
 | logic cells at 24 channel bits | about 32,000 planned | 20,933 routed, 22,327 from synthesis (planned size corrected, run 012) | sign-off size, synthesis |
 | equivalence and RTL match of the routed netlist | proved | pass (48 of 15,856 compare points by 20,000 random cycles) | sign-off equiv, rtl |
 | setup, every mode, slow corner, extracted | no negative slack | +0.406 ns | sign-off slack |
