@@ -13,7 +13,8 @@ go through a serial register ring. The core runs at 87.5 MHz.
 ![placed layout](runs/layout.png)
 
 The design is **not signed off**. The status below is that of the commit
-named in each row; open items are listed in `signoff/pending`.
+named in each row, and the open items follow the table. `signoff/pending`
+lists no item at present.
 
 ## Status
 
@@ -57,6 +58,19 @@ The RTL at 24 bits is frozen at commit 9f26a9b (specification, section
 | router markers, antennas | none | 0, 0 (global route left 5 tracks of overflow) | sign-off routing, antenna |
 | LVS | clean | not run at 24 bits; 25 of 25 on the 12-bit layout (run 011) | sign-off lvs |
 | DRC with density | clean | not run at 24 bits; 12-bit layout in run 011 | sign-off drc |
+
+Open at 24 channel bits:
+
+* No whole sign-off run yet: drc (with the density deck, about three hours)
+  and lvs have not run on this layout.
+* Global routing left 5 tracks of overflow on 5 gcell edges before detailed
+  routing, which then finished clean.
+* ring_clk's port registers are 1.087 ns off their mean at the slow corner,
+  inside the 1.2 ns bar with macros but over the 0.8 ns bar without.
+* Eight mutants survive, each with a reason in the specification that rests
+  on reading the RTL, not on a proof.
+* The rtl check compares 48 of 15,856 points by 20,000 random cycles rather
+  than by proof.
 
 ## Building and testing
 
