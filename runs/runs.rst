@@ -115,6 +115,16 @@ standard-cell area without macros and pads.
      - as run 008
      - 0 router markers, 0 after fill
      - 0.452
+   * - 011 whole sign-off, 12 bits
+     - f7b836f
+     - whole sign-off of run 008's layout with --record: SIGNOFF PASS,
+       28 checks, density deck included
+     - +0.773
+     - 0
+     - +0.042
+     - as run 008
+     - drc pass (974 bond-pad Pad.fR markers not counted)
+     - 0.452
    * - 012 24 channel bits
      - 490fefd
      - routed, GDS merged at the derived outline; sign-off but mutants,

@@ -30,7 +30,9 @@ the final bench (so_mut24b, commit 1deae4d; the layout is unchanged since
 sign-off run at 24 bits yet.
 
 The 12-bit layout of run 008 went through a whole sign-off run at commit
-f7b836f (run 011), as the baseline before the change.
+f7b836f (run 011), as the baseline before the change: SIGNOFF PASS with 28
+checks, the density deck and lvs included (the lock check had no locked
+copy beside the clone it ran in).
 
 CI figures are from a clean checkout of the final commit through `make ci`.
 The RTL at 24 bits is frozen at commit 9f26a9b (specification, section
@@ -56,8 +58,8 @@ The RTL at 24 bits is frozen at commit 9f26a9b (specification, section
 | scan chains | 8, balanced, shift through each | 8 of 524 to 525 flops, shift and 4 capture patterns pass on the placed and routed netlists | `make check-scan` |
 | outputs known after reset (four-state) | none unknown | pass on RTL and netlist | `make check-reset` |
 | router markers, antennas | none | 0, 0 (global route left 5 tracks of overflow) | sign-off routing, antenna |
-| LVS | clean | not run at 24 bits; 25 of 25 on the 12-bit layout (run 011) | sign-off lvs |
-| DRC with density | clean | not run at 24 bits; 12-bit layout in run 011 | sign-off drc |
+| LVS | clean | not run at 24 bits; 25 of 25 on the 12-bit layout (run 011, so_whole9) | sign-off lvs |
+| DRC with density | clean | not run at 24 bits; pass on the 12-bit layout (run 011, so_whole9; the kit's 974 bond-pad Pad.fR markers not counted) | sign-off drc |
 
 Open at 24 channel bits:
 
