@@ -174,8 +174,9 @@ Open
   20, with bench, coverage (98.65%, 98.03%) and gate simulation (22 of 22).
   The eight survivors are listed in the specification with a reason each,
   which rests on a reading of the RTL and not on a proof.
-* drc and lvs were not run on this layout, so there is no whole sign-off
-  run at 24 bits yet.
+* lvs passed on this layout afterwards (so_lvs24, ``--only lvs``, 73
+  minutes: ``PASS lvs 25 of 25 items passed``). drc was not run, so there
+  is no whole sign-off run at 24 bits yet.
 * Global routing of the final layout left 5 tracks of overflow on 5 gcell
   edges (1 track at 04e7ced). Detailed routing ended with no violation and
   sign-off's routing check passed, but routing was started with overflow.

@@ -129,7 +129,7 @@ standard-cell area without macros and pads.
      - 490fefd
      - routed, GDS merged at the derived outline; sign-off but mutants,
        drc and lvs (so_rec24); mutants missed on 9f26a9b (so_mut24) and
-       met on 1deae4d (so_mut24b)
+       met on 1deae4d (so_mut24b); lvs 25 of 25 (so_lvs24)
      - +0.406
      - 0
      - +0.069

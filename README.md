@@ -26,8 +26,8 @@ every check but mutants, drc and lvs (so_rec24, which also wrote
 reset run in gate simulation, came from the bench and passes since commit
 23aa2c7. The bench, coverage, gate simulation and mutants were run again on
 the final bench (so_mut24b, commit 1deae4d; the layout is unchanged since
-490fefd). drc and lvs have not run on this layout, so there is no whole
-sign-off run at 24 bits yet.
+490fefd). lvs passed on this layout (so_lvs24), but drc has not run on it,
+so there is no whole sign-off run at 24 bits yet.
 
 The 12-bit layout of run 008 went through a whole sign-off run at commit
 f7b836f (run 011), as the baseline before the change: SIGNOFF PASS with 28
@@ -58,13 +58,13 @@ The RTL at 24 bits is frozen at commit 9f26a9b (specification, section
 | scan chains | 8, balanced, shift through each | 8 of 524 to 525 flops, shift and 4 capture patterns pass on the placed and routed netlists | `make check-scan` |
 | outputs known after reset (four-state) | none unknown | pass on RTL and netlist | `make check-reset` |
 | router markers, antennas | none | 0, 0 (global route left 5 tracks of overflow) | sign-off routing, antenna |
-| LVS | clean | not run at 24 bits; 25 of 25 on the 12-bit layout (run 011, so_whole9) | sign-off lvs |
+| LVS | clean | 25 of 25 (so_lvs24, layout of 490fefd); also 25 of 25 on the 12-bit layout (run 011) | sign-off lvs |
 | DRC with density | clean | not run at 24 bits; pass on the 12-bit layout (run 011, so_whole9; the kit's 974 bond-pad Pad.fR markers not counted) | sign-off drc |
 
 Open at 24 channel bits:
 
 * No whole sign-off run yet: drc (with the density deck, about three hours)
-  and lvs have not run on this layout.
+  has not run on this layout; lvs has, and passes.
 * Global routing left 5 tracks of overflow on 5 gcell edges before detailed
   routing, which then finished clean.
 * ring_clk's port registers are 1.087 ns off their mean at the slow corner,
