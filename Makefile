@@ -140,9 +140,13 @@ SIGNOFF_EXTRA += check-layers
 ci: rtl-lint bench units mutants synth equiv check-reset early-synth check-placed early check-floorplan check-scan equiv-placed
 
 # Every level from a clean checkout to GDS, the whole sign-off and our own checks
+# A whole run writes its figures to runs/signoff.csv. The own checks run even when the sign-off run fails,
+# and the target fails when either does. make signoff SIGNOFF_FLAGS='--record --release' applies the release bars.
+SIGNOFF_FLAGS ?= --record
 signoff: synth equiv $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(CONFIG) -j $(THREADS)
-	$(if $(SIGNOFF_EXTRA),$(MAKE) $(SIGNOFF_EXTRA))
+	rc=0; signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || rc=$$?; \
+	$(if $(SIGNOFF_EXTRA),$(MAKE) -k $(SIGNOFF_EXTRA) || rc=1;) \
+	echo "make signoff: sign-off run and own checks exit $$rc"; exit $$rc
 
 clean:
 	rm -rf $(BUILD)/lint $(SYNTH_DIR) $(BUILD)/equiv $(BUILD)/signoff_* $(BUILD)/check_placed
