@@ -44,11 +44,22 @@ check-em: $(POWER_DIR)/read/summary.json $(POWER_DIR)/bist/summary.json
 	        --out $(POWER_DIR)/$$workload/current_density.txt || status=1; \
 	done; exit $$status
 
-# Port registers after the tree, at the slow and fast corners
+# Port registers after the tree, one corner a session. A routed layout is extracted once and each
+# corner reads the parasitics scaled to its extraction corner.
+SKEW_CORNERS := $(call settings_keys,view_corners)
+SKEW_DIR      = $(POWER_DIR)/skew/$(SKEW_STAGE)
+SKEW_RUN      = SKEW_DEF=$(SKEW_DEF) SKEW_SDC=constraints/func.sdc SKEW_ROUTED=$(SKEW_ROUTED) $(PNR_RUN) scripts/clock_skew.tcl
+
 check-skew: $(SKEW_DEF)
-	mkdir -p $(POWER_DIR)/skew
-	SKEW_DEF=$(SKEW_DEF) SKEW_SDC=constraints/func.sdc SKEW_ROUTED=$(SKEW_ROUTED) \
-	    SKEW_OUT=$(POWER_DIR)/skew/$(SKEW_STAGE).csv \
-	    $(PNR_RUN) scripts/clock_skew.tcl > $(POWER_DIR)/skew/$(SKEW_STAGE).log 2>&1 \
-	    || { tail -20 $(POWER_DIR)/skew/$(SKEW_STAGE).log; false; }
-	python3 scripts/clock_skew.py $(POWER_DIR)/skew/$(SKEW_STAGE).csv --stage $(SKEW_STAGE)
+	$(if $(SKEW_CORNERS),,$(error flow/settings.tcl gave no view corners))
+	rm -rf $(SKEW_DIR) && mkdir -p $(SKEW_DIR)
+	$(if $(filter 1,$(SKEW_ROUTED)),SKEW_CORNER=typ SKEW_EXTRACT=$(SKEW_DIR)/nominal.spef $(SKEW_RUN) \
+	    > $(SKEW_DIR)/extract.log 2>&1 || { tail -20 $(SKEW_DIR)/extract.log; false; })
+	for corner in $(SKEW_CORNERS); do \
+	    rc=$$(printf 'source flow/settings.tcl\nputs [dict get $$view_corners '$$corner' rc]\n' | tclsh); \
+	    $(if $(filter 1,$(SKEW_ROUTED)),python3 scripts/scale_spef.py $(SKEW_DIR)/nominal.spef $(SKEW_DIR)/$$rc.spef --rc $$rc || exit 1;) \
+	    SKEW_CORNER=$$corner SKEW_SPEF=$(SKEW_DIR)/$$rc.spef SKEW_OUT=$(SKEW_DIR)/$$corner.csv $(SKEW_RUN) \
+	        > $(SKEW_DIR)/$$corner.log 2>&1 || { tail -20 $(SKEW_DIR)/$$corner.log; exit 1; }; \
+	done
+	python3 scripts/clock_skew.py $(addprefix $(SKEW_DIR)/,$(addsuffix .csv,$(SKEW_CORNERS))) \
+	    --corners $(SKEW_CORNERS) --stage $(SKEW_STAGE)

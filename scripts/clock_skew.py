@@ -11,19 +11,23 @@ PERIODS_NS = {"core_clk": 11.428, "rc_clk": 15.151, "ring_clk": 40.0}
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("arrivals", help="CSV of corner, clock, side, register and latency")
+    parser.add_argument("arrivals", nargs="+", help="CSV of corner, clock, side, register and latency")
+    parser.add_argument("--corners", nargs="+", required=True, help="corners that must each give every clock")
     parser.add_argument("--stage", default="")
     args = parser.parse_args()
 
     # One arrival per register, whichever side found it
     groups = defaultdict(dict)
-    with open(args.arrivals) as stream:
-        for row in csv.DictReader(stream):
-            groups[(row["corner"], row["clock"])][row["register"]] = float(row["latency_ns"])
+    for name in args.arrivals:
+        with open(name) as stream:
+            for row in csv.DictReader(stream):
+                groups[(row["corner"], row["clock"])][row["register"]] = float(row["latency_ns"])
 
     failures = []
-    if not groups:
-        failures.append("no port register found")
+    for corner in args.corners:
+        for clock in PERIODS_NS:
+            if (corner, clock) not in groups:
+                failures.append(f"{corner} {clock}: no port register found")
     print(f"{'corner':7}{'clock':10}{'regs':>5}{'mean ns':>9}{'min ns':>8}{'max ns':>8}{'worst off mean':>16}"
           f"{'bar ns':>8}{'bar with macros':>17}")
     for (corner, clock), arrivals in sorted(groups.items()):
