@@ -403,41 +403,60 @@ each clock is 3% of its period or 500 ps, whichever is larger. That gives
 40 ns. ``make check-skew`` measures the arrivals on the routed layout with
 ``scripts/clock_skew.py``:
 
-.. list-table:: Port registers, worst arrival against the mean (ns)
+.. list-table:: Port registers, mean and worst arrival (ns), routed layout of 490fefd
    :header-rows: 1
 
    * - clock
      - registers
-     - slow corner, mean and worst
-     - fast corner, mean and worst
+     - worst register
+     - slow
+     - typical
+     - fast
      - bar
    * - core_clk
      - 13
-     - 4.454, 4.802 (+0.347)
-     - 1.940, 2.083 (+0.142)
+     - ``out_data[4]``
+     - 4.959, 5.231 (+0.272)
+     - 3.006, 3.141 (+0.134)
+     - 1.872, 1.943 (+0.071)
      - 0.5
    * - rc_clk
      - 20
-     - 3.435, 3.422 (-0.013)
-     - 1.498, 1.489 (-0.009)
+     - ``input_bits[7]``
+     - 3.567, 3.556 (-0.011)
+     - 2.130, 2.124 (-0.006)
+     - 1.298, 1.294 (-0.004)
      - 0.5
    * - ring_clk
      - 104
-     - 3.225, 4.284 (+1.059)
-     - 1.359, 1.783 (+0.424)
+     - ``ring_irq``
+     - 3.549, 4.711 (+1.161)
+     - 2.106, 2.779 (+0.673)
+     - 1.269, 1.678 (+0.409)
      - 1.2
 
-The core_clk port registers are the 13 output-bus registers in channel A.
-They hang on leaves of the one balanced tree, and the 0.25 ns skew bound
-keeps them within 0.35 ns of each other, so ``out_data[4]``, the latest,
-stays under 0.5 ns at the slow corner. The 20 rc_clk input registers sit
-together at the core's south edge below S1, next to the read-channel pads,
-and arrive within 17 ps of each other. The ring_clk input registers lie
-within 0.17 ns of each other. The two registers that drive ``ring_irq`` and
-``ring_dout`` (``ring_irq`` and ``output_shift[31]``) are timed from the
-start of their output paths and read about 1 ns after the mean at the slow
-corner, which sets ring_clk's figure. They pass because the bar follows the
-40 ns period.
+The check runs one corner in a session of its own, because with several
+corners loaded a generated clock's latency mixes them. Each corner reads the
+routed layout's parasitics scaled as sign-off pairs them (maximum at the
+slow corner, minimum at the fast one). The figures come from ``make
+check-skew`` at commit f2a9f00 on the routed layout of run 012. Before that
+commit the check loaded both corners in one session and read the nominal
+parasitics at both, which gave the same fast figures and 1.087 ns for
+ring_clk at the slow corner.
+
+The tree meets the bar for three reasons. The core_clk port registers are
+the 13 output-bus registers in channel A. They hang on leaves of the one
+balanced tree, and the 0.25 ns skew bound of the tree builder keeps them
+within 0.3 ns of each other, so ``out_data[4]``, the latest, stays under
+0.5 ns at the slow corner. The 20 rc_clk input registers sit together at
+the core's south edge below S1, next to the read-channel pads, and arrive
+within 20 ps of each other. The ring_clk input registers lie within 0.17 ns
+of each other. The two registers that drive ``ring_irq`` and ``ring_dout``
+(``ring_irq`` and ``output_shift[31]``) are timed from the start of their
+output paths and arrive about 1.2 ns after the mean at the slow corner,
+which sets ring_clk's figure. They pass because the bar follows the 40 ns
+period, with 39 ps to spare at the slow corner. Over the 0.8 ns bar without
+macros they stay a listed weakness.
 
 After the tree the stage sets ``clock_tree_built``, reads the functional SDC
 again for the port budgets, propagates the clocks and repairs setup to a

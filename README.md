@@ -53,7 +53,7 @@ The RTL at 24 bits is frozen at commit 9f26a9b (specification, section
 | static IR drop at 1.25 x peak, BIST on all 13 macros | at most 24 mV per rail | VDD 15.1, VSS 7.5 mV | `make check-ir` |
 | static IR drop at 1.25 x peak, sustained read | at most 24 mV per rail | VDD 2.6, VSS 1.6 mV | `make check-ir` |
 | supply current density, both workloads | under 70% of the DC limit | worst 23.5% of that limit | `make check-em` |
-| port-register clock arrival | 3% or 500 ps of the mean (with macros) | worst 0.242 ns core_clk, 1.087 ns ring_clk (bar 1.2) | `make check-skew` |
+| port-register clock arrival | 3% or 500 ps of the mean (with macros) | worst at the slow corner 0.272 ns core_clk, 1.161 ns ring_clk (bar 1.2); typical and fast lower (layout of 490fefd, check of f2a9f00) | `make check-skew` |
 | signal layers | Metal1 to Metal5 (sign-off's routing limit is TopMetal2, since it counts the ports, which are TopMetal2 bond pads) | pass | `make check-layers`, part of `make signoff` |
 | scan chains | 8, balanced, shift through each | 8 of 524 to 525 flops, shift and 4 capture patterns pass on the placed and routed netlists | `make check-scan` |
 | outputs known after reset (four-state) | none unknown | pass on RTL and netlist | `make check-reset` |
@@ -67,7 +67,7 @@ Open at 24 channel bits:
   has not run on this layout; lvs has, and passes.
 * Global routing left 5 tracks of overflow on 5 gcell edges before detailed
   routing, which then finished clean.
-* ring_clk's port registers are 1.087 ns off their mean at the slow corner,
+* ring_clk's port registers are 1.161 ns off their mean at the slow corner,
   inside the 1.2 ns bar with macros but over the 0.8 ns bar without.
 * Eight mutants survive, each with a reason in the specification that rests
   on reading the RTL, not on a proof.
