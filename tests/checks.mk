@@ -87,6 +87,7 @@ UNIT_SCRIPTS = tests/unit/wobble/run.sh \
                tests/unit/decoder_chain/proof.sh \
                tests/unit/decoder_chain/decoder_lanes.sh \
                tests/unit/cluster/run.sh \
+               tests/unit/mutants/run.sh \
                tests/unit/ring/run.sh
 UNITS_DIR = $(BUILD)/units
 

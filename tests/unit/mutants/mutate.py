@@ -1,0 +1,149 @@
+#!/usr/bin/env python3
+"""Writes a mutated copy of one RTL file, as the sign-off mutant check changes the netlist.
+
+Usage: mutate.py VARIANT OUT_DIR [--rename]
+
+With --rename the module is renamed to NAME_mutant, so that a miter can hold
+both copies. Every edit must match exactly once, or the script fails.
+"""
+import argparse
+import pathlib
+import re
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[3]
+
+# Each variant is one RTL file and a list of (text, replacement) edits. The
+# "control" variants are deliberately bad changes that every proof must reject.
+VARIANTS = {
+    # bit 7 of lane 1's byte stuck at 0 on pin A of slot 0's lane-0 mux
+    "m0": ("decoder_17pp.sv", [(
+        "      out_data[slot]         = lane_data[LAST];\n",
+        "      out_data[slot]         = slot == 0 ? {1'b0, lane_data[LAST][6:0]} : lane_data[LAST];\n",
+    )]),
+    # bit 7 of lane 0's byte stuck at 0 where it fills a slot
+    "m0_control": ("decoder_17pp.sv", [(
+        "          out_data[slot]         = lane_data[lane];\n",
+        "          out_data[slot]         = lane == 0 ? {1'b0, lane_data[lane][6:0]} : lane_data[lane];\n",
+    )]),
+    # hold_clusters_out[14] stuck at 0; its reset value is 0 as well
+    "m13": ("ring_crossing.sv", [(
+        "      hold_clusters_out     <= clusters_out;\n",
+        "      hold_clusters_out     <= clusters_out & 16'hBFFF;\n",
+    )]),
+    # compare enable of the BIS wrapper stuck at 0
+    "m19": ("sram_512x32.sv", [(
+        "compare_pending <= bist_en & bist_access & bist_ren & bist_compare;",
+        "compare_pending <= 1'b0 & bist_compare;",
+    )]),
+    # bis_lane without reset. The copy takes any value while rst_n is low and
+    # none at power-up, which covers what the flop without reset can do.
+    "m90": ("cluster_read.sv", [
+        ("      bis_lane   <= '0;\n      position   <= '0;\n      row        <= '0;\n      row_base   <= '0;\n"
+         "      column     <= '0;\n      drain      <= '0;\n",
+         "      bis_lane   <= bis_lane_at_reset;\n      position   <= '0;\n      row        <= '0;\n"
+         "      row_base   <= '0;\n      column     <= '0;\n      drain      <= '0;\n"),
+        ("  logic [8:0]  next_codeword;\n",
+         "  logic [8:0]  next_codeword;\n  (* anyseq *) logic [1:0] bis_lane_at_reset;\n"),
+    ]),
+    # as m90, and the read-out start no longer clears bis_lane either
+    "m90_control": ("cluster_read.sv", [
+        ("      bis_lane   <= '0;\n      position   <= '0;\n      row        <= '0;\n      row_base   <= '0;\n"
+         "      column     <= '0;\n      drain      <= '0;\n",
+         "      bis_lane   <= bis_lane_at_reset;\n      position   <= '0;\n      row        <= '0;\n"
+         "      row_base   <= '0;\n      column     <= '0;\n      drain      <= '0;\n"),
+        ("        bis_lane   <= '0;\n        position   <= '0;\n",
+         "        position   <= '0;\n"),
+        ("  logic [8:0]  next_codeword;\n",
+         "  logic [8:0]  next_codeword;\n  (* anyseq *) logic [1:0] bis_lane_at_reset;\n"),
+    ]),
+    # hold register copied to CLUSTERS_OUT in every ring clock
+    "m94": ("ring_registers.sv", [
+        ("      clusters_out     <= '0;\n", ""),
+        ("      clusters_out     <= hold_clusters_out;\n", ""),
+        ("  // Low halves held at the read of the high half\n",
+         "  always_ff @(posedge clk or negedge rst_n) begin\n"
+         "    if (!rst_n) begin\n"
+         "      clusters_out <= '0;\n"
+         "    end else begin\n"
+         "      clusters_out <= hold_clusters_out;\n"
+         "    end\n"
+         "  end\n\n"
+         "  // Low halves held at the read of the high half\n"),
+    ]),
+    # lane 0's loss ignored by the row number only
+    "m100": ("row_splitter.sv", [(
+        "      lane_data[lane]   = data;\n",
+        "      if (lane == 0 && in_lost[lane] && row_start[lane] && in_frame_valid[lane]) begin\n"
+        "        row_number = row_next;\n"
+        "      end\n"
+        "      lane_data[lane]   = data;\n",
+    )]),
+    # lane 0's loss ignored by the whole row and cluster state
+    "m100_control": ("row_splitter.sv", [(
+        "      if (in_lost[lane]) begin\n        unit_known_next  = 1'b0;",
+        "      if (in_lost[lane] && lane != 0) begin\n        unit_known_next  = 1'b0;",
+    )]),
+}
+
+# Mutants whose netlist cell could sit in either lane's copy of a loop body
+for lane in (0, 1):
+    VARIANTS[f"m91_lane{lane}"] = ("row_splitter.sv", [(
+        "        if (field_byte[lane]) begin\n",
+        f"        if (lane == {lane} && field_last[lane] && field_clean_next) begin\n"
+        "          unit_known_next = 1'b1;\n"
+        "        end\n"
+        "        if (field_byte[lane]) begin\n",
+    )])
+    VARIANTS[f"m91_lane{lane}_control"] = ("row_splitter.sv", [(
+        "        if (field_byte[lane]) begin\n",
+        f"        if (lane == {lane} && field_last[lane]) begin\n"
+        "          unit_known_next = 1'b1;\n"
+        "        end\n"
+        "        if (field_byte[lane]) begin\n",
+    )])
+    VARIANTS[f"m104_lane{lane}"] = ("decoder_17pp.sv", [(
+        "          number_valid   = pending_number_valid_next;\n        end\n",
+        "          number_valid   = pending_number_valid_next;\n        end\n"
+        f"        if (lane == {lane}) begin\n"
+        "          number_valid = pending_number_valid_next;\n"
+        "        end\n",
+    )])
+    VARIANTS[f"m104_lane{lane}_control"] = ("decoder_17pp.sv", [(
+        "          number_valid   = pending_number_valid_next;\n        end\n",
+        "          number_valid   = pending_number_valid_next;\n        end\n"
+        f"        if (lane == {lane}) begin\n"
+        "          number_valid = row_number_valid[LAST];\n"
+        "        end\n",
+    )])
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("variant", choices=sorted(VARIANTS))
+    parser.add_argument("out_dir", type=pathlib.Path)
+    parser.add_argument("--rename", action="store_true")
+    args = parser.parse_args()
+
+    file_name, edits = VARIANTS[args.variant]
+    text = (ROOT / "rtl" / file_name).read_text()
+    for old, new in edits:
+        count = text.count(old)
+        if count != 1:
+            sys.exit(f"mutate.py: {args.variant}: edit found {count} times in {file_name}: {old.strip()[:60]}")
+        text = text.replace(old, new)
+
+    module = file_name[:-3]
+    if args.rename:
+        text, count = re.subn(rf"^module {module}\b", f"module {module}_mutant", text, flags=re.M)
+        if count != 1:
+            sys.exit(f"mutate.py: module {module} not found in {file_name}")
+        file_name = f"{module}_mutant.sv"
+
+    args.out_dir.mkdir(parents=True, exist_ok=True)
+    (args.out_dir / file_name).write_text(text)
+    print(args.out_dir / file_name)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,82 @@
+#!/bin/sh
+# Benches and proofs for the mutants that the chip testbench cannot catch.
+# Usage: tests/unit/mutants/run.sh [check ...], from anywhere in the checkout.
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build=$root/build/mutants
+checks=${*:-"snapshot bis_fault"}
+
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+mkdir -p "$build"
+status=0
+
+say() {
+  printf '%-28s %s\n' "$1" "$2"
+}
+
+# bench TOP VARIANT EXPECT RTL...: builds TOP on the RTL files, with the one
+# that VARIANT changes replaced by its mutated copy, and runs it. EXPECT is
+# pass or fail.
+bench() {
+  top=$1 variant=$2 expect=$3
+  shift 3
+  out=$build/${top}_$variant
+  mkdir -p "$out"
+  files=""
+  if [ "$variant" != original ]; then
+    mutated=$(python3 "$here/mutate.py" "${variant%%_*}" "$out/rtl") || { say "$top $variant" "FAIL (mutation)"; status=1; return; }
+  fi
+  for file in "$@"; do
+    if [ "$variant" != original ] && [ "$(basename "$file")" = "$(basename "$mutated")" ]; then
+      file=$mutated
+    fi
+    files="$files $file"
+  done
+  start=$(date +%s)
+  if ! verilator --binary --timing -j 2 +define+FUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+      -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module "$top" -Mdir "$out/obj" $files \
+      "$here/$top.sv" > "$out/build.log" 2>&1; then
+    say "$top $variant" "FAIL (build, see $out/build.log)"
+    status=1
+    return
+  fi
+  "$out/obj/V$top" > "$out/run.log" 2>&1
+  if grep -v '^- ' "$out/run.log" | tail -n 1 | grep -q '^BENCH PASS'; then
+    result=pass
+  elif grep -q '^BENCH FAIL' "$out/run.log"; then
+    result=fail
+  else
+    result=broken
+  fi
+  seconds=$(( $(date +%s) - start ))
+  if [ "$result" = "$expect" ]; then
+    say "$top $variant" "ok, bench ${result}ed as expected (${seconds} s)"
+  else
+    say "$top $variant" "FAIL, bench $result, expected $expect (see $out/run.log)"
+    status=1
+  fi
+}
+
+ring_files="$root/rtl/sync_2ff.sv $root/rtl/ring_node.sv $root/rtl/ring_registers.sv $root/rtl/ring_crossing.sv"
+bist_files="$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v $root/rtl/clock_gate.sv $root/rtl/sram_512x32.sv $root/rtl/mbist.sv"
+
+for check in $checks; do
+  case $check in
+    snapshot)
+      bench snapshot_tb original pass $ring_files
+      bench snapshot_tb m13 fail $ring_files
+      ;;
+    bis_fault)
+      bench bis_fault_tb original pass $bist_files
+      bench bis_fault_tb m19 fail $bist_files
+      ;;
+    *)
+      say "$check" "FAIL (no such check)"
+      status=1
+      ;;
+  esac
+done
+
+exit $status
