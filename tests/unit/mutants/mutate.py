@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
 """Writes a mutated copy of one RTL file, as the sign-off mutant check changes the netlist.
 
-Usage: mutate.py VARIANT OUT_DIR [--rename]
+Usage: mutate.py VARIANT OUT_DIR [--rename] [--strip-checks]
+       mutate.py --copy FILE OUT_DIR --strip-checks
 
 With --rename the module is renamed to NAME_mutant, so that a miter can hold
 both copies. Every edit must match exactly once, or the script fails.
+--strip-checks drops the file's concurrent assertions, which the formal front
+end cannot read ($onehot0) and which hold only for the real upstream units.
 """
 import argparse
 import pathlib
@@ -120,18 +123,28 @@ for lane in (0, 1):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("variant", choices=sorted(VARIANTS))
+    parser.add_argument("variant", nargs="?", choices=sorted(VARIANTS))
     parser.add_argument("out_dir", type=pathlib.Path)
     parser.add_argument("--rename", action="store_true")
+    parser.add_argument("--strip-checks", action="store_true")
+    parser.add_argument("--copy", metavar="FILE")
     args = parser.parse_args()
 
-    file_name, edits = VARIANTS[args.variant]
+    if args.copy:
+        file_name, edits = args.copy, []
+    elif args.variant:
+        file_name, edits = VARIANTS[args.variant]
+    else:
+        parser.error("a variant or --copy is needed")
     text = (ROOT / "rtl" / file_name).read_text()
     for old, new in edits:
         count = text.count(old)
         if count != 1:
             sys.exit(f"mutate.py: {args.variant}: edit found {count} times in {file_name}: {old.strip()[:60]}")
         text = text.replace(old, new)
+
+    if args.strip_checks:
+        text = re.sub(r"\bassert property\b.*?\);\n", "", text, flags=re.S)
 
     module = file_name[:-3]
     if args.rename:

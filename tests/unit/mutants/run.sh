@@ -4,7 +4,7 @@
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=$root/build/mutants
-checks=${*:-"snapshot bis_fault"}
+checks=${*:-"snapshot bis_fault byte_data splitter_byte number_valid row_number bis_lane"}
 
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -58,6 +58,48 @@ bench() {
   fi
 }
 
+# proof NAME: runs the tasks of NAME.sby. A task whose name ends in control
+# checks a deliberately bad copy and must find the difference, and every
+# other task must be proved.
+proof() {
+  name=$1
+  start=$(date +%s)
+  rm -rf "$build/proofs/${name}_"*
+  mkdir -p "$build/proofs"
+  (cd "$here" && sby -f -j 2 --prefix "$build/proofs/$name" "$name.sby") > "$build/proofs/$name.log" 2>&1
+  seconds=$(( $(date +%s) - start ))
+  for task in $(sed -n '/^\[tasks\]/,/^\[/p' "$here/$name.sby" | grep '^[a-z0-9_]*$'); do
+    result=$(cut -d ' ' -f 1 "$build/proofs/${name}_$task/status" 2>/dev/null)
+    case $task in
+      *control) expect=FAIL ;;
+      *) expect=PASS ;;
+    esac
+    if [ "$result" = "$expect" ]; then
+      say "$name $task" "ok, $result as expected (${seconds} s)"
+    else
+      say "$name $task" "FAIL, ${result:-no result}, expected $expect (see $build/proofs/$name.log)"
+      status=1
+    fi
+  done
+}
+
+# mutant VARIANT...: mutated copies for the miters, module renamed
+mutant() {
+  for variant in "$@"; do
+    python3 "$here/mutate.py" "$variant" "$build/rtl/$variant" --rename --strip-checks > /dev/null || status=1
+  done
+}
+
+# state NAME FILE [OPTION...]: state-equality assertions of a miter
+state() {
+  name=$1 file=$2
+  shift 2
+  mkdir -p "$build/state"
+  python3 "$here/registers.py" "$root/rtl/$file" "$@" > "$build/state/${name}_state.svh" || status=1
+}
+
+python3 "$here/mutate.py" --copy row_splitter.sv "$build/rtl/bare" --strip-checks > /dev/null || status=1
+
 ring_files="$root/rtl/sync_2ff.sv $root/rtl/ring_node.sv $root/rtl/ring_registers.sv $root/rtl/ring_crossing.sv"
 bist_files="$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v $root/rtl/clock_gate.sv $root/rtl/sram_512x32.sv $root/rtl/mbist.sv"
@@ -71,6 +113,31 @@ for check in $checks; do
     bis_fault)
       bench bis_fault_tb original pass $bist_files
       bench bis_fault_tb m19 fail $bist_files
+      ;;
+    byte_data)
+      mutant m0 m0_control
+      state byte_data decoder_17pp.sv --skip byte_data
+      proof byte_data
+      ;;
+    splitter_byte)
+      state splitter_byte row_splitter.sv --skip in_data --instances first,second
+      proof splitter_byte
+      ;;
+    number_valid)
+      mutant m104_lane0 m104_lane1 m104_lane0_control m104_lane1_control
+      state number_valid decoder_17pp.sv \
+        --skip row_number_valid,aligned_number_valid,held_number_valid,group_number_valid,payload_number_valid
+      proof number_valid
+      ;;
+    row_number)
+      mutant m100 m100_control
+      state row_number row_splitter.sv --skip row
+      proof row_number
+      ;;
+    bis_lane)
+      mutant m90 m90_control
+      state bis_lane cluster_read.sv --skip bis_lane
+      proof bis_lane
       ;;
     *)
       say "$check" "FAIL (no such check)"
