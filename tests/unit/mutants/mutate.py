@@ -39,15 +39,16 @@ VARIANTS = {
         "compare_pending <= bist_en & bist_access & bist_ren & bist_compare;",
         "compare_pending <= 1'b0 & bist_compare;",
     )]),
-    # bis_lane without reset. The copy takes any value while rst_n is low and
-    # none at power-up, which covers what the flop without reset can do.
+    # bis_lane without reset. The copy loads an undriven value, which the proof
+    # makes free, while rst_n is low and has none at power-up. That covers
+    # what the flop without reset can do.
     "m90": ("cluster_read.sv", [
         ("      bis_lane   <= '0;\n      position   <= '0;\n      row        <= '0;\n      row_base   <= '0;\n"
          "      column     <= '0;\n      drain      <= '0;\n",
          "      bis_lane   <= bis_lane_at_reset;\n      position   <= '0;\n      row        <= '0;\n"
          "      row_base   <= '0;\n      column     <= '0;\n      drain      <= '0;\n"),
         ("  logic [8:0]  next_codeword;\n",
-         "  logic [8:0]  next_codeword;\n  (* anyseq *) logic [1:0] bis_lane_at_reset;\n"),
+         "  logic [8:0]  next_codeword;\n  logic [1:0] bis_lane_at_reset;\n"),
     ]),
     # as m90, and the read-out start no longer clears bis_lane either
     "m90_control": ("cluster_read.sv", [
@@ -58,7 +59,7 @@ VARIANTS = {
         ("        bis_lane   <= '0;\n        position   <= '0;\n",
          "        position   <= '0;\n"),
         ("  logic [8:0]  next_codeword;\n",
-         "  logic [8:0]  next_codeword;\n  (* anyseq *) logic [1:0] bis_lane_at_reset;\n"),
+         "  logic [8:0]  next_codeword;\n  logic [1:0] bis_lane_at_reset;\n"),
     ]),
     # hold register copied to CLUSTERS_OUT in every ring clock
     "m94": ("ring_registers.sv", [
