@@ -109,6 +109,7 @@ for check in $checks; do
     snapshot)
       bench snapshot_tb original pass $ring_files
       bench snapshot_tb m13 fail $ring_files
+      bench snapshot_tb m94 fail $ring_files
       ;;
     bis_fault)
       bench bis_fault_tb original pass $bist_files

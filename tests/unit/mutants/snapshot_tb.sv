@@ -1,4 +1,5 @@
-// Every bit of every snapshot value, read through the ring
+// Every bit of every snapshot value read through the ring, and counters read
+// while they move, with the crossing sampled as a real flop would
 `timescale 1ns / 1ps
 
 module snapshot_tb;
@@ -45,6 +46,14 @@ module snapshot_tb;
   logic [15:0] hold_illegal_runs;
   logic [31:0] hold_offered_count;
   logic [31:0] hold_accepted_count;
+  logic [23:0] seen_adip_address;
+  logic [7:0] seen_adip_word_count;
+  logic [12:0] seen_bist_fail;
+  logic [15:0] seen_clusters_out;
+  logic [15:0] seen_clusters_dropped;
+  logic [15:0] seen_illegal_runs;
+  logic [31:0] seen_offered_count;
+  logic [31:0] seen_accepted_count;
 
   ring_registers registers (
     .clk (ring_clk), .rst_n,
@@ -57,8 +66,10 @@ module snapshot_tb;
     .bist_busy (1'b0), .bist_done (1'b0), .bist_fail_any (1'b0), .core_in_reset (1'b0),
     .rc_in_reset (1'b0), .bist_refused (1'b0),
     .snapshot_request, .snapshot_acknowledge,
-    .hold_adip_address, .hold_adip_word_count, .hold_bist_fail, .hold_clusters_out,
-    .hold_clusters_dropped, .hold_illegal_runs, .hold_offered_count, .hold_accepted_count
+    .hold_adip_address (seen_adip_address), .hold_adip_word_count (seen_adip_word_count),
+    .hold_bist_fail (seen_bist_fail), .hold_clusters_out (seen_clusters_out),
+    .hold_clusters_dropped (seen_clusters_dropped), .hold_illegal_runs (seen_illegal_runs),
+    .hold_offered_count (seen_offered_count), .hold_accepted_count (seen_accepted_count)
   );
 
   // Core side, with the values that the core's counters would hold
@@ -82,6 +93,37 @@ module snapshot_tb;
     .hold_adip_address, .hold_adip_word_count, .hold_bist_fail, .hold_clusters_out,
     .hold_clusters_dropped, .hold_illegal_runs, .hold_offered_count, .hold_accepted_count
   );
+
+  // Hold register as the ring's flops see it
+  // A bus that changes shortly before a ring edge can be caught with some bits
+  // old and some new. Here the first ring edge after every change of the hold
+  // register sees a random mix, so only a copy that waits for the
+  // synchronized acknowledge reads whole values.
+  localparam int HOLD_BITS = 24 + 8 + 13 + 3 * 16 + 2 * 32;
+
+  logic [HOLD_BITS-1:0] hold_bus;
+  logic [HOLD_BITS-1:0] hold_settled = '0;
+  logic [HOLD_BITS-1:0] hold_seen = '0;
+  logic [HOLD_BITS-1:0] mix;
+
+  assign hold_bus = {hold_adip_address, hold_adip_word_count, hold_bist_fail, hold_clusters_out,
+                     hold_clusters_dropped, hold_illegal_runs, hold_offered_count, hold_accepted_count};
+  assign {seen_adip_address, seen_adip_word_count, seen_bist_fail, seen_clusters_out,
+          seen_clusters_dropped, seen_illegal_runs, seen_offered_count, seen_accepted_count} = hold_seen;
+
+  always @(hold_bus) begin
+    if (hold_bus != hold_settled) begin
+      for (int word = 0; word < HOLD_BITS; word += 32) begin
+        mix[word +: 32] = $urandom;
+      end
+      hold_seen = hold_settled ^ (mix & (hold_settled ^ hold_bus));
+      hold_settled = hold_bus;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    #0.1 hold_seen = hold_settled;
+  end
 
   // Host
   int errors = 0;
@@ -155,6 +197,41 @@ module snapshot_tb;
     expect_register(7'h11, accepted_count[15:0], "ACCEPTED_LO");
   endtask
 
+  // Moving counters, far apart in value so that a torn read is no held value
+  logic moving = 1'b0;
+  bit held_out [logic [15:0]];
+  bit held_runs [logic [15:0]];
+
+  initial begin
+    int step = 0;
+    wait (moving);
+    while (moving) begin
+      @(posedge core_clk);
+      #1;
+      step++;
+      clusters_out = 16'(step * 16'h9E37);
+      illegal_runs = ~clusters_out;
+      held_out[clusters_out] = 1'b1;
+      held_runs[illegal_runs] = 1'b1;
+      repeat ($urandom_range(0, 40)) @(posedge core_clk);
+    end
+  end
+
+  task automatic read_moving;
+    logic [31:0] unused;
+    logic [31:0] reply;
+    logic [6:0] address;
+    address = $urandom_range(0, 1) ? 7'h0B : 7'h0D;
+    transfer({1'b0, address, 8'h00, 16'h0000}, unused);
+    transfer(32'h0000_0000, reply);
+    reads++;
+    if (address == 7'h0B) begin
+      check(held_out.exists(reply[15:0]), $sformatf("moving CLUSTERS_OUT read 0x%04h, never held", reply[15:0]));
+    end else begin
+      check(held_runs.exists(reply[15:0]), $sformatf("moving ILLEGAL_RUNS read 0x%04h, never held", reply[15:0]));
+    end
+  endtask
+
   initial begin
     repeat (3) @(posedge ring_clk);
     #1 rst_n = 1'b1;
@@ -178,6 +255,13 @@ module snapshot_tb;
     read_all();
     set_values(32'h0001_0000);
     read_all();
+
+    // Counters read while they move, each read a value they held
+    moving = 1'b1;
+    for (int read = 0; read < 400; read++) begin
+      read_moving();
+    end
+    moving = 1'b0;
 
     $display("%0d reads", reads);
     if (errors == 0) $display("BENCH PASS");
