@@ -1,10 +1,10 @@
 #!/bin/sh
 # Benches and proofs for the mutants that the chip testbench cannot catch.
 # Usage: tests/unit/mutants/run.sh [check ...], from anywhere in the checkout.
+# Without arguments the checks run in two queues of two cores each.
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=$root/build/mutants
-checks=${*:-"snapshot bis_fault byte_data splitter_byte number_valid row_number bis_lane"}
 
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -98,53 +98,77 @@ state() {
   python3 "$here/registers.py" "$root/rtl/$file" "$@" > "$build/state/${name}_state.svh" || status=1
 }
 
-python3 "$here/mutate.py" --copy row_splitter.sv "$build/rtl/bare" --strip-checks > /dev/null || status=1
+python3 "$here/mutate.py" --copy row_splitter.sv "$build/rtl/bare" --strip-checks > /dev/null || exit 1
 
 ring_files="$root/rtl/sync_2ff.sv $root/rtl/ring_node.sv $root/rtl/ring_registers.sv $root/rtl/ring_crossing.sv"
 bist_files="$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v $root/rtl/clock_gate.sv $root/rtl/sram_512x32.sv $root/rtl/mbist.sv"
 
-for check in $checks; do
-  case $check in
-    snapshot)
-      bench snapshot_tb original pass $ring_files
-      bench snapshot_tb m13 fail $ring_files
-      bench snapshot_tb m94 fail $ring_files
-      ;;
-    bis_fault)
-      bench bis_fault_tb original pass $bist_files
-      bench bis_fault_tb m19 fail $bist_files
-      ;;
-    byte_data)
-      mutant m0 m0_control
-      state byte_data decoder_17pp.sv --skip byte_data
-      proof byte_data
-      ;;
-    splitter_byte)
-      state splitter_byte row_splitter.sv --skip in_data --instances first,second
-      proof splitter_byte
-      ;;
-    number_valid)
-      mutant m104_lane0 m104_lane1 m104_lane0_control m104_lane1_control
-      state number_valid decoder_17pp.sv \
-        --skip row_number_valid,aligned_number_valid,held_number_valid,group_number_valid,payload_number_valid
-      proof number_valid
-      ;;
-    row_number)
-      mutant m100 m100_control
-      state row_number row_splitter.sv --skip row
-      proof row_number
-      ;;
-    bis_lane)
-      mutant m90 m90_control
-      state bis_lane cluster_read.sv --skip bis_lane
-      proof bis_lane
-      ;;
-    *)
-      say "$check" "FAIL (no such check)"
-      status=1
-      ;;
-  esac
-done
+run_checks() {
+  for check in "$@"; do
+    case $check in
+      snapshot)
+        bench snapshot_tb original pass $ring_files
+        bench snapshot_tb m13 fail $ring_files
+        bench snapshot_tb m94 fail $ring_files
+        ;;
+      bis_fault)
+        bench bis_fault_tb original pass $bist_files
+        bench bis_fault_tb m19 fail $bist_files
+        ;;
+      byte_data)
+        mutant m0 m0_control
+        state byte_data decoder_17pp.sv --skip byte_data
+        proof byte_data
+        ;;
+      splitter_byte)
+        state splitter_byte row_splitter.sv --skip in_data --instances first,second
+        proof splitter_byte
+        ;;
+      number_valid)
+        mutant m104_lane0 m104_lane1 m104_lane0_control m104_lane1_control
+        state number_valid decoder_17pp.sv \
+          --skip row_number_valid,aligned_number_valid,held_number_valid,group_number_valid,payload_number_valid
+        proof number_valid
+        ;;
+      row_number)
+        mutant m100 m100_control
+        state row_number row_splitter.sv --skip row
+        proof row_number
+        ;;
+      bis_lane)
+        mutant m90 m90_control
+        state bis_lane cluster_read.sv --skip bis_lane
+        proof bis_lane
+        ;;
+      *)
+        say "$check" "FAIL (no such check)"
+        status=1
+        ;;
+    esac
+  done
+  return $status
+}
 
-exit $status
+if [ $# -gt 0 ]; then
+  run_checks "$@"
+  exit $?
+fi
+
+start_all=$(date +%s)
+run_checks snapshot byte_data row_number bis_lane > "$build/queue_1.log" 2>&1 &
+first=$!
+run_checks bis_fault splitter_byte number_valid > "$build/queue_2.log" 2>&1 &
+second=$!
+wait $first
+first_status=$?
+wait $second
+second_status=$?
+cat "$build/queue_1.log" "$build/queue_2.log"
+echo "mutant checks took $(( $(date +%s) - start_all )) s"
+if [ $first_status -eq 0 ] && [ $second_status -eq 0 ]; then
+  echo "MUTANTS PASS"
+  exit 0
+fi
+echo "MUTANTS FAIL"
+exit 1
