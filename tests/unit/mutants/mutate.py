@@ -75,6 +75,11 @@ VARIANTS = {
          "  end\n\n"
          "  // Low halves held at the read of the high half\n"),
     ]),
+    # packer that skips a byte index, for the byte order proof's control
+    "order_control": ("decoder_17pp.sv", [(
+        "          byte_count_next = next_index + 8'd1;\n",
+        "          byte_count_next = next_index + 8'd2;\n",
+    )]),
     # lane 0's loss ignored by the row number only
     "m100": ("row_splitter.sv", [(
         "      lane_data[lane]   = data;\n",

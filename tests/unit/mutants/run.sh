@@ -136,6 +136,15 @@ run_checks() {
         state row_number row_splitter.sv --skip row
         proof row_number
         ;;
+      unit_known)
+        mutant m91_lane0 m91_lane1 m91_lane0_control m91_lane1_control
+        state unit_known row_splitter.sv
+        proof unit_known
+        ;;
+      byte_order)
+        python3 "$here/mutate.py" order_control "$build/rtl/order_control" > /dev/null || status=1
+        proof byte_order
+        ;;
       bis_lane)
         mutant m90 m90_control
         state bis_lane cluster_read.sv --skip bis_lane
@@ -158,7 +167,7 @@ fi
 start_all=$(date +%s)
 run_checks snapshot byte_data row_number bis_lane > "$build/queue_1.log" 2>&1 &
 first=$!
-run_checks bis_fault splitter_byte number_valid > "$build/queue_2.log" 2>&1 &
+run_checks bis_fault splitter_byte number_valid unit_known byte_order > "$build/queue_2.log" 2>&1 &
 second=$!
 wait $first
 first_status=$?
