@@ -700,49 +700,60 @@ Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control
-logic, and the draw is fixed by the RTL. The mutants below survive every run.
-Mutants 13 and 19 need a state that no run can reach, and the others change
-nothing that the ports show, for the reason given. They stay listed without a
-test. Numbers are those of the sign-off's mutant table.
+logic, and the draw is fixed by the RTL. The eight mutants below survive the
+chip testbench. ``tests/unit/mutants`` (run by ``make units``) catches three
+of them with unit benches and proves four equivalent, by k-induction, at the
+ports of the unit that reads what they change. Each proof has a control copy
+with a real difference, which must fail. The sign-off check runs only the
+chip testbench, so it still counts all eight as survivors. Numbers are those
+of the sign-off's mutant table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 26 66
+   :widths: 8 30 62
 
    * - mutant
      - change
-     - reason
+     - check
    * - 0
      - ``decoder_17pp.sv:778``, bit 7 of lane 1's byte stuck at 0 in the
        compaction mux
-     - The mux input only reaches an output slot that carries no event, and
-       the row splitter reads a slot's byte only with its valid bit.
+     - Proved: the decoder differs only in a slot byte whose valid bit is
+       low, and the row splitter's outputs do not depend on such a byte.
    * - 13
      - ``ring_crossing.sv:105``, bit 14 of the held CLUSTERS_OUT stuck at 0
-     - It needs 16,384 clusters read out, about 1.3 x 10^9 core cycles.
+     - Caught by the snapshot bench, which walks every bit of every snapshot
+       value and reads it through the ring. The chip bench would need 16,384
+       clusters.
    * - 19
      - ``sram_512x32.sv:64``, BIS macro compare enable stuck at 0
-     - Only a faulty macro can set the fail flag, and the macro model has no
-       faults that the ports can cause.
+     - Caught by the BIS fault bench: a stuck cell written into the macro
+       model's array must set the BIST fail flag under March C-.
    * - 90
      - ``cluster_read.sv:54``, ``bis_lane`` without reset
-     - It is read only in the BIS phase, and every read-out start clears it.
+     - Proved: every read-side output equals the RTL's with ``bis_lane`` free
+       at power-up and during reset.
    * - 91
      - ``row_splitter.sv:268``, field count ignored for ``unit_known``
-     - BIS bytes 0 and 1 of frame 2 always come before BIS byte 2 in the same
-       row, so a field that is still clean at its last byte has a count of 8.
+     - Proved in either lane while bytes arrive in row order, and the decoder
+       is proved to deliver them in that order.
    * - 94
      - ``ring_registers.sv:230``, CLUSTERS_OUT copied in every ring clock
-     - The copy comes from the same hold register, only a few ring clocks
-       sooner, and no snapshot has a minimum age.
+     - Caught by the snapshot bench, which reads counters while they move.
+       The first ring edge after a change of the hold register sees a mix of
+       old and new bits, so an unsynchronized copy returns values that the
+       counter never held.
    * - 100
      - ``row_splitter.sv:285``, a loss in lane 0 ignored for the row number
-     - The row number then changes only while the row is unusable after the
-       loss, and the next row start sets it again.
+     - Open. The splitter is proved to change only the row number of a lane
+       that carries no byte, row or BIS valid. That the cluster buffer never
+       uses such a row number is not proved (a property-directed run of 25
+       minutes gave no answer). The row number then changes only while the
+       row is unusable after the loss, and the next row start sets it again.
    * - 104
      - ``decoder_17pp.sv:240``, frame-number valid flag taken early
-     - It changes the flag of the previous row's last groups only, and the
-       byte packer takes the flag at a row's first group.
+     - Proved: every decoder output equals the RTL's, with the change in
+       either lane.
 
 Outline and RTL freeze
 ----------------------
