@@ -66,9 +66,9 @@ include tools/tools.mk
 -include flow/views.mk
 -include tests/checks.mk
 -include flow/checks.mk
-SIGNOFF_EXTRA += check-ir check-em check-skew
+SIGNOFF_EXTRA += check-ir check-em check-skew equiv-routed
 
-.PHONY: rtl-lint cases synth equiv equiv-placed early early-synth check-floorplan check-placed bench mutants ci \
+.PHONY: rtl-lint cases synth equiv equiv-placed early early-synth check-floorplan check-placed bench mutants ci equiv-routed \
         signoff clean
 
 # RTL lint, of the chip at 24 channel bits and of the core at 12. Only findings in our own files count. The pads' supply pins are waived, because the RTL
@@ -100,13 +100,17 @@ $(SYNTH_NETLIST): $(call stamp,$(RTL_FILES) $(wildcard constraints/*.sdc) $(SYNT
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
-# Equivalence of the synthesized and the placed netlist with the RTL
+# Equivalence of the synthesized, placed and routed netlists with the RTL
 equiv: $(SYNTH_NETLIST)
 	$(EQUIV_RUN) --netlist $(SYNTH_NETLIST) --stages $(SYNTH_DIR)/stages --work $(BUILD)/equiv/synth
 
 equiv-placed: $(PLACED_NETLIST)
 	$(EQUIV_RUN) $(EQUIV_SCAN_OFF) --netlist $(PLACED_NETLIST) --stages $(SYNTH_DIR)/stages \
 	    --work $(BUILD)/equiv/placed
+
+# The routed netlist, hold, repair and antenna cells included
+equiv-routed: $(FLOW_RESULTS)/final/final.v
+	$(EQUIV_RUN) $(EQUIV_SCAN_OFF) --netlist $< --stages $(SYNTH_DIR)/stages --work $(BUILD)/equiv/routed
 
 # Constraints and taps on the placed design
 early: $(PLACED_DEF)
