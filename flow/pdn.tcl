@@ -29,7 +29,10 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width [dict get $mesh width] \
     -pitch [dict get $mesh pitch] -offset [dict get $mesh offset] -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width [dict get $mesh width] \
     -pitch [dict get $mesh pitch] -offset [dict get $mesh offset] -extend_to_core_ring
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+# The rail vias are kept to four cuts across, not the stripe's 5 um. Full
+# stacks every 18.9 um left a gcell with one of them 5 to 7 of its 23
+# upright tracks on Metal2 and Metal4, and channel A overflowed there.
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # SRAM grid

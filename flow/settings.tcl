@@ -134,6 +134,7 @@ set corridors {
 set core_ring {width 10 spacing 3 offset 6}
 set rail_width 0.44
 set mesh {width 5 pitch 37.8 offset 13.6}
+set rail_via_columns 4
 set macro_stripes {width 4 pitch 50 offset 8}
 
 # Scan
