@@ -56,6 +56,10 @@ foreach {layer adjustment} $route_adjustments {
 }
 set report_dir [file join $results_dir global_route]
 file mkdir $report_dir
+
+# The router writes its congestion report only when a route overflows, so
+# the report of an earlier run is removed first.
+file delete [file join $report_dir congestion.rpt]
 global_route -congestion_report_file [file join $report_dir congestion.rpt] -verbose
 
 # Repair on the routes
