@@ -323,7 +323,14 @@ The denser mesh also doubles the TopVia1 connections to the SRAMs' Metal5
 stripes, so it does better than wider stripes of the same metal area. With
 the logic's load alone, 10 um stripes at 75.6 um cut the drop by 27% and
 5 um stripes at 37.8 um by 37%. The denser mesh costs twice the via stacks
-from Metal1, which take some Metal2 to Metal5 tracks in the channels.
+from Metal1, one every 18.9 um along each rail. A stack as wide as the
+stripe closed 10 to 12 of the 15 upright Metal2 and Metal4 tracks of the
+7.2 um gcell that held it, and at 24 channel bits global routing overflowed
+on such gcells in channel A (run 013). The rail vias are therefore four cuts
+wide (1.4 um), which gives each of those gcells about seven tracks a layer
+back. A cut level of a rail stack then has 5 ohm instead of 1.7, and the
+busiest stack carries 27 uA at 1.25 times the BIST power, 2.4% of the
+limit that ``make check-em`` applies to its cuts.
 
 Each macro gets its own grid of 4 um Metal5 stripes at a 50 um pitch that
 cross its upright Metal4 pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and reach

@@ -136,6 +136,16 @@ standard-cell area without macros and pads.
      - 5 tracks on 5 gcell edges at global route
      - 0 router markers
      - 0.541
+   * - 013 global route without overflow
+     - 4dd56bc
+     - rail vias four cuts wide, routed to the final DEF; floorplan, layer,
+       skew, IR and current-density checks; no sign-off run, GDS not merged
+     - +0.757 (flow's extraction)
+     - 0
+     - +0.037 (flow's extraction)
+     - 0
+     - 0 router markers
+     - 0.542
 
 ``signoff.csv`` is generated: ``signoff run signoff/altaya_wfd.toml --record``
 wrote it in run 006 (so_all, every check but drc), again with the same

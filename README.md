@@ -65,8 +65,10 @@ Open at 24 channel bits:
 
 * No whole sign-off run yet: drc (with the density deck, about three hours)
   has not run on this layout; lvs has, and passes.
-* Global routing left 5 tracks of overflow on 5 gcell edges before detailed
-  routing, which then finished clean.
+* Global routing of the 490fefd layout left 5 tracks of overflow on 5 gcell
+  edges. Narrower rail vias remove it (run 013). The layout of run 013 has
+  not been through sign-off, and its core_clk port registers sit 0.415 ns
+  off their mean at the slow corner (bar 0.5 with macros, 0.3 without).
 * ring_clk's port registers are 1.161 ns off their mean at the slow corner,
   inside the 1.2 ns bar with macros but over the 0.8 ns bar without.
 * Eight mutants survive, each with a reason in the specification that rests
