@@ -145,7 +145,34 @@ floorplan, signal-layer, skew, IR and current-density checks pass on the
 new layout, and ``make equiv-routed`` proves its netlist equal to the RTL. The whole flow from the floorplan to the final DEF took about
 two minutes.
 
-Not checked: no sign-off run has seen this layout, so sign-off's slack,
-routing and grid items, drc and lvs are open, and the GDS was not merged
-again. core_clk's port registers now sit 0.415 ns off their mean at the slow
+Sign-off on this layout, in part
+--------------------------------
+
+We then ran the sign-off command on this layout with ``--only``, in two
+runs of four cores beside the whole run 013 (commit 2191090, the layout
+built from the same flow files):
+
+::
+
+    PASS  electrical   37 of 37 items passed, 154 s
+    PASS  slack        78 of 78 items passed, 154 s
+    figures: period_ns=11.428 setup_slack_ns=0.66419 hold_slack_ns=0.053445
+
+    PASS  placement    3 of 3 items passed, 12 s
+    PASS  grid         11 of 11 items passed, 31 s
+    PASS  antenna      1 of 1 items passed, 48 s
+    PASS  macros       15 of 15 items passed, 198 s
+    PASS  parasitics   3 of 3 items passed, 204 s
+    PASS  corners      18 of 18 items passed, 204 s
+    PASS  power        5 of 5 items passed, 247 s
+    PASS  ir           2 of 2 items passed, 313 s
+    PASS  clocks       32 of 32 items passed, 316 s
+    figures: die_area_um2=1.1779e+07 core_area_um2=7.2573e+06
+             cell_area_um2=5.4236e+05 power_mw=42.199
+
+Sign-off reads setup at +0.664 ns (run 013 on the old layout: +0.406) and
+hold at +0.053 ns (+0.069).
+
+Not checked: the routing, drc, lvs, bench, gate-simulation and mutant checks
+have not seen this layout, and the GDS was not merged again. core_clk's port registers now sit 0.415 ns off their mean at the slow
 corner, inside the 0.5 ns bar with macros but over the 0.3 ns bar without.
