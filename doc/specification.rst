@@ -821,3 +821,23 @@ micron added to both channels adds 6,338 um2 of free area.
      - 51.50% (0.5385 mm2 of cells in 1.0457 mm2)
 
 The floorplan notes give the rows, corridors, pad order and grid in full.
+
+The chip signs off at this outline (run 013, commit f0e744d, release 1.0).
+The routed layout uses 51.74% of the free area. Both supply workloads keep
+their margins at 1.25 times their peak power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - IR drop VDD, VSS (limit 24 mV)
+     - margin VDD, VSS
+     - worst current density (limit 70% of DC)
+   * - memory BIST on all 13 macros
+     - 15.08, 7.49 mV
+     - 8.92, 16.51 mV
+     - 23.5% (VSS, TopMetal2 at the north VSS pad)
+   * - sustained 12x read, both buffers busy
+     - 2.60, 1.58 mV
+     - 21.40, 22.42 mV
+     - 10.5% (VDD, Metal1 rail)

@@ -136,6 +136,17 @@ standard-cell area without macros and pads.
      - 5 tracks on 5 gcell edges at global route
      - 0 router markers
      - 0.541
+   * - 013 whole sign-off, 24 bits
+     - f0e744d
+     - ``make signoff`` from a clean checkout: layout of run 012 rebuilt
+       byte for byte, SIGNOFF PASS with 29 checks (density deck, lvs,
+       mutants, lock) and every own check passing; release 1.0
+     - +0.406
+     - 0
+     - +0.069
+     - 5 tracks on 5 gcell edges at global route
+     - drc pass (974 bond-pad Pad.fR markers not counted)
+     - 0.541
    * - 014 global route without overflow
      - 4dd56bc
      - rail vias four cuts wide, routed to the final DEF; floorplan, layer,
@@ -150,5 +161,6 @@ standard-cell area without macros and pads.
 ``signoff.csv`` is generated: ``signoff run signoff/altaya_wfd.toml --record``
 wrote it in run 006 (so_all, every check but drc), again with the same
 figures in run 007, and in run 008 (so_rec, every check but mutants, drc and
-lvs) for the rebuilt layout. The record check of later whole runs holds
-their main figures to it.
+lvs) for the rebuilt layout, and in run 012 (so_rec24) for the 24-bit
+layout. The record check of later whole runs holds their main figures to
+it. Run 013 wrote the same 14 figures again.
