@@ -15,6 +15,11 @@ BIST results of the 12-bit layout come from run 009
 (``runs/009-hand-off-views.rst``), and those at 24 bits from the same checks
 on the layout of run 012.
 
+Release 1.0 (commit f0e744d) rebuilds the layout of run 012 byte for byte.
+``make signoff`` from a clean checkout of that commit (run 013) gave SIGNOFF
+PASS and ran the scan, reset, BIST, IR, current-density, clock-arrival and
+signal-layer checks on it again, with the figures given here.
+
 Die and core
 ------------
 

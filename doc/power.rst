@@ -65,7 +65,9 @@ Results
 -------
 
 Database: the routed and filled layout of run 012 (commit 490fefd, 24
-channel bits, 111.24 um channels). Run with ``make check-ir check-em``.
+channel bits, 111.24 um channels), which release 1.0 rebuilds byte for byte.
+Run with ``make check-ir check-em``. Run 013 (``make signoff`` on a clean
+checkout of f0e744d) gave the same figures.
 
 .. list-table::
    :header-rows: 1
