@@ -10,7 +10,7 @@ controller receives the LDC bytes of a finished cluster in codeword order on a
 source-synchronous output bus, followed by the BIS bytes. Control and status
 go through a serial register ring. The core runs at 87.5 MHz.
 
-![placed layout](runs/layout.png)
+![routed layout of release 1.0](runs/layout.png)
 
 **Release 1.0 is commit f0e744d.** `make signoff` from a clean checkout of
 that commit gave SIGNOFF PASS with 29 checks, the density deck, lvs, the
