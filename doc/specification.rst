@@ -747,8 +747,9 @@ of the sign-off's mutant table.
      - ``row_splitter.sv:285``, a loss in lane 0 ignored for the row number
      - Open. The splitter is proved to change only the row number of a lane
        that carries no byte, row or BIS valid. That the cluster buffer never
-       uses such a row number is not proved (a property-directed run of 25
-       minutes gave no answer). The row number then changes only while the
+       uses such a row number is not proved (property-directed runs of 25
+       and 90 minutes on a two-copy miter of the cluster buffer gave no
+       answer). The row number then changes only while the
        row is unusable after the loss, and the next row start sets it again.
    * - 104
      - ``decoder_17pp.sv:240``, frame-number valid flag taken early
