@@ -173,6 +173,18 @@ built from the same flow files):
 Sign-off reads setup at +0.664 ns (run 013 on the old layout: +0.406) and
 hold at +0.053 ns (+0.069).
 
-Not checked: the routing, drc, lvs, bench, gate-simulation and mutant checks
-have not seen this layout, and the GDS was not merged again. core_clk's port registers now sit 0.415 ns off their mean at the slow
+After run 013 we merged this layout's GDS (``make gds``, the final DEF
+unchanged) and ran the checks that read the GDS and the routed netlist, with
+eight cores:
+
+::
+
+    PASS  antenna      1 of 1 items passed, 167 s
+    PASS  gatesim      22 of 22 items passed, 874 s
+    PASS  routing      6 of 6 items passed, 3197 s
+    PASS  lvs          25 of 25 items passed, 3765 s
+
+Not checked: drc with the density deck has not seen this layout, and no
+whole sign-off run has judged it. The bench, coverage and mutant checks read
+only the RTL and the testbench, which this change leaves as they were. core_clk's port registers now sit 0.415 ns off their mean at the slow
 corner, inside the 0.5 ns bar with macros but over the 0.3 ns bar without.

@@ -149,8 +149,9 @@ standard-cell area without macros and pads.
      - 0.541
    * - 014 global route without overflow
      - 4dd56bc
-     - rail vias four cuts wide, routed to the final DEF; floorplan, layer,
-       skew, IR and current-density checks; no sign-off run, GDS not merged
+     - rail vias four cuts wide, routed and merged; own checks; sign-off's
+       slack, electrical, grid, IR, routing, antenna, gatesim and lvs pass;
+       drc and a whole run not yet
      - +0.757 (flow's extraction)
      - 0
      - +0.037 (flow's extraction)

@@ -72,8 +72,8 @@ The commits after f0e744d change no RTL. They add the per-corner skew check,
 mutant benches and proofs in `tests/unit/mutants`, and one layout change:
 the rail vias are four cuts wide, which removes the global-route overflow
 (run 014). That layout has passed sign-off's slack, electrical, grid, clock,
-power and IR checks (setup +0.664 ns, hold +0.053 ns) but not yet a whole
-sign-off run, and its core_clk port registers sit 0.415 ns off their mean
+power, IR, routing, antenna, gate-simulation and lvs checks (setup
++0.664 ns, hold +0.053 ns) but not drc or a whole sign-off run, and its core_clk port registers sit 0.415 ns off their mean
 (bar 0.5 with macros). `make signoff` on the current commit builds that new
 layout, not release 1.0's; check out f0e744d to rebuild the release.
 
