@@ -702,8 +702,8 @@ Mutants that survive
 The sign-off mutant check draws 30 mutants over all modules and 20 in control
 logic, and the draw is fixed by the RTL. The eight mutants below survive the
 chip testbench. ``tests/unit/mutants`` (run by ``make units``) catches three
-of them with unit benches and proves four equivalent, by k-induction, at the
-ports of the unit that reads what they change. Each proof has a control copy
+of them with unit benches and proves the other five equivalent, by
+k-induction, at the ports of the units that read what they change. Each proof has a control copy
 with a real difference, which must fail. The sign-off check runs only the
 chip testbench, so it still counts all eight as survivors. Numbers are those
 of the sign-off's mutant table.
@@ -745,16 +745,25 @@ of the sign-off's mutant table.
        counter never held.
    * - 100
      - ``row_splitter.sv:285``, a loss in lane 0 ignored for the row number
-     - Open. The splitter is proved to change only the row number of a lane
-       that carries no byte, row or BIS valid. That the cluster buffer never
-       uses such a row number is not proved (property-directed runs of 25
-       and 90 minutes on a two-copy miter of the cluster buffer gave no
-       answer). The row number then changes only while the
-       row is unusable after the loss, and the next row start sets it again.
+     - Proved in three steps. The splitter changes only the row number of a
+       lane that carries no byte, row or BIS valid. Two cluster buffers fed
+       such rows drive equal outputs and equal macro inputs, except a BIS
+       macro's address while its A_MEN is low, and the kit's 512x32 model
+       ignores that address. The buffer proof assumes that the BIST done
+       pulse never comes while the buffer is out of reset, and that is
+       proved on the core with test mode off.
    * - 104
      - ``decoder_17pp.sv:240``, frame-number valid flag taken early
      - Proved: every decoder output equals the RTL's, with the change in
        either lane.
+
+The proof for mutant 100 also showed a weakness in the cluster buffer. Its
+restart on the BIST done pulse is never taken in normal operation, because the
+pulse always falls inside the datapath reset. From a reading of the RTL, with
+no trace made, a restart taken during a read-out would let the read side run
+on and mark a half for clearing while a new fill writes it. Any change to the
+reset or BIST sequencing must keep the done pulse inside the datapath reset,
+and ``done_in_reset`` checks that.
 
 Outline and RTL freeze
 ----------------------

@@ -93,6 +93,17 @@ VARIANTS = {
         "      if (in_lost[lane]) begin\n        unit_known_next  = 1'b0;",
         "      if (in_lost[lane] && lane != 0) begin\n        unit_known_next  = 1'b0;",
     )]),
+    # clearing cut to one word, so that the buffer controls reach a
+    # filling half within their BMC depth
+    "short_clear": ("cluster_buffer.sv", [
+        ("LAST_BIS_WORD = 9'd495;", "LAST_BIS_WORD = 9'd0;"),
+        ("LAST_ERASURE_WORD = 7'd123;", "LAST_ERASURE_WORD = 7'd0;"),
+    ]),
+    # march over two addresses, so that the done-pulse control finishes a
+    # BIST run within its BMC depth
+    "short_march": ("mbist.sv", [
+        ("LAST_ADDRESS = 11'd2047;", "LAST_ADDRESS = 11'd1;"),
+    ]),
 }
 
 # Mutants whose netlist cell could sit in either lane's copy of a loop body

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Writes the state-equality assertions of a miter: one per register of an RTL file.
 
-Usage: registers.py RTL_FILE [--skip NAME,...] [--prefix PATH] [--instances FIRST,SECOND]
+Usage: registers.py RTL_FILE [--skip NAME,...] [--prefix PATH,...] [--instances FIRST,SECOND]
 
 A register is any variable on the left of a nonblocking assignment. The
 assertions compare orig.NAME with mutant.NAME (or the two instances given),
-with PATH inserted after both when the module sits deeper in the miter.
+with PATH inserted after both when the module sits deeper in the miter. With
+several paths, one set of assertions is written for each instance.
 """
 import argparse
 import pathlib
@@ -32,12 +33,13 @@ def main():
         if name not in names:
             sys.exit(f"registers.py: {name} is no register of {args.rtl.name}")
 
-    prefix = f"{args.prefix}." if args.prefix else ""
+    prefixes = [f"{path}." for path in args.prefix.split(",")] if args.prefix else [""]
     first, second = args.instances.split(",")
     print("always_comb begin")
-    for name in names:
-        if name not in skip:
-            print(f"  assert ({first}.{prefix}{name} == {second}.{prefix}{name});")
+    for prefix in prefixes:
+        for name in names:
+            if name not in skip:
+                print(f"  assert ({first}.{prefix}{name} == {second}.{prefix}{name});")
     print("end")
 
 

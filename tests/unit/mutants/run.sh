@@ -99,6 +99,7 @@ state() {
 }
 
 python3 "$here/mutate.py" --copy row_splitter.sv "$build/rtl/bare" --strip-checks > /dev/null || exit 1
+python3 "$here/mutate.py" --copy cluster_write.sv "$build/rtl/bare" --strip-checks > /dev/null || exit 1
 
 ring_files="$root/rtl/sync_2ff.sv $root/rtl/ring_node.sv $root/rtl/ring_registers.sv $root/rtl/ring_crossing.sv"
 bist_files="$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -150,6 +151,23 @@ run_checks() {
         state bis_lane cluster_read.sv --skip bis_lane
         proof bis_lane
         ;;
+      buffer_row)
+        python3 "$here/mutate.py" short_clear "$build/rtl/short_clear" > /dev/null || status=1
+        state buffer_row cluster_buffer.sv --skip state,bis_address
+        state buffer_row_write cluster_write.sv --prefix write_side --skip bis_row,flag_row
+        state buffer_row_read cluster_read.sv --prefix read_side
+        state buffer_row_ldc sram_2048x64.sv --prefix "$(seq -s , -f 'ldc_store[%g].ram' 0 9)"
+        state buffer_row_bis sram_512x32.sv --prefix 'bis_store[0].ram,bis_store[1].ram'
+        state buffer_row_erasure sram_256x16.sv --prefix erasure_store
+        proof buffer_row
+        ;;
+      macro_address)
+        proof macro_address
+        ;;
+      done_in_reset)
+        python3 "$here/mutate.py" short_march "$build/rtl/short_march" > /dev/null || status=1
+        proof done_in_reset
+        ;;
       *)
         say "$check" "FAIL (no such check)"
         status=1
@@ -165,9 +183,9 @@ if [ $# -gt 0 ]; then
 fi
 
 start_all=$(date +%s)
-run_checks snapshot byte_data row_number bis_lane > "$build/queue_1.log" 2>&1 &
+run_checks snapshot byte_data row_number bis_lane macro_address done_in_reset > "$build/queue_1.log" 2>&1 &
 first=$!
-run_checks bis_fault splitter_byte number_valid unit_known byte_order > "$build/queue_2.log" 2>&1 &
+run_checks bis_fault splitter_byte number_valid unit_known byte_order buffer_row > "$build/queue_2.log" 2>&1 &
 second=$!
 wait $first
 first_status=$?

@@ -30,7 +30,7 @@ figure comes from run 013 at commit f0e744d unless the row names another run.
 | decode rate, sustained 12x | at least 1050 Mbit/s | 1050.05 | bench run `test=workload` (run 013) |
 | testbench, RTL and routed netlist | every run passes | 11 of 11; gate simulation 22 of 22 | sign-off bench and gatesim |
 | coverage, lines and branches | 90% | 98.65% and 98.03% | sign-off coverage |
-| mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 15 of 20. Of the eight survivors, unit benches catch three and proofs show four equivalent where they are read (after release, `tests/unit/mutants`); mutant 100 stays open | sign-off mutants, `make units` |
+| mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 15 of 20. Of the eight survivors, unit benches catch three and proofs show the other five equivalent where they are read (after release, `tests/unit/mutants`) | sign-off mutants, `make units` |
 | logic cells at 24 channel bits | about 32,000 planned | 20,933 routed, 22,327 from synthesis (planned size corrected, run 012) | sign-off size, synthesis |
 | equivalence and RTL match of the routed netlist | proved | pass; the rtl check rests 48 of 15,856 points on 20,000 random cycles, and the equivalence checker proves the whole routed netlist (`make equiv-routed`, after release) | sign-off equiv, rtl |
 | setup, every mode, slow corner, extracted | no negative slack | +0.406 ns | sign-off slack |
@@ -59,8 +59,9 @@ Open in release 1.0:
 * ring_clk's port registers are 1.161 ns off their mean at the slow corner
   (per-corner check), inside the 1.2 ns bar with macros but over the 0.8 ns
   bar without.
-* Mutant 100 survives. The splitter half is proved, the cluster buffer's
-  half is not.
+* Mutant 100 survived the sign-off draw with no proof in release 1.0. After
+  the release, `tests/unit/mutants` proves it equivalent where the cluster
+  buffer reads it.
 * The sign-off size check plans 64,000 logic cells, where the requirements
   estimate about 32,000 and the chip has 20,933. The limits are locked and
   were not edited.
