@@ -184,7 +184,42 @@ eight cores:
     PASS  routing      6 of 6 items passed, 3197 s
     PASS  lvs          25 of 25 items passed, 3765 s
 
-Not checked: drc with the density deck has not seen this layout, and no
-whole sign-off run has judged it. The bench, coverage and mutant checks read
-only the RTL and the testbench, which this change leaves as they were. core_clk's port registers now sit 0.415 ns off their mean at the slow
-corner, inside the 0.5 ns bar with macros but over the 0.3 ns bar without.
+In the next session, beside the ``--release`` run of release 1.0 (run
+015), we ran the checks that were still missing on this layout, each with its
+own ``--out``: drc with the density deck on four cores, and the netlist,
+constraint and crossing checks in a run of four cores held to 12 GB of
+memory.
+
+::
+
+    PASS  drc          3 of 3 items passed, 11490 s
+            note: the kit's extra rules were not run: decks.extra_rules is
+            false in a design of over 10,000 cells
+            note: not counted: 974 markers inside black boxes, where a bond
+            pad meets its I/O cell (Pad.fR_M2 ... Pad.fR_TM2)
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 7 s
+    PASS  structure    6 of 6 items passed, 24 s
+    PASS  crossings    15 of 15 items passed, 53 s
+    PASS  equiv        6 of 6 items passed, 91 s
+    PASS  exceptions   3 of 3 items passed, 338 s
+    PASS  constrained  33 of 33 items passed, 338 s
+    PASS  sdc          40 of 40 items passed, 339 s
+    PASS  rtl          7 of 7 items passed, 545 s
+    figures: synth_cells=22327 timed_endpoints=55076 exceptions=23
+             excepted_endpoints=2296 max_delays_ns=26.579
+
+The equivalence checker also proved this layout's routed netlist equal to the
+RTL again (the command of ``make equiv-routed``, 31 s). Drc leaves out 974
+markers, as on release 1.0's layout. The excepted endpoints rose from 2,256 to
+2,296, and we have not yet looked at which endpoints were added.
+
+Every sign-off check has now passed on this layout, but in separate
+``--only`` runs, so none of them is a sign-off. The bench, coverage and
+mutant checks were not repeated: they read only the RTL and the testbench,
+which this change leaves as they were, and they passed on them in run 015.
+No whole sign-off run has judged this layout yet. core_clk's port registers
+now sit 0.415 ns off their mean at the slow corner, inside the 0.5 ns bar
+with macros but over the 0.3 ns bar without.

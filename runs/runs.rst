@@ -149,9 +149,10 @@ standard-cell area without macros and pads.
      - 0.541
    * - 014 global route without overflow
      - 4dd56bc
-     - rail vias four cuts wide, routed and merged; own checks; sign-off's
-       slack, electrical, grid, IR, routing, antenna, gatesim and lvs pass;
-       drc and a whole run not yet
+     - rail vias four cuts wide, routed and merged; own checks; every
+       sign-off check that reads the layout or the netlist passes in
+       separate ``--only`` runs (drc with the density deck 11,490 s), no
+       whole run yet
      - +0.757 (flow's extraction)
      - 0
      - +0.037 (flow's extraction)

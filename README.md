@@ -72,10 +72,11 @@ The commits after f0e744d change no RTL. They add the per-corner skew check,
 `make equiv-routed` and `scripts/hold_summary.py` to the own checks, the
 mutant benches and proofs in `tests/unit/mutants`, and one layout change:
 the rail vias are four cuts wide, which removes the global-route overflow
-(run 014). That layout has passed sign-off's slack, electrical, grid, clock,
-power, IR, routing, antenna, gate-simulation and lvs checks (setup
-+0.664 ns, hold +0.053 ns) but not drc or a whole sign-off run, and its core_clk port registers sit 0.415 ns off their mean
-(bar 0.5 with macros). `make signoff` on the current commit builds that new
+(run 014). Every sign-off check that reads that layout or its netlist has
+passed on it in separate `--only` runs, drc with the density deck included
+(setup +0.664 ns, hold +0.053 ns), but no whole sign-off run has judged it,
+and its core_clk port registers sit 0.415 ns off their mean (bar 0.5 with
+macros). `make signoff` on the current commit builds that new
 layout, not release 1.0's; check out f0e744d to rebuild the release.
 
 ## Building and testing
