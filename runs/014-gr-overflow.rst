@@ -184,11 +184,10 @@ eight cores:
     PASS  routing      6 of 6 items passed, 3197 s
     PASS  lvs          25 of 25 items passed, 3765 s
 
-In the next session, beside the ``--release`` run of release 1.0 (run
-015), we ran the checks that were still missing on this layout, each with its
-own ``--out``: drc with the density deck on four cores, and the netlist,
-constraint and crossing checks in a run of four cores held to 12 GB of
-memory.
+Later, beside the ``--release`` run of release 1.0 (run 015), we ran the
+checks that were still missing on this layout, each with its own ``--out``:
+drc with the density deck on four cores, and the netlist, constraint and
+crossing checks in a run of four cores held to 12 GB of memory.
 
 ::
 

@@ -159,10 +159,21 @@ standard-cell area without macros and pads.
      - 0
      - 0 router markers
      - 0.542
+   * - 015 release bars on release 1.0
+     - f0e744d
+     - ``signoff run --release`` on run 013's build: SIGNOFF PASS with 30
+       checks, every figure equal to the record
+     - +0.406
+     - 0
+     - +0.069
+     - 5 tracks on 5 gcell edges at global route (as run 013)
+     - drc pass (974 bond-pad Pad.fR markers not counted)
+     - 0.541
 
 ``signoff.csv`` is generated: ``signoff run signoff/altaya_wfd.toml --record``
 wrote it in run 006 (so_all, every check but drc), again with the same
 figures in run 007, and in run 008 (so_rec, every check but mutants, drc and
 lvs) for the rebuilt layout, and in run 012 (so_rec24) for the 24-bit
 layout. The record check of later whole runs holds their main figures to
-it. Run 013 wrote the same 14 figures again.
+it. Run 013 wrote the same 14 figures again, and run 015, with the release
+bars, found each of them equal to the record.

@@ -15,9 +15,10 @@ go through a serial register ring. The core runs at 87.5 MHz.
 **Release 1.0 is commit f0e744d.** `make signoff` from a clean checkout of
 that commit gave SIGNOFF PASS with 29 checks, the density deck, lvs, the
 mutants and the lock check included, and every one of the project's own
-checks passed in the same run (run 013 in `runs/`, 3 h 19 min). The release
-was not run with the sign-off command's `--release` bars. `signoff/pending`
-lists no item.
+checks passed in the same run (run 013 in `runs/`, 3 h 19 min). The sign-off
+command's release bars, applied to the same build in a run of their own, gave
+SIGNOFF PASS with 30 checks, every figure equal to the record (run 015).
+`signoff/pending` lists no item.
 
 ## Status
 
@@ -52,8 +53,6 @@ figure comes from run 013 at commit f0e744d unless the row names another run.
 
 Open in release 1.0:
 
-* The `--release` bars were not tried on f0e744d. A release run needs every
-  check again (about three hours), and could not run beside run 013.
 * Global routing left 5 tracks of overflow on 5 gcell edges, and detailed
   routing then finished clean.
 * ring_clk's port registers are 1.161 ns off their mean at the slow corner
