@@ -145,7 +145,8 @@ ci: rtl-lint bench units mutants synth equiv check-reset early-synth check-place
 
 # Every level from a clean checkout to GDS, the whole sign-off and our own checks
 # A whole run writes its figures to runs/signoff.csv. The own checks run even when the sign-off run fails,
-# and the target fails when either does. make signoff SIGNOFF_FLAGS='--record --release' applies the release bars.
+# and the target fails when either does. make signoff SIGNOFF_FLAGS=--release applies the release bars instead,
+# since the sign-off command takes --release and --record only in separate runs.
 SIGNOFF_FLAGS ?= --record
 signoff: synth equiv $(FINAL_DEF) $(FINAL_GDS)
 	rc=0; signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || rc=$$?; \
