@@ -1,5 +1,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
+# Logic cells: a ceiling at twice the 32,000 of the first estimate. The
+# planned size is the count that synthesis gives, in the specification.
 cells = 64000
 
 # Corners
@@ -98,3 +100,9 @@ load_ff = 5000
 [[goal]]
 figure = "bench_channel_mbps"
 min = 1050
+
+# Outline derived for 52% utilization of the area free of macros, halos
+# and the notch at 24 channel bits (die 4100.16 x 2872.80 um)
+[[goal]]
+figure = "die_area_um2"
+max = 11779000
