@@ -39,27 +39,9 @@ foreach inst [$block getInsts] {
 # from the pad through any buffers.
 set chain_ends {}
 foreach port $scan_out_ports {
-    set net [[[find_pad $port] findITerm c2p] getNet]
-    while 1 {
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq "NULL"} {
-            error "no driver behind $port"
-        }
-        set inst [$driver getInst]
-        set master_name [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master_name] || [string match sg13g2_dlygate* $master_name]} {
-            set net [[$inst findITerm A] getNet]
-            continue
-        }
-        break
-    }
-    if {$master_name ni $scan_masters} {
-        error "$port is driven by [$inst getName] ($master_name), not by a scan flop"
+    set inst [pad_register $port]
+    if {[[$inst getMaster] getName] ni $scan_masters} {
+        error "$port is driven by [$inst getName] ([[$inst getMaster] getName]), not by a scan flop"
     }
     lappend chain_ends $inst
 }
@@ -83,16 +65,64 @@ foreach port $scan_in_ports {
     lappend chain_heads $head
 }
 
-# Balanced segments of the serpentine order
-set placed {}
+# Functional clock of a flop
+# Its clock pin is traced back through buffers, clock gates and the test
+# clock muxes (their A0 input, taken with test_mode low) to a clock port.
+proc functional_clock {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while 1 {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            error "no clock driver behind [$inst getName]"
+        }
+        set cell [$driver getInst]
+        set master_name [[$cell getMaster] getName]
+        switch -glob $master_name {
+            sg13g2_buf_* - sg13g2_slgcp_* - sg13g2_lgcp_* {
+                set input [expr {[string match *gcp* $master_name] ? "CLK" : "A"}]
+                set net [[$cell findITerm $input] getNet]
+            }
+            sg13g2_mux2_* {
+                set net [[$cell findITerm A0] getNet]
+            }
+            default {
+                set pad [$cell findITerm pad]
+                if {$pad eq "NULL" || [llength [[$pad getNet] getBTerms]] != 1} {
+                    error "clock of [$inst getName] comes from [$cell getName] ($master_name)"
+                }
+                return [[lindex [[$pad getNet] getBTerms] 0] getName]
+            }
+        }
+    }
+}
+
+# Balanced segments of one order
+# Flops are taken clock by clock (rc_clk, ring_clk, core_clk), each clock
+# in serpentine order. In the functional modes every link between two
+# clocks is a timing path through the crossing exceptions, so the clocks
+# are kept apart and only the chain ends and the two clock boundaries cross.
+set by_clock [dict create rc_clk {} ring_clk {} core_clk {}]
 foreach inst $flops {
     if {$inst in $chain_ends || $inst in $chain_heads} {
         continue
     }
+    set clock [functional_clock $inst]
+    if {![dict exists $by_clock $clock]} {
+        error "[$inst getName] is clocked by $clock"
+    }
     lassign [$inst getLocation] x y
-    lappend placed $inst $x $y
+    dict lappend by_clock $clock $inst $x $y
 }
-set ordered [serpentine $placed]
+set ordered {}
+dict for {clock placed} $by_clock {
+    puts "scan flops of $clock: [expr {[llength $placed] / 3}]"
+    set ordered [concat $ordered [serpentine $placed]]
+}
 set total [expr {[llength $ordered] + 2 * $scan_chains}]
 set start 0
 set chains {}
@@ -107,6 +137,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 foreach chain $chains port $scan_in_ports {
     set net [[[find_pad $port] findITerm p2c] getNet]
     set wire 0
+    set crossings 0
+    set previous_clock rc_clk
     set previous [find_pad $port]
     foreach inst $chain {
         [$inst findITerm SCD] connect $net
@@ -120,9 +152,14 @@ foreach chain $chains port $scan_in_ports {
         lassign [$previous getLocation] previous_x previous_y
         incr wire [expr {abs($x - $previous_x) + abs($y - $previous_y)}]
         set previous $inst
+        set clock [functional_clock $inst]
+        if {$clock ne $previous_clock} {
+            incr crossings
+        }
+        set previous_clock $clock
     }
-    puts [format "chain %s: %d flops, %.0f um, ends at %s" $port [llength $chain] \
-        [expr {double($wire) / $dbu}] [[lindex $chain end] getName]]
+    puts [format "chain %s: %d flops, %.0f um, %d links between clocks, ends at %s" $port [llength $chain] \
+        [expr {double($wire) / $dbu}] $crossings [[lindex $chain end] getName]]
 }
 
 # Scan enable tree

@@ -37,6 +37,29 @@ proc find_pad {port} {
     error "no pad cell on port $port"
 }
 
+# The register behind an output pad, found back through any buffers
+proc pad_register {port} {
+    set net [[[find_pad $port] findITerm c2p] getNet]
+    while 1 {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            error "no driver behind $port"
+        }
+        set inst [$driver getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master_name] || [string match sg13g2_dlygate* $master_name]} {
+            set net [[$inst findITerm A] getNet]
+            continue
+        }
+        return $inst
+    }
+}
+
 # Timing in the given modes at both corners, one scene each (func_slow,
 # func_fast, shift_slow and so on). Every mode reads its own SDC beside the
 # flow's. Once the tree is built the clocks are propagated, because reading
