@@ -44,7 +44,7 @@ set outputs [get_ports {out_data[*] out_valid out_first out_last out_erasure out
 set stream [open $::env(SKEW_OUT) w]
 puts $stream "corner,clock,side,register,latency_ns"
 foreach port $inputs {
-    foreach path [find_timing_paths -from $port -path_delay max -group_path_count 100 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
         # Scan data pins are off in the functional modes
         if {[get_property [$path pin] lib_pin_name] ne "D"} {
             continue
@@ -55,7 +55,7 @@ foreach port $inputs {
     }
 }
 foreach port $outputs {
-    foreach path [find_timing_paths -to $port -path_delay max -group_path_count 100 -endpoint_path_count 100] {
+    foreach path [find_timing_paths -to $port -path_delay max -group_path_count 100000 -endpoint_path_count 100000] {
         set start [lindex [$path points] 0]
         set register [get_name [get_cells -of_objects [$start pin]]]
         set clock [get_name [$path startpoint_clock]]
