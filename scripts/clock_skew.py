@@ -16,12 +16,14 @@ def main():
     parser.add_argument("--stage", default="")
     args = parser.parse_args()
 
-    # One arrival per register, whichever side found it
+    # One arrival per register, the latest of the paths that found it
     groups = defaultdict(dict)
     for name in args.arrivals:
         with open(name) as stream:
             for row in csv.DictReader(stream):
-                groups[(row["corner"], row["clock"])][row["register"]] = float(row["latency_ns"])
+                arrivals = groups[(row["corner"], row["clock"])]
+                latency = float(row["latency_ns"])
+                arrivals[row["register"]] = max(latency, arrivals.get(row["register"], latency))
 
     failures = []
     for corner in args.corners:
