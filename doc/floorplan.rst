@@ -351,13 +351,30 @@ Scan
 After the floorplan every flop is replaced by its scan twin
 (``sg13g2_dfrbp_1`` by ``sg13g2_sdfrbp_1``, ``sg13g2_dfrbpq_1`` by
 ``sg13g2_sdfrbpq_1`` and likewise for the 2x sizes) under its own name, with
-the test enable on ``scan_en``. After global placement the flops are ordered
-in 60 um bands from south to north, alternately east and west, and cut into
-eight chains whose lengths differ by one at most. Chain ``k`` starts at the
-read-channel input register that ``rc_data[k]`` already feeds and ends at the
-output register of ``out_data[k]``. The scan-in path thus stays within
-rc_clk in the functional modes, and no chain ends on a synchronizer's first
-stage. ``scan_en`` reaches every
+the test enable on ``scan_en``. After global placement the flops are
+grouped by their functional clock (rc_clk, then ring_clk, then core_clk),
+each group is ordered in 60 um bands from south to north, alternately east
+and west, and the whole order is cut into eight chains whose lengths differ
+by one at most. Chain ``k`` starts at the read-channel input register that
+``rc_data[k]`` already feeds and ends at the output register of
+``out_data[k]``. The scan-in path thus stays within rc_clk in the functional
+modes, and no chain ends on a synchronizer's first stage.
+
+The grouping by clock matters in the functional modes. A scan data pin is
+timed whatever ``scan_en`` holds, because the flop's Liberty gives its setup
+and hold arcs no condition, so a chain link from a flop of one clock to a
+flop of another is a path between the two clocks, and the crossing
+exceptions cover it. An order by placement alone made about 290 such links,
+and their number moved with every change of placement. The four-cut rail
+vias of run 014 added ten, and each is counted under the bound and under
+the hold exception of its crossing in func and in bist, which gave 40 more
+excepted endpoints. Grouped by clock, the chains have ten links between
+clocks, and the count depends only on how many flops each clock has. They
+lie where a chain head meets a group of another clock, at the two
+boundaries between groups, and where chain 0 leaves its ring_clk flops for
+its output register. The stitch stage prints the count for every chain.
+
+``scan_en`` reaches every
 enable through a buffer tree of fanout 8 grouped by placement.
 
 Clock trees
@@ -378,26 +395,16 @@ rows, so where the trunk crosses row M one wire runs about 1 mm between
 buffers. Skew is bounded to 0.25 ns, because sign-off holds the registers on port paths to 300 ps of the
 mean arrival. ``out_clk`` is core_clk forwarded through its pad and is no sink
 of the tree. The output bus is timed against the out_clk pad, whose own delay
-into 5 pF makes out_clk arrive about 3 ns after the output registers' clock,
-so the output bus has ample setup and hold.
+into 5 pF makes out_clk arrive about 2 ns after the output registers' clock,
+so the output bus has ample setup and hold (2.96 ns setup slack at the slow
+corner, 0.299 ns hold slack at the fast one).
 
-.. list-table:: Tree of core_clk after the tree stage
-   :header-rows: 1
-
-   * - figure
-     - value
-   * - sinks
-     - 3,682
-   * - buffers and inverters
-     - 747
-   * - levels
-     - 26
-   * - insertion delay, estimated
-     - 2.42 to 2.72 ns
-   * - skew, estimated, clock gates and SRAMs included
-     - 0.30 ns
-   * - largest slew at a register
-     - 98 ps
+The 13 registers behind the ``out_`` pads are moved after global placement
+to the east end of channel A, beside the ``out_data`` pads, in rows of five
+from the core's east edge, and detailed placement legalizes them with the
+rest. Left where the placer put them, they lay up to 1.8 mm apart, on
+branches of the tree whose arrivals differed by 0.3 ns. Gathered, they share
+three leaves under one buffer.
 
 With 80 um channels the rows lie up to 980 um apart across a macro row, so
 the trunk needs more levels than it did with 180 um channels (13 levels,
@@ -410,7 +417,7 @@ each clock is 3% of its period or 500 ps, whichever is larger. That gives
 40 ns. ``make check-skew`` measures the arrivals on the routed layout with
 ``scripts/clock_skew.py``:
 
-.. list-table:: Port registers, mean and worst arrival (ns), routed layout of 490fefd
+.. list-table:: Port registers, mean and worst arrival (ns), routed layout of 59fa891
    :header-rows: 1
 
    * - clock
@@ -422,48 +429,55 @@ each clock is 3% of its period or 500 ps, whichever is larger. That gives
      - bar
    * - core_clk
      - 13
-     - ``out_data[4]``
-     - 4.959, 5.231 (+0.272)
-     - 3.006, 3.141 (+0.134)
-     - 1.872, 1.943 (+0.071)
+     - ``out_valid``
+     - 6.217, 6.311 (+0.094)
+     - 3.661, 3.713 (+0.053)
+     - 2.190, 2.220 (+0.030)
      - 0.5
    * - rc_clk
      - 20
-     - ``input_bits[7]``
-     - 3.567, 3.556 (-0.011)
-     - 2.130, 2.124 (-0.006)
-     - 1.298, 1.294 (-0.004)
+     - ``input_bits[9]``, ``input_bits[11]`` (fast)
+     - 3.590, 3.600 (+0.010)
+     - 2.179, 2.186 (+0.007)
+     - 1.357, 1.362 (+0.005)
      - 0.5
    * - ring_clk
-     - 104
-     - ``ring_irq``
-     - 3.549, 4.711 (+1.161)
-     - 2.106, 2.779 (+0.673)
-     - 1.269, 1.678 (+0.409)
+     - 170
+     - ``output_shift[31]``
+     - 3.594, 4.762 (+1.167)
+     - 2.140, 2.829 (+0.688)
+     - 1.297, 1.716 (+0.420)
      - 1.2
 
 The check runs one corner in a session of its own, because with several
 corners loaded a generated clock's latency mixes them. Each corner reads the
 routed layout's parasitics scaled as sign-off pairs them (maximum at the
 slow corner, minimum at the fast one). The figures come from ``make
-check-skew`` at commit f2a9f00 on the routed layout of run 012. Before that
-commit the check loaded both corners in one session and read the nominal
-parasitics at both, which gave the same fast figures and 1.087 ns for
-ring_clk at the slow corner.
+check-skew`` on the routed layout of commit 59fa891, the first with the
+output registers gathered, with the check as it stands after it. The check
+takes every path from and to the ports, and a register found by several
+paths counts with its latest arrival. Before, it took the first hundred
+paths of each port, which left out 65 of the 170 ring_clk registers behind
+``ring_frame``, and the last arrival found. On this layout the old check
+gave 0.086 ns for core_clk and 1.129 ns for ring_clk at the slow corner.
 
-The tree meets the bar for three reasons. The core_clk port registers are
-the 13 output-bus registers in channel A. They hang on leaves of the one
-balanced tree, and the 0.25 ns skew bound of the tree builder keeps them
-within 0.3 ns of each other, so ``out_data[4]``, the latest, stays under
-0.5 ns at the slow corner. The 20 rc_clk input registers sit together at
-the core's south edge below S1, next to the read-channel pads, and arrive
-within 20 ps of each other. The ring_clk input registers lie within 0.17 ns
-of each other. The two registers that drive ``ring_irq`` and ``ring_dout``
-(``ring_irq`` and ``output_shift[31]``) are timed from the start of their
-output paths and arrive about 1.2 ns after the mean at the slow corner,
-which sets ring_clk's figure. They pass because the bar follows the 40 ns
-period, with 39 ps to spare at the slow corner. Over the 0.8 ns bar without
-macros they stay a listed weakness.
+Before the output registers were gathered, core_clk was 0.272 ns off the
+mean at the slow corner on release 1.0's layout and 0.415 ns on the layout
+with four-cut rail vias (run 014), or 0.454 ns read with the latest
+arrivals. There ``out_data[4]`` to ``out_data[7]`` hung on a branch where a
+``sg13g2_buf_1`` drove seven leaf buffers.
+
+The tree meets the bar for three reasons. The core_clk port registers share
+three leaves and arrive within 0.15 ns of each other at the slow corner.
+The 20 rc_clk input registers sit together at the core's south edge below
+S1, next to the read-channel pads, and arrive within 20 ps of each other.
+The ring_clk input registers lie within 0.1 ns of each other. The register
+that drives ``ring_dout`` (``output_shift[31]``) is timed from the start of
+its output path and arrives 1.17 ns after the mean at the slow corner,
+which sets ring_clk's figure, and the one behind ``ring_irq`` 0.84 ns. They
+pass because the bar follows the 40 ns period, with 33 ps to spare at the
+slow corner. Over the 0.8 ns bar without macros ``output_shift[31]`` stays
+a listed weakness.
 
 After the tree the stage sets ``clock_tree_built``, reads the functional SDC
 again for the port budgets, propagates the clocks and repairs setup to a
