@@ -37,8 +37,10 @@ if {$::env(SKEW_ROUTED)} {
 # Port registers
 # The registers that capture the rc_ and ring_ inputs come from the paths
 # out of those ports, with their clock's insertion delay. Those that drive
-# out_ and ring_ outputs come from the paths into them, where the first
-# point's arrival is the launch clock's insertion delay.
+# out_ and ring_ outputs come from the paths into them. Their insertion
+# delay is read at the clock pin, because the path's first point is the
+# register's output, whose arrival adds the clock-to-output delay into the
+# pad wire.
 set inputs [get_ports {rc_data[*] rc_wobble[*] ring_frame ring_din}]
 set outputs [get_ports {out_data[*] out_valid out_first out_last out_erasure out_kind ring_dout ring_irq}]
 set stream [open $::env(SKEW_OUT) w]
@@ -56,10 +58,14 @@ foreach port $inputs {
 }
 foreach port $outputs {
     foreach path [find_timing_paths -to $port -path_delay max -group_path_count 100000 -endpoint_path_count 100000] {
-        set start [lindex [$path points] 0]
-        set register [get_name [get_cells -of_objects [$start pin]]]
+        set cell [get_cells -of_objects [[lindex [$path points] 0] pin]]
+        set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]
+        if {[llength $clock_pin] != 1} {
+            error "no clock pin on [get_name $cell]"
+        }
+        set register [get_name $cell]
         set clock [get_name [$path startpoint_clock]]
-        puts $stream [format "%s,%s,out,%s,%.4f" $corner $clock $register [expr {[$start arrival] * 1e9}]]
+        puts $stream [format "%s,%s,out,%s,%.4f" $corner $clock $register [get_property $clock_pin arrival_max_rise]]
     }
 }
 close $stream
