@@ -9,9 +9,9 @@ global_placement -density $place_density
 # Output bus registers
 # The placer spreads the 13 registers behind the out_ pads over 1.8 mm,
 # where the tree builder hangs them on branches whose arrivals differ by
-# 0.3 ns. Gathered at the east end of channel A, beside the out_data pads,
-# they share neighbouring leaves and the bus leaves the chip on one clock
-# arrival. Detailed placement legalizes them with the rest.
+# 0.2 ns. Gathered in channel A, they share neighbouring leaves and the bus
+# leaves the chip on one clock arrival. Detailed placement legalizes them
+# with the rest.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]

@@ -156,14 +156,17 @@ set scan_band_height 60
 set place_density 0.70
 set utilization_limit 52
 
-# Output bus registers, gathered at the east end of channel A (the core's
-# east edge and the bottom of the channel, um) in rows of five
+# Output bus registers, gathered in channel A in rows of five, westward
+# from x and upward from the bottom of the channel (um). The channel's other
+# flops reach x 3300. Further east, by the out_data pads, the 13 registers
+# made a cluster of their own, whose branch made the whole tree about
+# 1.2 ns later.
 set output_register_ports {
     out_kind out_erasure out_last out_first out_valid
     out_data[0] out_data[1] out_data[2] out_data[3]
     out_data[4] out_data[5] out_data[6] out_data[7]
 }
-set output_register_block {x 3735 y 1752 columns 5 pitch 30}
+set output_register_block {x 3300 y 1752 columns 5 pitch 30}
 
 # Clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters
