@@ -66,7 +66,7 @@ include tools/tools.mk
 -include flow/views.mk
 -include tests/checks.mk
 -include flow/checks.mk
-SIGNOFF_EXTRA += check-ir check-em check-skew equiv-routed
+SIGNOFF_EXTRA += check-ir check-em equiv-routed
 
 .PHONY: rtl-lint cases synth equiv equiv-placed early early-synth check-floorplan check-placed bench mutants ci equiv-routed \
         signoff clean

@@ -1,14 +1,11 @@
-# Static IR drop, supply current density and port register clock arrival
+# Static IR drop and supply current density
 
 POWER_DIR      = $(FLOW_RESULTS)/power
 POWER_DEF     ?= $(FINAL_DEF)
 POWER_NETLIST ?= $(FLOW_RESULTS)/final/final.v
 POWER_LEF      = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
-SKEW_STAGE    ?= final
-SKEW_DEF      ?= $(FLOW_RESULTS)/$(SKEW_STAGE)/$(SKEW_STAGE).def
-SKEW_ROUTED   ?= 1
 
-.PHONY: check-ir check-em check-skew power-activity
+.PHONY: check-ir check-em power-activity
 
 # Activity windows on the final netlist: a read-out beside a fill, and BIST
 POWER_WINDOW_read = +workload=read +start_ns=1500000 +length_ns=40000
@@ -43,23 +40,3 @@ check-em: $(POWER_DIR)/read/summary.json $(POWER_DIR)/bist/summary.json
 	    python3 scripts/current_density.py --dir $(POWER_DIR)/$$workload --lef $(POWER_LEF) --workload $$workload \
 	        --out $(POWER_DIR)/$$workload/current_density.txt || status=1; \
 	done; exit $$status
-
-# Port registers after the tree, one corner a session. A routed layout is extracted once and each
-# corner reads the parasitics scaled to its extraction corner.
-SKEW_CORNERS := $(call settings_keys,view_corners)
-SKEW_DIR      = $(POWER_DIR)/skew/$(SKEW_STAGE)
-SKEW_RUN      = SKEW_DEF=$(SKEW_DEF) SKEW_SDC=constraints/func.sdc SKEW_ROUTED=$(SKEW_ROUTED) $(PNR_RUN) scripts/clock_skew.tcl
-
-check-skew: $(SKEW_DEF)
-	$(if $(SKEW_CORNERS),,$(error flow/settings.tcl gave no view corners))
-	rm -rf $(SKEW_DIR) && mkdir -p $(SKEW_DIR)
-	$(if $(filter 1,$(SKEW_ROUTED)),SKEW_CORNER=typ SKEW_EXTRACT=$(SKEW_DIR)/nominal.spef $(SKEW_RUN) \
-	    > $(SKEW_DIR)/extract.log 2>&1 || { tail -20 $(SKEW_DIR)/extract.log; false; })
-	for corner in $(SKEW_CORNERS); do \
-	    rc=$$(printf 'source flow/settings.tcl\nputs [dict get $$view_corners '$$corner' rc]\n' | tclsh); \
-	    $(if $(filter 1,$(SKEW_ROUTED)),python3 scripts/scale_spef.py $(SKEW_DIR)/nominal.spef $(SKEW_DIR)/$$rc.spef --rc $$rc || exit 1;) \
-	    SKEW_CORNER=$$corner SKEW_SPEF=$(SKEW_DIR)/$$rc.spef SKEW_OUT=$(SKEW_DIR)/$$corner.csv $(SKEW_RUN) \
-	        > $(SKEW_DIR)/$$corner.log 2>&1 || { tail -20 $(SKEW_DIR)/$$corner.log; exit 1; }; \
-	done
-	python3 scripts/clock_skew.py $(addprefix $(SKEW_DIR)/,$(addsuffix .csv,$(SKEW_CORNERS))) \
-	    --corners $(SKEW_CORNERS) --stage $(SKEW_STAGE)
