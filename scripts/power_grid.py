@@ -13,6 +13,8 @@ SUPPLY_V = 1.2
 IR_LIMIT_PCT = 2.0
 PEAK_FACTOR = 1.25
 ENABLES = ("MEN", "WEN", "REN")
+BIST_MACROS = 13
+EDGE_SPREAD_PS = 2000
 
 
 def clock_energies(liberty):
@@ -81,6 +83,8 @@ def macro_power(args):
     libraries = {}
 
     rows = []
+    active_edges = {}
+    all_edges = set()
     for instance, macro in sorted(pins.items()):
         master = masters[instance]
         if master not in libraries:
@@ -89,6 +93,8 @@ def macro_power(args):
 
         # Joint count of enables at every rising clock edge
         edges = [time for time, value in changes[macro["A_CLK"]] if value == "1" and time > begin]
+        all_edges.update(edges)
+        active_edges[instance] = set()
         exact_pj = 0.0
         high = {name: 0 for name in ENABLES}
         accesses = 0
@@ -104,6 +110,8 @@ def macro_power(args):
                     exact_pj += energy
                     break
             accesses += levels["MEN"]
+            if levels["MEN"] and (levels["WEN"] or levels["REN"]):
+                active_edges[instance].add(edge)
 
         # The same edges with each enable drawn on its own, as the timer does
         duty = {name: high[name] / max(len(edges), 1) for name in ENABLES}
@@ -130,7 +138,32 @@ def macro_power(args):
     for row in rows:
         print(f"{row['instance']}: {row['accesses']} accesses in {row['edges']} cycles, "
               f"{row['exact_mw']} mW (independent enables {row['independent_mw']} mW)")
+
+    activity = macro_activity(active_edges, all_edges)
+    Path(args.out).with_name("macro_activity.json").write_text(json.dumps(activity, indent=2))
+    histogram = ", ".join(f"{count}: {cycles}" for count, cycles in activity["histogram"].items())
+    print(f"active macros per cycle: min {activity['min']}, max {activity['max']} of {activity['macros']} "
+          f"in {activity['cycles']} cycles (macros: cycles {histogram})")
     return 0
+
+
+def macro_activity(active_edges, all_edges):
+    """Number of macros reading or writing in each clock cycle of the window."""
+    # Edges of one cycle can differ by the clock tree's skew, so edges that
+    # follow each other closely are taken as the same cycle.
+    cycles = []
+    for edge in sorted(all_edges):
+        if not cycles or edge - cycles[-1][0] > EDGE_SPREAD_PS:
+            cycles.append((edge, []))
+        cycles[-1][1].append(edge)
+    counts = []
+    for _, edges in cycles:
+        counts.append(sum(1 for active in active_edges.values() if any(edge in active for edge in edges)))
+    histogram = {}
+    for count in sorted(set(counts)):
+        histogram[str(count)] = counts.count(count)
+    return {"macros": len(active_edges), "cycles": len(counts), "min": min(counts, default=0),
+            "max": max(counts, default=0), "histogram": histogram}
 
 
 def read_voltages(path):
@@ -169,7 +202,29 @@ def ir_check(args):
         if scaled_mv > limit_mv:
             failures.append(f"{net}: {scaled_mv:.2f} mV at {PEAK_FACTOR} x peak, over {limit_mv:.1f} mV")
 
-    Path(args.out).write_text(json.dumps({"workload": args.workload, "rails": results, "failures": failures}, indent=2))
+    # Macro activity of the window
+    # BIST sizes the grid only if every macro reads or writes in every cycle
+    # of its window, so the bist workload fails on a single quieter cycle.
+    activity = None
+    try:
+        activity = json.loads((Path(args.dir) / "macro_activity.json").read_text())
+        histogram = ", ".join(f"{count}: {cycles}" for count, cycles in activity["histogram"].items())
+        print(f"active macros per cycle: min {activity['min']}, max {activity['max']} of {activity['macros']} "
+              f"in {activity['cycles']} cycles (macros: cycles {histogram})")
+    except (OSError, KeyError, ValueError) as error:
+        failures.append(f"no macro activity of the window ({error})")
+    if activity and activity.get("cycles", 0) <= 0:
+        failures.append("no clock cycle counted at the macros")
+    if activity and args.workload == "bist":
+        if activity["macros"] != BIST_MACROS:
+            failures.append(f"{activity['macros']} macros in the netlist, {BIST_MACROS} expected")
+        elif activity["min"] < BIST_MACROS:
+            quiet = sum(cycles for count, cycles in activity["histogram"].items() if int(count) < BIST_MACROS)
+            failures.append(f"{quiet} of {activity['cycles']} cycles with fewer than {BIST_MACROS} macros "
+                            f"accessing (min {activity['min']})")
+
+    Path(args.out).write_text(json.dumps({"workload": args.workload, "rails": results, "macro_activity": activity,
+                                          "failures": failures}, indent=2))
     for failure in failures:
         print(f"IR FAIL {args.workload}: {failure}")
     if failures:
