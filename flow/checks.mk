@@ -10,13 +10,15 @@ SKEW_ROUTED   ?= 1
 
 .PHONY: check-ir check-em check-skew power-activity
 
-# Activity windows on the final netlist: a read-out beside a fill, and BIST
+# Activity windows on the final netlist: a read-out beside a fill, and BIST.
+# The BIST window counts from the status read that sees BIST busy and lies
+# in March element 4 at addresses 246 down to 6, where all 13 macros access.
 POWER_WINDOW_read = +workload=read +start_ns=1500000 +length_ns=40000
-POWER_WINDOW_bist = +workload=bist +start_ns=100000 +length_ns=40000
+POWER_WINDOW_bist = +workload=bist +start_ns=201200 +length_ns=5500
 POWER_SDC_read    = constraints/func.sdc
 POWER_SDC_bist    = constraints/bist.sdc
 
-$(POWER_DIR)/sim/%.vcd: $(POWER_NETLIST) tests/power/power_tb.sv
+$(POWER_DIR)/sim/%.vcd: $(POWER_NETLIST) tests/power/power_tb.sv flow/checks.mk
 	mkdir -p $(@D)
 	$(SIM_RUN) $(SIM_GATE_FLAGS) $(SIM_THREADS) $(SIM_TOP) power_tb +incdir+tb \
 	    $(CHECK_MODELS) $(POWER_NETLIST) tests/power/power_tb.sv \

@@ -39,9 +39,12 @@ def read_vcd(path, wanted):
     scope = []
     time = 0
     first = None
+    stopped = None
     with open(path) as stream:
         for line in stream:
-            if line.startswith("$scope"):
+            if line.startswith("$dumpoff"):
+                stopped = time
+            elif line.startswith("$scope"):
                 scope.append(line.split()[2])
             elif line.startswith("$upscope"):
                 scope.pop()
@@ -61,6 +64,10 @@ def read_vcd(path, wanted):
                 if code in codes:
                     for name in codes[code]:
                         changes[name].append((time, line[0]))
+    # The timer reads activity over the whole file, so a dump that runs on
+    # after $dumpoff would dilute it.
+    if stopped is not None and time > stopped:
+        raise ValueError(f"{path} runs on from {stopped} to {time} ps after $dumpoff")
     return changes, first, time
 
 
@@ -78,7 +85,11 @@ def macro_power(args):
             pins.setdefault(row["instance"], {})[row["pin"]] = row["net"]
             masters[row["instance"]] = row["master"]
     wanted = {net for macro in pins.values() for net in macro.values()}
-    changes, begin, end = read_vcd(args.vcd, wanted)
+    try:
+        changes, begin, end = read_vcd(args.vcd, wanted)
+    except ValueError as error:
+        print(f"macros: {error}")
+        return 1
     window_s = (end - begin) * 1e-12
     libraries = {}
 
