@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Supply current density of each grid wire and via against the technology LEF's DC limit."""
+"""Supply current density of every solved segment against the technology LEF's DC limit."""
 
 import argparse
 import csv
@@ -11,6 +11,18 @@ from pathlib import Path
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 CUTS = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
 BIN_UM = 50.0
+SLACK_UM = 1e-3
+KINDS = {
+    "wire": "grid wires",
+    "via": "grid vias",
+    "viametal": "via landings",
+    "cell": "cell supply pins",
+    "sram": "SRAM supply pins",
+    "pad": "pad ring pins",
+    "joint": "two touching shapes",
+}
+JOINT_LABELS = {"pad": "pad ring pins", "sram": "SRAM pins", "cell": "cell pins", "wire": "grid wires",
+                "viametal": "via landings"}
 
 
 def dc_limits(lef):
@@ -27,70 +39,132 @@ def dc_limits(lef):
     return limits
 
 
-class Shapes:
-    """Grid rectangles of one net, binned by layer and place."""
+def pin_kind(master):
+    if master.startswith("RM_IHPSG13"):
+        return "sram"
+    if master.startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad")):
+        return "pad"
+    return "cell"
 
-    def __init__(self, path, net):
+
+def inside(rect, point):
+    return (rect[0] - SLACK_UM <= point[0] <= rect[2] + SLACK_UM
+            and rect[1] - SLACK_UM <= point[1] <= rect[3] + SLACK_UM)
+
+
+def touching(first, second):
+    return (first[0] <= second[2] + SLACK_UM and second[0] <= first[2] + SLACK_UM
+            and first[1] <= second[3] + SLACK_UM and second[1] <= first[3] + SLACK_UM)
+
+
+def width_across(rect, horizontal):
+    return rect[3] - rect[1] if horizontal else rect[2] - rect[0]
+
+
+class Shapes:
+    """Grid wires, vias, via landings and instance supply pins of one net, binned by layer and place."""
+
+    def __init__(self, grid_file, pin_file, net):
         self.bins = defaultdict(list)
-        with open(path) as stream:
+        with open(grid_file) as stream:
             for row in csv.DictReader(stream):
-                if row["net"] != net:
-                    continue
-                rect = (float(row["x1"]), float(row["y1"]), float(row["x2"]), float(row["y2"]), int(row["cuts"]))
-                for bx in range(int(rect[0] // BIN_UM), int(rect[2] // BIN_UM) + 1):
-                    for by in range(int(rect[1] // BIN_UM), int(rect[3] // BIN_UM) + 1):
-                        self.bins[(row["layer"], bx, by)].append(rect)
+                if row["net"] == net:
+                    self.add(row["layer"], row, row["kind"], int(row["cuts"]))
+        with open(pin_file) as stream:
+            for row in csv.DictReader(stream):
+                if row["net"] == net:
+                    self.add(row["layer"], row, pin_kind(row["master"]), 0)
+
+    def add(self, layer, row, kind, cuts):
+        rect = (float(row["x1"]), float(row["y1"]), float(row["x2"]), float(row["y2"]), cuts, kind)
+        for bx in range(int(rect[0] // BIN_UM), int(rect[2] // BIN_UM) + 1):
+            for by in range(int(rect[1] // BIN_UM), int(rect[3] // BIN_UM) + 1):
+                self.bins[(layer, bx, by)].append(rect)
 
     def containing(self, layer, points):
-        """Rectangles on the layer that hold every point."""
+        """Shapes on the layer that hold every point."""
         x, y = points[0]
-        found = []
-        for rect in self.bins.get((layer, int(x // BIN_UM), int(y // BIN_UM)), []):
-            if all(rect[0] - 1e-3 <= px <= rect[2] + 1e-3 and rect[1] - 1e-3 <= py <= rect[3] + 1e-3 for px, py in points):
-                found.append(rect)
-        return found
+        return [rect for rect in self.bins.get((layer, int(x // BIN_UM), int(y // BIN_UM)), [])
+                if all(inside(rect, point) for point in points)]
+
+
+def wire_width(shapes, layer, start, end):
+    """Width that carries a segment and the kind of shape it lies on, or None."""
+    horizontal = abs(end[0] - start[0]) >= abs(end[1] - start[1])
+
+    # One shape holds the whole segment
+    rects = shapes.containing(layer, [start, end])
+    for kind in ("wire", "viametal", "sram", "pad", "cell"):
+        widths = [width_across(rect, horizontal) for rect in rects if rect[5] == kind]
+        if widths:
+            return max(widths), kind
+
+    # The segment runs from one shape into another that touches it, so the
+    # narrower of the two is taken.
+    best = None
+    for first in shapes.containing(layer, [start]):
+        for second in shapes.containing(layer, [end]):
+            if touching(first, second):
+                width = min(width_across(first, horizontal), width_across(second, horizontal))
+                if best is None or width > best[0]:
+                    best = (width, "joint", sorted({first[5], second[5]}))
+    return best
 
 
 def check_net(net, current_file, shapes, limits, derate, scale):
     worst = {}
-    unmatched = 0
-    segments = 0
+    worst_kind = {}
+    counts = defaultdict(int)
+    layers = defaultdict(lambda: defaultdict(int))
+    joints = defaultdict(int)
+    unmatched = []
     with open(current_file) as stream:
         reader = csv.reader(stream)
-        next(reader)
-        for row in reader:
+        header = next(reader, None)
+        if header is None or len(header) != 7:
+            raise ValueError(f"{current_file}: no segment header")
+        for number, row in enumerate(reader, start=2):
+            if len(row) != 7:
+                raise ValueError(f"{current_file}:{number}: {len(row)} fields")
             layer0, x0, y0, layer1, x1, y1, amps = row[0], float(row[1]), float(row[2]), row[3], float(row[4]), \
                 float(row[5]), abs(float(row[6]))
-            segments += 1
             milliamps = amps * 1e3 * scale
             if layer0 == layer1:
-                rects = shapes.containing(layer0, [(x0, y0), (x1, y1)])
-                if not rects:
-                    unmatched += 1
+                found = wire_width(shapes, layer0, (x0, y0), (x1, y1))
+                if found is None or found[0] <= 0.0:
+                    unmatched.append(row)
                     continue
-                horizontal = abs(x1 - x0) >= abs(y1 - y0)
-                width = max((r[3] - r[1]) if horizontal else (r[2] - r[0]) for r in rects)
-                items = [(layer0, milliamps / width, f"{width:.2f} um wide")]
+                width, kind = found[:2]
+                if kind == "joint":
+                    joints[" and ".join(JOINT_LABELS.get(part, part) for part in found[2])] += 1
+                items = [(layer0, kind, milliamps / width, f"{width:.2f} um wide")]
             else:
                 low, high = sorted([LAYERS.index(layer0), LAYERS.index(layer1)])
                 items = []
                 for cut in CUTS[low:high]:
                     rects = shapes.containing(cut, [(x0, y0)])
-                    cuts = max((r[4] for r in rects), default=0)
+                    cuts = max((rect[4] for rect in rects), default=0)
                     if cuts == 0:
-                        unmatched += 1
-                        continue
-                    items.append((cut, milliamps / cuts, f"{cuts} cuts"))
-            for layer, density, size in items:
+                        unmatched.append(row)
+                        items = []
+                        break
+                    items.append((cut, "via", milliamps / cuts, f"{cuts} cuts"))
+                if not items:
+                    continue
+            counts[items[0][1]] += 1
+            layers[items[0][1]][layer0 if layer0 == layer1 else "cuts"] += 1
+            for layer, kind, density, size in items:
                 ratio = density / (limits[layer] * derate)
                 if layer not in worst or ratio > worst[layer][0]:
                     worst[layer] = (ratio, density, size, x0, y0, milliamps)
-    return worst, segments, unmatched
+                if kind not in worst_kind or ratio > worst_kind[kind][0]:
+                    worst_kind[kind] = (ratio, layer, x0, y0)
+    return worst, worst_kind, counts, layers, joints, unmatched
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--dir", required=True, help="folder with NET.current.csv and grid_shapes.csv")
+    parser.add_argument("--dir", required=True, help="folder with NET.current.csv, grid_shapes.csv and pin_shapes.csv")
     parser.add_argument("--lef", required=True, help="technology LEF")
     parser.add_argument("--derate", type=float, default=0.7, help="share of the DC limit allowed")
     parser.add_argument("--scale", type=float, default=1.25, help="factor on the solved currents (peak margin)")
@@ -104,11 +178,13 @@ def main():
     lines = [f"{'net':5}{'layer':11}{'worst':>10}{'limit':>9}{'use of limit':>14}  unit     at (um)"]
     for net in ("VDD", "VSS"):
         current_file = folder / f"{net}.current.csv"
-        if not current_file.exists():
-            failures.append(f"{net}: no current file")
+        try:
+            shapes = Shapes(folder / "grid_shapes.csv", folder / "pin_shapes.csv", net)
+            worst, worst_kind, counts, layers, joints, unmatched = check_net(net, current_file, shapes, limits, args.derate,
+                                                             args.scale)
+        except (OSError, KeyError, ValueError) as error:
+            failures.append(f"{net}: {error}")
             continue
-        shapes = Shapes(folder / "grid_shapes.csv", net)
-        worst, segments, unmatched = check_net(net, current_file, shapes, limits, args.derate, args.scale)
         if not worst:
             failures.append(f"{net}: no segment with current")
         for layer in LAYERS + CUTS:
@@ -121,7 +197,24 @@ def main():
                          f"({x:.1f}, {y:.1f}) {milliamps:.3f} mA over {size}")
             if ratio > 1.0:
                 failures.append(f"{net} {layer}: {density:.4f} {unit} at ({x:.1f}, {y:.1f}), over {allowed:.3f}")
-        lines.append(f"{net}: {segments} segments, {unmatched} on pin shapes outside the grid's wires")
+
+        # Segments by the shape that carries them
+        total = sum(counts.values()) + len(unmatched)
+        lines.append(f"{net}: {total} segments")
+        for kind, label in KINDS.items():
+            if kind in counts:
+                ratio, layer, x, y = worst_kind[kind]
+                spread = ", ".join(f"{name} {count}" for name, count in sorted(layers[kind].items()))
+                lines.append(f"  {counts[kind]:>7} on {label}, worst {100 * ratio:.1f}% of the limit "
+                             f"({layer} at {x:.1f}, {y:.1f}); {spread}")
+                if kind == "joint":
+                    for pair, count in sorted(joints.items()):
+                        lines.append(f"  {'':>7}   {count} between {pair}")
+        lines.append(f"  {len(unmatched):>7} on no shape of the net")
+        for row in unmatched[:10]:
+            failures.append(f"{net}: segment {','.join(row)} lies on no wire, via or pin of the net")
+        if len(unmatched) > 10:
+            failures.append(f"{net}: {len(unmatched) - 10} more segments on no shape of the net")
 
     text = "\n".join(lines)
     print(text)
@@ -130,7 +223,7 @@ def main():
     Path(args.out).write_text(text + "\n" + "\n".join(failures) + "\n")
     if failures:
         return 1
-    print(f"EM PASS {args.workload}: every wire and via under {args.derate:.0%} of the DC limit at {args.scale} x")
+    print(f"EM PASS {args.workload}: every segment under {args.derate:.0%} of the DC limit at {args.scale} x")
     return 0
 
 

@@ -208,10 +208,50 @@ foreach net {VDD VSS} {
                 puts $stream [format "%s,via,%s,%.3f,%.3f,%.3f,%.3f,%d" $net $cut_layer \
                     [expr {[$wire xMin] / double($microns)}] [expr {[$wire yMin] / double($microns)}] \
                     [expr {[$wire xMax] / double($microns)}] [expr {[$wire yMax] / double($microns)}] $cuts]
+
+                # Metal of the via, which the solver also puts segments on
+                lassign [$wire getViaXY] via_x via_y
+                foreach box [$via getBoxes] {
+                    set layer [$box getTechLayer]
+                    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+                        continue
+                    }
+                    puts $stream [format "%s,viametal,%s,%.3f,%.3f,%.3f,%.3f,0" $net [$layer getName] \
+                        [expr {([$box xMin] + $via_x) / double($microns)}] \
+                        [expr {([$box yMin] + $via_y) / double($microns)}] \
+                        [expr {([$box xMax] + $via_x) / double($microns)}] \
+                        [expr {([$box yMax] + $via_y) / double($microns)}]]
+                }
             } else {
                 puts $stream [format "%s,wire,%s,%.3f,%.3f,%.3f,%.3f,0" $net [[$wire getTechLayer] getName] \
                     [expr {[$wire xMin] / double($microns)}] [expr {[$wire yMin] / double($microns)}] \
                     [expr {[$wire xMax] / double($microns)}] [expr {[$wire yMax] / double($microns)}]]
+            }
+        }
+    }
+}
+close $stream
+
+# Supply pins of the instances, which carry the rest of the segments
+set stream [open $out_dir/pin_shapes.csv w]
+puts $stream "net,instance,master,pin,layer,x1,y1,x2,y2"
+foreach net {VDD VSS} {
+    foreach iterm [[$block findNet $net] getITerms] {
+        set inst [$iterm getInst]
+        set transform [$inst getTransform]
+        set mterm [$iterm getMTerm]
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+                    continue
+                }
+                set rect [$box getBox]
+                $transform apply $rect
+                puts $stream [format "%s,%s,%s,%s,%s,%.3f,%.3f,%.3f,%.3f" $net [$inst getName] \
+                    [[$inst getMaster] getName] [$mterm getName] [$layer getName] \
+                    [expr {[$rect xMin] / double($microns)}] [expr {[$rect yMin] / double($microns)}] \
+                    [expr {[$rect xMax] / double($microns)}] [expr {[$rect yMax] / double($microns)}]]
             }
         }
     }
