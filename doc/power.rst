@@ -127,7 +127,9 @@ We use element 4, because element 5 follows it at address 0, so a window
 that ends a few cycles late still has all 13 macros active. The window starts at
 ``+start_ns=201200`` (cycle 17,939, address 246) and lasts 5,500 ns (481
 cycles, to address 6). That is 19 cycles after the stretch begins and 12
-before element 5. The old window (40 us from 100 us) lay in elements 2 and
+before element 5. A 9.4 us dump from ``+start_ns=200800`` confirms the
+timing: 13 macros access from March cycle 17,920 to 18,687 and fewer on
+either side. The old window (40 us from 100 us) lay in elements 2 and
 3 at addresses above 511, where only the ten 2048x64 macros access.
 
 Results
