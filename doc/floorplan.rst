@@ -384,7 +384,7 @@ core_clk and ring_clk enter through their north pads and the N2/N3
 corridor, and rc_clk through its south pad next to S1. In functional mode the muxes in ``clock_reset`` pass rc_clk
 and ring_clk to their own registers, and in test mode they pass core_clk to
 every register. The tree builder follows core_clk through both muxes, so a
-single tree balances all 3,682 sinks (the flops, the 13 clock gates and the
+single tree balances every sink (the flops, the 13 clock gates and the
 13 SRAM clock pins), and shift mode sees one balanced clock. rc_clk and
 ring_clk only get a short trunk each up to their mux.
 
@@ -395,89 +395,89 @@ rows, so where the trunk crosses row M one wire runs about 1 mm between
 buffers. Skew is bounded to 0.25 ns, because sign-off holds the registers on port paths to 300 ps of the
 mean arrival. ``out_clk`` is core_clk forwarded through its pad and is no sink
 of the tree. The output bus is timed against the out_clk pad, whose own delay
-into 5 pF makes out_clk arrive about 2 ns after the output registers' clock,
-so the output bus has ample setup and hold (2.96 ns setup slack at the slow
-corner, 0.299 ns hold slack at the fast one).
+into 5 pF makes out_clk arrive about 3 ns after the output registers' clock,
+so the output bus has ample setup and hold (2.47 ns setup slack at the slow
+corner, 0.251 ns hold slack at the fast one).
 
 The 13 registers behind the ``out_`` pads are moved after global placement
-to the east end of channel A, beside the ``out_data`` pads, in rows of five
-from the core's east edge, and detailed placement legalizes them with the
-rest. Left where the placer put them, they lay up to 1.8 mm apart, on
-branches of the tree whose arrivals differed by 0.3 ns. Gathered, they share
-three leaves under one buffer.
+into channel A, in rows of five westward from x 3300, where the channel's
+other flops end, and detailed placement legalizes them with the rest. Left
+where the placer put them, they lay up to 1.8 mm apart, on branches of the
+tree about 0.2 ns apart. Gathered, they share three leaves under one buffer.
+Gathered further east, by the ``out_data`` pads, they formed a cluster of
+their own, the builder reached it through a branch of weak buffers, and
+balancing the rest against that branch made the whole tree about 1.2 ns
+later (3.77 to 4.01 ns estimated after the tree, against 2.63 to 2.73 ns at
+x 3300).
+
+.. list-table:: Tree of core_clk after the tree stage, commit 656ee16
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - sinks, as the tree builder counts them
+     - 4,225
+   * - buffers and inverters
+     - 1,012
+   * - levels
+     - 22
+   * - insertion delay, estimated
+     - 2.63 to 2.73 ns
+   * - skew, estimated, clock gates and SRAMs included
+     - 0.10 ns
+   * - largest slew at a register
+     - 85 ps
 
 With 80 um channels the rows lie up to 980 um apart across a macro row, so
 the trunk needs more levels than it did with 180 um channels (13 levels,
 about 2.1 ns).
 
-Sign-off holds the registers on port paths to a spread around their mean
-clock arrival, at every corner. Because the design has macros, the bar for
-each clock is 3% of its period or 500 ps, whichever is larger. That gives
-0.5 ns for core_clk and rc_clk and 1.2 ns for ring_clk, whose period is
-40 ns. ``make check-skew`` measures the arrivals on the routed layout with
-``scripts/clock_skew.py``:
+Sign-off's clocks check holds the registers on port paths to a spread
+around their mean clock arrival, at every corner. Because the design has
+macros, the bar for each clock is 3% of its period or 500 ps, whichever is
+larger. That gives 0.5 ns for core_clk and rc_clk and 1.2 ns for ring_clk,
+whose period is 40 ns. The check reads the arrival at each register's clock
+pin. On the layout of commit 656ee16 it gave:
 
-.. list-table:: Port registers, mean and worst arrival (ns), routed layout of 59fa891
+.. list-table:: Port registers, worst distance from the mean arrival (ns), sign-off clocks check
    :header-rows: 1
 
    * - clock
      - registers
-     - worst register
      - slow
      - typical
      - fast
      - bar
    * - core_clk
      - 13
-     - ``out_valid``
-     - 6.217, 6.311 (+0.094)
-     - 3.661, 3.713 (+0.053)
-     - 2.190, 2.220 (+0.030)
+     - 0.007 (``out_erasure``)
+     - 0.006
+     - 0.005
      - 0.5
    * - rc_clk
      - 20
-     - ``input_bits[9]``, ``input_bits[11]`` (fast)
-     - 3.590, 3.600 (+0.010)
-     - 2.179, 2.186 (+0.007)
-     - 1.357, 1.362 (+0.005)
+     - 0.004 (``input_wobble[4]``)
+     - 0.005
+     - 0.005
      - 0.5
    * - ring_clk
      - 170
-     - ``output_shift[31]``
-     - 3.594, 4.762 (+1.167)
-     - 2.140, 2.829 (+0.688)
-     - 1.297, 1.716 (+0.420)
+     - 0.091 (``ring_irq``)
+     - 0.035
+     - 0.021
      - 1.2
 
-The check runs one corner in a session of its own, because with several
-corners loaded a generated clock's latency mixes them. Each corner reads the
-routed layout's parasitics scaled as sign-off pairs them (maximum at the
-slow corner, minimum at the fast one). The figures come from ``make
-check-skew`` on the routed layout of commit 59fa891, the first with the
-output registers gathered, with the check as it stands after it. The check
-takes every path from and to the ports, and a register found by several
-paths counts with its latest arrival. Before, it took the first hundred
-paths of each port, which left out 65 of the 170 ring_clk registers behind
-``ring_frame``, and the last arrival found. On this layout the old check
-gave 0.086 ns for core_clk and 1.129 ns for ring_clk at the slow corner.
+Every figure also meets the tighter bar without macros (2% or 300 ps). The
+same check gave 0.088, 0.019 and 0.065 ns at the slow corner on release
+1.0's layout (run 013), and 0.213 ns for core_clk on the layout with
+four-cut rail vias (run 014), where ``out_data[4]`` to ``out_data[7]`` hung
+on a branch in which a ``sg13g2_buf_1`` drove seven leaf buffers.
 
-Before the output registers were gathered, core_clk was 0.272 ns off the
-mean at the slow corner on release 1.0's layout and 0.415 ns on the layout
-with four-cut rail vias (run 014), or 0.454 ns read with the latest
-arrivals. There ``out_data[4]`` to ``out_data[7]`` hung on a branch where a
-``sg13g2_buf_1`` drove seven leaf buffers.
-
-The tree meets the bar for three reasons. The core_clk port registers share
-three leaves and arrive within 0.15 ns of each other at the slow corner.
-The 20 rc_clk input registers sit together at the core's south edge below
-S1, next to the read-channel pads, and arrive within 20 ps of each other.
-The ring_clk input registers lie within 0.1 ns of each other. The register
-that drives ``ring_dout`` (``output_shift[31]``) is timed from the start of
-its output path and arrives 1.17 ns after the mean at the slow corner,
-which sets ring_clk's figure, and the one behind ``ring_irq`` 0.84 ns. They
-pass because the bar follows the 40 ns period, with 33 ps to spare at the
-slow corner. Over the 0.8 ns bar without macros ``output_shift[31]`` stays
-a listed weakness.
+Up to commit 76e6e50 the project also measured these arrivals with a script
+of its own, which read an output register at its output pin and so added
+its clock-to-output delay into the pad wire (0.34 to 0.87 ns at the slow
+corner). That inflated core_clk to 0.415 ns and ring_clk to 1.1 ns on run
+014's layout. The script repeated the sign-off check and was dropped.
 
 After the tree the stage sets ``clock_tree_built``, reads the functional SDC
 again for the port budgets, propagates the clocks and repairs setup to a

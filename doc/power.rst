@@ -245,88 +245,6 @@ under 12% of its limit. The read window is far below the plan's estimate
 of half the BIST power, because the read side reads one word per output
 byte and the write side writes one word in eight.
 
-Clock arrival at the port registers
------------------------------------
-
-``scripts/clock_skew.tcl`` finds the registers behind the ``rc_`` and
-``ring_`` inputs and in front of the ``out_`` and ``ring_`` outputs by their
-paths, and writes each one's clock insertion delay. It runs once for each of
-the slow, typical and fast corners, each in a session of its own, on the
-routed layout's parasitics scaled to that corner's extraction corner.
-``scripts/clock_skew.py`` compares the worst distance from the mean with the
-specification's bar (2% of the period or 300 ps, and 3% or 500 ps with
-macros), and fails when a corner or a clock has no register. Run with
-``make check-skew``. The figures are those of commit f2a9f00's check on the
-layout of run 012 (commit 490fefd).
-
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - clock
-     - registers
-     - mean insertion ns
-     - worst off mean ns
-     - bar ns (with macros)
-   * - slow
-     - core_clk
-     - 13
-     - 4.959
-     - 0.272
-     - 0.300 (0.500)
-   * - slow
-     - rc_clk
-     - 20
-     - 3.567
-     - 0.011
-     - 0.303 (0.500)
-   * - slow
-     - ring_clk
-     - 104
-     - 3.549
-     - 1.161
-     - 0.800 (1.200)
-   * - typical
-     - core_clk
-     - 13
-     - 3.006
-     - 0.134
-     - 0.300 (0.500)
-   * - typical
-     - rc_clk
-     - 20
-     - 2.130
-     - 0.006
-     - 0.303 (0.500)
-   * - typical
-     - ring_clk
-     - 104
-     - 2.106
-     - 0.673
-     - 0.800 (1.200)
-   * - fast
-     - core_clk
-     - 13
-     - 1.872
-     - 0.071
-     - 0.300 (0.500)
-   * - fast
-     - rc_clk
-     - 20
-     - 1.298
-     - 0.004
-     - 0.303 (0.500)
-   * - fast
-     - ring_clk
-     - 104
-     - 1.269
-     - 0.409
-     - 0.800 (1.200)
-
-The check passes on the bar with macros at every corner. At the slow corner
-ring_clk exceeds the tighter bar (``ring_irq`` arrives 1.161 ns after the
-mean, 39 ps inside 1.2 ns), and core_clk meets it.
-
 What is not checked
 -------------------
 
