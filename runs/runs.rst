@@ -169,6 +169,17 @@ standard-cell area without macros and pads.
      - 5 tracks on 5 gcell edges at global route (as run 013)
      - drc pass (974 bond-pad Pad.fR markers not counted)
      - 0.541
+   * - 016 excepted endpoints and output registers' clock
+     - 656ee16
+     - scan chains grouped by clock, output registers gathered in channel
+       A; routed and merged; sign-off exceptions, slack, electrical and
+       clocks checks pass (excepted endpoints 1,148)
+     - +0.523
+     - 0
+     - +0.095
+     - 0
+     - 0 router markers
+     - 0.544
 
 ``signoff.csv`` is generated: ``signoff run signoff/altaya_wfd.toml --record``
 wrote it in run 006 (so_all, every check but drc), again with the same
