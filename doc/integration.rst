@@ -5,20 +5,22 @@ Altaya-WFD is one flat die in IHP SG13G2: a ring of 72 pads around a core
 with 13 SRAM macros, bonded at 70 um square bond pads on TopMetal2. This
 page gives what the package, the board and the tester need to place and
 connect it. Every figure names the layout it comes from. The current one is
-the layout of run 012 (commit 490fefd), at 24 channel bits a core clock. The
-12-bit layout of run 008 (commit 05b912c) is kept beside it where the
-figures changed.
+the layout of run 017 (commit 833a6cb), at 24 channel bits a core clock,
+which ``make signoff`` signed off from a clean checkout. The 12-bit layout
+of run 008 (commit 05b912c) is kept beside it where the figures changed.
 
 All views for the hand-off are written by ``make views`` into
-``build/views/`` from the routed database (see Views below). The scan and
-BIST results of the 12-bit layout come from run 009
-(``runs/009-hand-off-views.rst``), and those at 24 bits from the same checks
-on the layout of run 012.
+``build/views/`` from the routed database (see Views below). Run 017's
+views passed ``make check-views`` and ``make pin-order``. The scan and BIST
+results of the 12-bit layout come from run 009
+(``runs/009-hand-off-views.rst``), and those at 24 bits from the own checks
+of run 017.
 
-Release 1.0 (commit f0e744d) rebuilds the layout of run 012 byte for byte.
-``make signoff`` from a clean checkout of that commit (run 013) gave SIGNOFF
-PASS and ran the scan, reset, BIST, IR, current-density, clock-arrival and
-signal-layer checks on it again, with the figures given here.
+Release 1.0 (commit f0e744d) has the layout of run 012. It differs from
+run 017's in its rail vias, its scan order and the place of its output
+registers, and its pads, pin order and outline are the same. Its scan and
+BIST figures were those given here for run 017, but for the capture
+patterns, which compared 4,197 bits each.
 
 Die and core
 ------------
@@ -32,7 +34,7 @@ the 70 um band along the die edge, inside the outline below.
 
    * - figure
      - run 008 (05b912c, 12 bits)
-     - run 012 (490fefd, 24 bits)
+     - run 017 (833a6cb, 24 bits)
    * - die outline
      - 4100.16 x 2812.32 um
      - 4100.16 x 2872.80 um
@@ -718,7 +720,8 @@ Scan test
 ---------
 
 Every flop is a scan flop, and the flops form eight chains of nearly equal
-length. Chain ``k`` enters at ``rc_data[k]`` and leaves at ``out_data[k]``,
+length, which take the flops of rc_clk, ring_clk and core_clk in that order.
+Chain ``k`` enters at ``rc_data[k]`` and leaves at ``out_data[k]``,
 so the tester needs ``rc_data[7:0]``, ``out_data[7:0]``, core_clk and the
 three mode pins, and holds the other inputs at fixed values. The test clock
 is core_clk at up to 25 MHz (40 ns). Inputs must be valid 10 ns after the
@@ -737,7 +740,7 @@ each chain is the output register of its port.
 
    * - figure
      - run 008 (05b912c, 12 bits)
-     - run 012 (490fefd, 24 bits)
+     - run 017 (833a6cb, 24 bits)
    * - chains
      - 8
      - 8
@@ -749,7 +752,8 @@ each chain is the output register of its port.
      - passes
    * - capture patterns, placed and routed netlists
      - 4 of 4 pass, 3,653 to 3,654 bits compared in each, no mismatch
-     - 4 of 4 pass, 4,197 bits compared in each, no mismatch
+     - 4 of 4 pass, 4,193 to 4,197 bits compared in each (3 to 7 bits
+       unknown in the RTL left out), no mismatch
    * - stuck-at coverage
      - none, no ATPG tool is installed
      - none
@@ -819,7 +823,7 @@ exactly those two macros (BIST_FAIL 0x1080).
 
    * - figure
      - run 008 (05b912c, 12 bits)
-     - run 012 (490fefd, 24 bits)
+     - run 017 (833a6cb, 24 bits)
    * - clean run on the routed netlist
      - done about 232 us after the start, BIST_FAIL 0x0000
      - done after 5,789 ring clocks of waiting (about 232 us), BIST_FAIL

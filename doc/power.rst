@@ -135,8 +135,8 @@ either side. The old window (40 us from 100 us) lay in elements 2 and
 Results
 -------
 
-The figures are from ``make check-ir check-em`` on the routed layout of run
-014, commit 835878f.
+The figures are from ``make check-ir check-em`` in run 017 (``make signoff``
+from a clean checkout of commit 833a6cb).
 
 .. list-table::
    :header-rows: 1
@@ -148,25 +148,25 @@ The figures are from ``make check-ir check-em`` on the routed layout of run
      - worst segment (of 0.7 x limit)
      - active macros per cycle
    * - bist
-     - 256.4 mW (213.6 mA)
-     - 18.36 mV
-     - 9.38 mV
-     - 28.3% (VSS TopMetal2)
+     - 257.4 mW (214.5 mA)
+     - 18.41 mV
+     - 9.54 mV
+     - 28.4% (VSS TopMetal2)
      - 13 in all 481 cycles
    * - read
-     - 30.8 mW (25.6 mA)
-     - 2.81 mV
-     - 1.75 mV
-     - 5.9% (VSS Metal1)
+     - 31.6 mW (26.3 mA)
+     - 2.83 mV
+     - 1.89 mV
+     - 5.4% (VDD Metal1)
      - 1 to 4 (1,580, 1,754, 159 and 7 of 3,500 cycles)
 
-On the same layout the old BIST window gave 210.2 mW, 15.22 and 7.64 mV,
+On the layout of run 014 (commit 835878f) the old BIST window gave 210.2 mW, 15.22 and 7.64 mV,
 and 23.5% on the worst wire. Part of the difference is the dump. The
 harness used to read the status after the window, so the VCD went on for
 2.6 us after ``$dumpoff`` and the activity was spread over 42.6 us. With
 the dump ending on the window, the old window gives 240.8 mW and 17.43 and
 8.67 mV. The rest is the 512x32 and 256x16 macros, which are active in the
-new window.
+new window, which gave 256.4 mW and 18.36 and 9.38 mV on that layout.
 
 Every solved segment is now checked. The shapes that carry them in the
 BIST solution are:
@@ -183,17 +183,17 @@ BIST solution are:
      - Metal1, Metal5, TopMetal1, TopMetal2
      - 47,030
      - 45,504
-     - 28.3%
+     - 28.4%
    * - grid vias
      - Via1 to TopVia2
      - 75,590
      - 73,036
-     - 11.6%
+     - 11.7%
    * - via landings
      - Metal4, Metal5, TopMetal1
      - 16,333
      - 15,959
-     - 16.2%
+     - 16.3%
    * - SRAM pins (VDD!, VDDARRAY!, VSS!)
      - Metal4
      - 7,696
@@ -208,7 +208,7 @@ BIST solution are:
      - Metal2 to TopMetal2
      - 1,108
      - 1,108
-     - 28.1%
+     - 28.2%
    * - standard cell pins
      -
      - 0
@@ -234,13 +234,13 @@ yellow to red at the 24 mV limit. It is written from the run above by
 ``scripts/drop_map.py build/flow/power/bist/VDD.voltage.csv doc/bist_drop_vdd.png``.
 
 Both workloads meet the IR and current limits. The BIST drop on VDD leaves
-5.6 mV under the limit, and its worst pin is in channel A at x 2369,
+5.6 mV under the limit, and its worst pin is in channel A at x 2342,
 y 1819. On the 12-bit layout, with the mesh at a 75.6 um pitch, the old
 BIST window gave 24.89 mV on VDD, because the SRAMs and the logic of
 channel A between N2/N3 and M2/M3 lie far from every pad. Halving the mesh
 pitch to 37.8 um brought it to 14.94 mV. The heaviest wire is the TopMetal2
 ring by the north VSS pad at x 2528. The heaviest pin shape is the Metal4
-bus of the pad ring by the east VDD pad at y 860 (28.1%), and every via is
+bus of the pad ring by the east VDD pad at y 860 (28.2%), and every via is
 under 12% of its limit. The read window is far below the plan's estimate
 of half the BIST power, because the read side reads one word per output
 byte and the write side writes one word in eight.

@@ -832,9 +832,10 @@ micron added to both channels adds 6,338 um2 of free area.
 
 The floorplan notes give the rows, corridors, pad order and grid in full.
 
-The chip signs off at this outline (run 013, commit f0e744d, release 1.0).
-The routed layout uses 51.74% of the free area. Both supply workloads keep
-their margins at 1.25 times their peak power:
+The chip signs off at this outline (run 013, commit f0e744d, release 1.0,
+and run 017, commit 833a6cb). Run 017's routed layout uses 52.05% of the free
+area. Both supply workloads keep their margins at 1.25 times their peak
+power (run 017):
 
 .. list-table::
    :header-rows: 1
@@ -843,11 +844,11 @@ their margins at 1.25 times their peak power:
      - IR drop VDD, VSS (limit 24 mV)
      - margin VDD, VSS
      - worst current density (limit 70% of DC)
-   * - memory BIST on all 13 macros
-     - 15.08, 7.49 mV
-     - 8.92, 16.51 mV
-     - 23.5% (VSS, TopMetal2 at the north VSS pad)
+   * - memory BIST, all 13 macros accessing in every cycle
+     - 18.41, 9.54 mV
+     - 5.59, 14.46 mV
+     - 28.4% (VSS, TopMetal2 at the north VSS pad)
    * - sustained 12x read, both buffers busy
-     - 2.60, 1.58 mV
-     - 21.40, 22.42 mV
-     - 10.5% (VDD, Metal1 rail)
+     - 2.83, 1.89 mV
+     - 21.17, 22.11 mV
+     - 5.4% (VDD, Metal1 rail)

@@ -180,6 +180,17 @@ standard-cell area without macros and pads.
      - 0
      - 0 router markers
      - 0.544
+   * - 017 whole sign-off for release 1.0.1
+     - 833a6cb
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS with 29 checks
+       (density deck, lvs, mutants, lock, die-area goal) and every own
+       check passing; release bars not yet applied
+     - +0.523
+     - 0
+     - +0.095
+     - 0
+     - drc pass (974 bond-pad Pad.fR markers not counted)
+     - 0.544
 
 ``signoff.csv`` is generated: ``signoff run signoff/altaya_wfd.toml --record``
 wrote it in run 006 (so_all, every check but drc), again with the same
@@ -187,4 +198,6 @@ figures in run 007, and in run 008 (so_rec, every check but mutants, drc and
 lvs) for the rebuilt layout, and in run 012 (so_rec24) for the 24-bit
 layout. The record check of later whole runs holds their main figures to
 it. Run 013 wrote the same 14 figures again, and run 015, with the release
-bars, found each of them equal to the record.
+bars, found each of them equal to the record. Run 017 wrote the figures of
+the layout of run 016, whose excepted endpoints, slack, power, cell area and
+wire differ from release 1.0's.

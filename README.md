@@ -10,73 +10,76 @@ controller receives the LDC bytes of a finished cluster in codeword order on a
 source-synchronous output bus, followed by the BIS bytes. Control and status
 go through a serial register ring. The core runs at 87.5 MHz.
 
-![routed layout of release 1.0](runs/layout.png)
+![routed layout of commit 833a6cb](runs/layout.png)
+
+**Commit 833a6cb is the candidate for release 1.0.1.** `make signoff` from a
+clean checkout of that commit gave SIGNOFF PASS with 29 checks, the density
+deck, lvs, the mutants, the lock check and the die-area goal included, and
+every one of the project's own checks passed in the same run (run 017 in
+`runs/`, 3 h 13 min). The sign-off command's release bars have not yet been
+applied to that build, so release 1.0.1 is not declared. `signoff/pending`
+lists no item.
 
 **Release 1.0 is commit f0e744d.** `make signoff` from a clean checkout of
-that commit gave SIGNOFF PASS with 29 checks, the density deck, lvs, the
-mutants and the lock check included, and every one of the project's own
-checks passed in the same run (run 013 in `runs/`, 3 h 19 min). The sign-off
-command's release bars, applied to the same build in a run of their own, gave
-SIGNOFF PASS with 30 checks, every figure equal to the record (run 015).
-`signoff/pending` lists no item.
+that commit gave SIGNOFF PASS with 29 checks (run 013), and the release bars
+on the same build gave SIGNOFF PASS with 30 checks (run 015). Check out
+f0e744d and run `make signoff` to rebuild it; later commits build another
+layout.
 
 ## Status
 
-The table gives release 1.0: the chip at 24 channel bits per cycle, the RTL
-frozen at 9f26a9b, laid out at the outline derived for 52% utilization. Every
-figure comes from run 013 at commit f0e744d unless the row names another run.
+The table gives commit 833a6cb: the chip at 24 channel bits per cycle, the
+RTL frozen at 9f26a9b, laid out at the outline derived for 52% utilization.
+Every figure comes from run 017 unless the row names another run.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| decode rate, sustained 12x | at least 1050 Mbit/s | 1050.05 | bench run `test=workload` (run 013) |
+| decode rate, sustained 12x | at least 1050 Mbit/s | 1050.05 | bench run `test=workload`, sign-off goals |
 | testbench, RTL and routed netlist | every run passes | 11 of 11; gate simulation 22 of 22 | sign-off bench and gatesim |
 | coverage, lines and branches | 90% | 98.65% and 98.03% | sign-off coverage |
-| mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 15 of 20. Of the eight survivors, unit benches catch three and proofs show the other five equivalent where they are read (after release, `tests/unit/mutants`) | sign-off mutants, `make units` |
-| logic cells at 24 channel bits | about 32,000 planned | 20,933 routed, 22,327 from synthesis (planned size corrected, run 012) | sign-off size, synthesis |
-| equivalence and RTL match of the routed netlist | proved | pass; the rtl check rests 48 of 15,856 points on 20,000 random cycles, and the equivalence checker proves the whole routed netlist (`make equiv-routed`, after release) | sign-off equiv, rtl |
-| setup, every mode, slow corner, extracted | no negative slack | +0.406 ns | sign-off slack |
-| hold, every mode and corner | no negative slack | +0.069 ns (scan hop at the fast corner); SRAM inputs +0.132 ns | sign-off slack, `scripts/hold_summary.py` |
-| clock-domain crossings, constraints, exceptions | every one listed and bounded | pass | sign-off crossings, sdc, constrained, exceptions |
-| die and core | derived for 52% | die 4100.16 x 2872.80 um, core 3380.16 x 2147.04 um with a 845.28 x 551.88 um notch | sign-off size (run 012 derivation) |
-| utilization of the area free of macros, halos and notch | 52% | 51.74% | `scripts/utilization.py` |
-| static IR drop at 1.25 x peak, BIST on all 13 macros | at most 24 mV per rail | VDD 15.08, VSS 7.49 mV (margins 8.9 and 16.5 mV) | `make check-ir` |
-| static IR drop at 1.25 x peak, sustained read | at most 24 mV per rail | VDD 2.60, VSS 1.58 mV (margins 21.4 and 22.4 mV) | `make check-ir` |
-| supply current density at 1.25 x peak | under 70% of the DC limit | BIST 23.5%, read 10.5% of that limit | `make check-em` |
-| port-register clock arrival | 3% or 500 ps of the mean (with macros) | slow corner core_clk 0.242, ring_clk 1.087 ns (bar 1.2); the per-corner check after release reads 0.272 and 1.161 ns | `make check-skew` |
+| mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 15 of 20. Of the eight survivors, unit benches catch three and proofs show the other five equivalent where they are read (`tests/unit/mutants`) | sign-off mutants, `make units` |
+| logic cells at 24 channel bits | the count that synthesis gives, 22,327 (the first estimate was about 32,000) | 20,933 routed, 22,327 from synthesis | sign-off size, synthesis |
+| equivalence and RTL match of the routed netlist | proved | pass; the rtl check rests 47 of 15,856 points on 20,000 random cycles, and the equivalence checker proves the whole routed netlist | sign-off equiv and rtl, `make equiv-routed` |
+| setup, every mode, slow corner, extracted | no negative slack | +0.523 ns | sign-off slack |
+| hold, every mode and corner | no negative slack | +0.095 ns | sign-off slack |
+| clock-domain crossings, constraints, exceptions | every one listed and bounded | pass; 1,148 excepted endpoints | sign-off crossings, sdc, constrained, exceptions |
+| port-register clock arrival, every corner | 3% or 500 ps of the mean (with macros) | slow corner core_clk 0.007, rc_clk 0.004, ring_clk 0.091 ns | sign-off clocks |
+| die and core | derived for 52%; die area at most 11,779,000 um2 | die 4100.16 x 2872.80 um (11,778,940 um2), core 3380.16 x 2147.04 um with a 845.28 x 551.88 um notch | sign-off size and goals |
+| utilization of the area free of macros, halos and notch | 52% | 52.05% (0.05 points over, see below) | `scripts/utilization.py` |
+| static IR drop at 1.25 x peak, BIST on all 13 macros | at most 24 mV per rail | VDD 18.41, VSS 9.54 mV, with all 13 macros accessing in each of the window's 481 cycles | `make check-ir` |
+| static IR drop at 1.25 x peak, sustained read | at most 24 mV per rail | VDD 2.83, VSS 1.89 mV | `make check-ir` |
+| supply current density at 1.25 x peak | under 70% of the DC limit | BIST 28.4%, read 5.4% of that limit, every solved segment checked | `make check-em` |
 | signal layers | Metal1 to Metal5 (sign-off's routing limit is TopMetal2, since it counts the ports, which are TopMetal2 bond pads) | pass | `make check-layers` |
-| scan chains | 8, balanced, shift through each | 8 of 524 to 525 flops, shift and 4 capture patterns pass on the routed netlist | `make check-scan` |
+| scan chains | 8, balanced, shift through each | 8 of 524 to 525 flops, grouped by clock; shift and 4 capture patterns pass | `make check-scan` |
 | memory BIST through the ring | runs and reports | fail flags 0x0000 clean, 0x1080 with two faulty macros | `make check-bist` |
 | outputs known after reset (four-state) | none unknown | pass on RTL and netlist | `make check-reset` |
-| router markers, antennas | none | 0, 0 (global route left 5 tracks of overflow) | sign-off routing, antenna |
+| global route overflow, router markers, antennas | none | 0, 0, 0 | flow logs, sign-off routing and antenna |
 | LVS | clean | 25 of 25 | sign-off lvs |
 | DRC with density | clean | pass (the kit's 974 bond-pad Pad.fR markers inside the pad cells not counted; extra rules off above 10,000 cells) | sign-off drc |
 
-Open in release 1.0:
+Open:
 
-* Global routing left 5 tracks of overflow on 5 gcell edges, and detailed
-  routing then finished clean.
-* ring_clk's port registers are 1.161 ns off their mean at the slow corner
-  (per-corner check), inside the 1.2 ns bar with macros but over the 0.8 ns
-  bar without.
-* Mutant 100 survived the sign-off draw with no proof in release 1.0. After
-  the release, `tests/unit/mutants` proves it equivalent where the cluster
-  buffer reads it.
-* The sign-off size check plans 64,000 logic cells, where the requirements
-  estimate about 32,000 and the chip has 20,933. The limits are locked and
-  were not edited.
+* The release bars have not been applied to run 017's build, and release
+  1.0.1 waits for them.
+* The routed layout fills 52.05% of the free area, 0.05 points over the 52%
+  that the outline was derived for. The placed design fills 45.66%, and the
+  repair after the clock tree varied the routed figure between 52.04% and
+  52.48% over the four layouts that run 016 tried.
 
-## After release 1.0
+## What changed since release 1.0
 
-The commits after f0e744d change no RTL. They add the per-corner skew check,
-`make equiv-routed` and `scripts/hold_summary.py` to the own checks, the
-mutant benches and proofs in `tests/unit/mutants`, and one layout change:
-the rail vias are four cuts wide, which removes the global-route overflow
-(run 014). Every sign-off check that reads that layout or its netlist has
-passed on it in separate `--only` runs, drc with the density deck included
-(setup +0.664 ns, hold +0.053 ns), but no whole sign-off run has judged it,
-and its core_clk port registers sit 0.415 ns off their mean (bar 0.5 with
-macros). `make signoff` on the current commit builds that new
-layout, not release 1.0's; check out f0e744d to rebuild the release.
+No RTL changed. The layout differs in three ways. The rail vias are four
+cuts wide, which removes the global-route overflow (run 014). The scan
+chains take the flops clock by clock, so that only ten chain links cross
+between clocks; ordered by placement alone they had about 290, which the
+crossing exceptions covered (run 016). The 13 output-bus registers are
+gathered in channel A, so that they share three leaves of the clock tree
+(run 016). The BIST power window now has all 13 macros accessing in every
+cycle, and the current density check covers every solved segment. The
+project's own port-register arrival check was dropped, because the sign-off
+clocks check judges the same arrivals, and it had read output registers at
+their outputs. The locked limits gained the die-area goal, and their cell
+count is a ceiling at twice the first estimate.
 
 ## Building and testing
 
@@ -106,9 +109,10 @@ the floorplan and scan checks and the scan shift simulation.
 `build/` may be a link to a cache folder; a clean checkout starts empty.
 Each layout stage, synthesis and the GDS merge is redone when the content of
 one of its inputs changes, not its date (checksums in `build/stamps/`).
-`make signoff` from a clean checkout took 3 h 19 min on this die (run 013),
+`make signoff` from a clean checkout took 3 h 13 min on this die (run 017),
 three hours of it in the sign-off run's drc, whose density deck runs on one
-core (`patience = 3` in the configuration).
+core (`patience = 3` in the configuration). Its largest process held 37 GB
+resident, so run one whole sign-off at a time on a 47 GB machine.
 
 ## Tools
 
