@@ -66,6 +66,7 @@ include tools/tools.mk
 -include flow/views.mk
 -include tests/checks.mk
 -include flow/checks.mk
+-include flow/eco.mk
 SIGNOFF_EXTRA += check-ir check-em equiv-routed
 
 .PHONY: rtl-lint cases synth equiv equiv-placed early early-synth check-floorplan check-placed bench mutants ci equiv-routed \
@@ -147,11 +148,17 @@ ci: rtl-lint bench units mutants synth equiv check-reset early-synth check-place
 # A whole run writes its figures to runs/signoff.csv. The own checks run even when the sign-off run fails,
 # and the target fails when either does. make signoff SIGNOFF_FLAGS=--release applies the release bars instead,
 # since the sign-off command takes --release and --record only in separate runs.
+# The ECO's configuration is judged after the release's, one sign-off run at a time, because each can hold 37 GB.
 SIGNOFF_FLAGS ?= --record
 signoff: synth equiv $(FINAL_DEF) $(FINAL_GDS)
 	rc=0; signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || rc=$$?; \
 	$(if $(SIGNOFF_EXTRA),$(MAKE) -k $(SIGNOFF_EXTRA) || rc=1;) \
-	echo "make signoff: sign-off run and own checks exit $$rc"; exit $$rc
+	echo "make signoff: release sign-off run and own checks exit $$rc"; \
+	eco_rc=0; $(MAKE) eco || eco_rc=1; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || eco_rc=1; \
+	$(MAKE) -k eco-checks || eco_rc=1; \
+	echo "make signoff: ECO sign-off run and own checks exit $$eco_rc"; \
+	test $$rc -eq 0 -a $$eco_rc -eq 0
 
 clean:
 	rm -rf $(BUILD)/lint $(SYNTH_DIR) $(BUILD)/equiv $(BUILD)/signoff_* $(BUILD)/check_placed
