@@ -87,7 +87,8 @@ port is timed at 10 ns input and 10 ns output delay against ``core_clk``.
      - out
      - ring_clk
      - valid 20 ns after ring_clk
-     - High while any STATUS bit is set whose IRQ_ENABLE bit is set
+     - Interrupt. From release 1.1, low while any STATUS bit is set whose
+       IRQ_ENABLE bit is set, and high otherwise (see Interrupt polarity)
    * - ``out_clk``
      - out
      -
@@ -393,6 +394,30 @@ values are copied by a free-running snapshot that refreshes every few ring
 clocks, and each snapshot is consistent in itself. ``ring_irq`` follows
 the synchronized STATUS one ring clock later.
 
+Interrupt polarity
+~~~~~~~~~~~~~~~~~~
+
+The interrupt is asserted while any STATUS bit is set whose IRQ_ENABLE bit
+is set. Its level at the pin depends on the release, because the drive's
+main controller takes its interrupt input active low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``ring_irq`` asserted
+     - ``ring_irq`` in and after every reset
+   * - 1.0, 1.0.1
+     - high
+     - low
+   * - 1.1 (ECO 1)
+     - low
+     - high
+
+The register behind the pin is the same in every release. Release 1.1
+drives the pad from its inverse, so the pin changes on the same ring clock
+edge as before.
+
 Resets
 ------
 
@@ -456,7 +481,7 @@ The datapath stays in reset until core_soft_reset is written back to 0.
 
 A typical sequence is a write of 0x0001 to CONTROL, a write of 0x0001 to
 COMMAND, polling STATUS until bit 9 is set (or enabling IRQ_ENABLE bit 9 and
-waiting for ``ring_irq``), a read of BIST_FAIL and a write of 0x0000 to
+waiting for ``ring_irq`` to be asserted), a read of BIST_FAIL and a write of 0x0000 to
 CONTROL.
 
 Where requests meet
