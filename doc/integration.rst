@@ -710,11 +710,30 @@ Reset and mode pins
      - low
 
 ``rst_n`` is asynchronous. It asserts every domain reset at once, and each
-domain leaves reset on its own clock two clocks after ``rst_n`` rises, so
-every clock must run for the release to finish. ``test_mode`` and
-``scan_en`` must be driven or tied on the board, because an open input pad
-floats. While ``test_mode`` is high, core_clk clocks every register and
-rc_clk and ring_clk are ignored.
+domain leaves reset on its own clock, the core and read channel two clocks
+after ``rst_n`` rises and the ring four ring clocks after it, so every clock
+must run for the release to finish. ``test_mode`` and ``scan_en`` must be
+driven or tied on the board, because an open input pad floats. While
+``test_mode`` is high, core_clk clocks every register and rc_clk and
+ring_clk are ignored.
+
+The interrupt pin ``ring_irq`` changed polarity in release 1.1, because the
+drive's main controller takes its interrupt input active low. A board for
+either release needs no pull resistor on it, since the output pad always
+drives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``ring_irq`` asserted
+     - ``ring_irq`` in and after reset
+   * - 1.0 (f0e744d), 1.0.1
+     - high
+     - low
+   * - 1.1 (ECO 1)
+     - low
+     - high
 
 Scan test
 ---------
@@ -800,7 +819,8 @@ frame comes back during the next one.
    * - 3
      - 0x0300_0000, repeated
      - read STATUS until bit 9 (bist_done) is set, or wait for ``ring_irq``
-       with IRQ_ENABLE bit 9 set
+       to be asserted with IRQ_ENABLE bit 9 set (high in releases 1.0 and
+       1.0.1, low in release 1.1)
    * - 4
      - 0x0A00_0000
      - read BIST_FAIL, one bit per macro (0 to 9 LDC, 10 and 11 BIS, 12

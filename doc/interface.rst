@@ -422,7 +422,9 @@ Resets
 ------
 
 ``rst_n`` resets all three domains at once. Each domain then leaves reset on
-its own clock, two clocks after ``rst_n`` rises. A domain can also be reset
+its own clock, the core and read-channel domains two clocks after ``rst_n``
+rises and the ring domain four ring clocks after it, because the ring's
+frame-reset synchronizer follows its power-on one. A domain can also be reset
 alone, as the table shows.
 
 .. list-table::
