@@ -144,21 +144,26 @@ SIGNOFF_EXTRA += check-layers
 .NOTPARALLEL: ci
 ci: rtl-lint bench units mutants synth equiv check-reset early-synth check-placed early check-floorplan check-scan equiv-placed
 
-# Every level from a clean checkout to GDS, the whole sign-off and our own checks
+# Every level from a clean checkout to GDS, both sign-off configurations and our own checks
 # A whole run writes its figures to runs/signoff.csv. The own checks run even when the sign-off run fails,
 # and the target fails when either does. make signoff SIGNOFF_FLAGS=--release applies the release bars instead,
-# since the sign-off command takes --release and --record only in separate runs.
-# The ECO's configuration is judged after the release's, one sign-off run at a time, because each can hold 37 GB.
+# since the sign-off command takes --release and --record only in separate runs. The release's configuration
+# is judged before the ECO's, one sign-off run at a time, because each can hold 37 GB; signoff-release and
+# signoff-eco are the two halves, for a machine or session that can hold only one.
 SIGNOFF_FLAGS ?= --record
-signoff: synth equiv $(FINAL_DEF) $(FINAL_GDS)
+.PHONY: signoff-release signoff-eco
+signoff:
+	rc=0; $(MAKE) signoff-release || rc=1; $(MAKE) signoff-eco || rc=1; exit $$rc
+
+signoff-release: synth equiv $(FINAL_DEF) $(FINAL_GDS)
 	rc=0; signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || rc=$$?; \
 	$(if $(SIGNOFF_EXTRA),$(MAKE) -k $(SIGNOFF_EXTRA) || rc=1;) \
-	echo "make signoff: release sign-off run and own checks exit $$rc"; \
-	eco_rc=0; $(MAKE) eco || eco_rc=1; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || eco_rc=1; \
-	$(MAKE) -k eco-checks || eco_rc=1; \
-	echo "make signoff: ECO sign-off run and own checks exit $$eco_rc"; \
-	test $$rc -eq 0 -a $$eco_rc -eq 0
+	echo "make signoff: release sign-off run and own checks exit $$rc"; exit $$rc
+
+signoff-eco: eco
+	rc=0; signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || rc=$$?; \
+	$(MAKE) -k eco-checks || rc=1; \
+	echo "make signoff: ECO sign-off run and own checks exit $$rc"; exit $$rc
 
 clean:
 	rm -rf $(BUILD)/lint $(SYNTH_DIR) $(BUILD)/equiv $(BUILD)/signoff_* $(BUILD)/check_placed
