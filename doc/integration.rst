@@ -6,12 +6,17 @@ with 13 SRAM macros, bonded at 70 um square bond pads on TopMetal2. This
 page gives what the package, the board and the tester need to place and
 connect it. Every figure names the layout it comes from. The current one is
 the layout of run 017 (commit 833a6cb), at 24 channel bits a core clock,
-which ``make signoff`` signed off from a clean checkout. The 12-bit layout
-of run 008 (commit 05b912c) is kept beside it where the figures changed.
+which ``make signoff`` signed off from a clean checkout. It is release 1.0.1
+(commit 346e0eb), whose release run (run 018) rebuilt the same layout. The
+12-bit layout of run 008 (commit 05b912c) is kept beside it where the
+figures changed.
 
 All views for the hand-off are written by ``make views`` into
-``build/views/`` from the routed database (see Views below). Run 017's
-views passed ``make check-views`` and ``make pin-order``. The scan and BIST
+``build/views/`` from the routed database (see Views below). The views of
+runs 017 and 018 passed ``make check-views`` and ``make pin-order``. ECO 1
+(run 019) changes only the polarity of ``ring_irq`` (see Reset and mode
+pins), and ``make eco-views`` writes its views into ``build/eco/views/``,
+with a pin order identical to release 1.0.1's. The scan and BIST
 results of the 12-bit layout come from run 009
 (``runs/009-hand-off-views.rst``), and those at 24 bits from the own checks
 of run 017.

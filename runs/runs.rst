@@ -191,6 +191,28 @@ standard-cell area without macros and pads.
      - 0
      - drc pass (974 bond-pad Pad.fR markers not counted)
      - 0.544
+   * - 018 release bars on release 1.0.1
+     - 346e0eb
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout:
+       SIGNOFF PASS with 30 checks, every figure equal to the record, every
+       own check passing; release 1.0.1
+     - +0.523
+     - 0
+     - +0.095
+     - 0
+     - drc pass (974 bond-pad Pad.fR markers not counted)
+     - 0.544
+   * - 019 ECO 1, ring_irq active low
+     - e1cee9e
+     - one inverter on 1.0.1's routed database, 3 nets rerouted; own
+       checks pass; sign-off checks pass but drc, lvs, grid, routing,
+       power and ir, not yet run on it
+     - +0.523
+     - 0
+     - +0.095
+     - not run (incremental route)
+     - 0 router markers
+     - 0.544
 
 ``signoff.csv`` is generated: ``signoff run signoff/altaya_wfd.toml --record``
 wrote it in run 006 (so_all, every check but drc), again with the same

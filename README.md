@@ -12,25 +12,33 @@ go through a serial register ring. The core runs at 87.5 MHz.
 
 ![routed layout of commit 833a6cb](runs/layout.png)
 
-**Commit 833a6cb is the candidate for release 1.0.1.** `make signoff` from a
-clean checkout of that commit gave SIGNOFF PASS with 29 checks, the density
-deck, lvs, the mutants, the lock check and the die-area goal included, and
-every one of the project's own checks passed in the same run (run 017 in
-`runs/`, 3 h 13 min). The sign-off command's release bars have not yet been
-applied to that build, so release 1.0.1 is not declared. `signoff/pending`
-lists no item.
+**Release 1.0.1 is commit 346e0eb.** `make signoff` from a clean checkout
+of its layout (commit 833a6cb, whose design files 346e0eb keeps unchanged)
+gave SIGNOFF PASS with 29 checks, the die-area goal included, and every one
+of the project's own checks passed in the same run (run 017). `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of 346e0eb rebuilt the same
+layout and gave SIGNOFF PASS with the release bars, every own check passing
+again (run 018). Check out 346e0eb and run `make signoff` to rebuild it.
 
 **Release 1.0 is commit f0e744d.** `make signoff` from a clean checkout of
 that commit gave SIGNOFF PASS with 29 checks (run 013), and the release bars
 on the same build gave SIGNOFF PASS with 30 checks (run 015). Check out
-f0e744d and run `make signoff` to rebuild it; later commits build another
-layout.
+f0e744d and run `make signoff` to rebuild it.
+
+**ECO 1, for release 1.1, is built but not signed off.** It turns the
+interrupt pin `ring_irq` active low by one inverter on release 1.0.1's
+routed database (run 019). Its own checks pass and so do all sign-off checks
+of its configuration but drc, lvs, grid, routing, power and ir, which have
+not been run on it yet. `signoff/pending` lists one own item, the routed
+utilization (see Open below).
 
 ## Status
 
-The table gives commit 833a6cb: the chip at 24 channel bits per cycle, the
-RTL frozen at 9f26a9b, laid out at the outline derived for 52% utilization.
-Every figure comes from run 017 unless the row names another run.
+The table gives release 1.0.1 (commit 346e0eb, the layout of 833a6cb): the
+chip at 24 channel bits per cycle, the RTL frozen at 9f26a9b, laid out at
+the outline derived for 52% utilization. Every figure comes from run 017
+unless the row names another run, and run 018 gave the same figures with the
+release bars.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -59,14 +67,38 @@ Every figure comes from run 017 unless the row names another run.
 
 Open:
 
-* The release bars have not been applied to run 017's build, and release
-  1.0.1 waits for them.
 * The routed layout fills 52.05% of the free area, 0.05 points over the 52%
-  that the outline was derived for. The placed design fills 45.66%, and the
-  repair after the clock tree varied the routed figure between 52.04% and
-  52.48% over the four layouts that run 016 tried.
+  that the outline was derived for (listed in `signoff/pending`). The placed
+  design fills 45.66%, and the repair after the clock tree varied the
+  routed figure between 52.04% and 52.48% over the four layouts that run
+  016 tried.
+* ECO 1 has not had a whole sign-off run of its configuration, and release
+  1.1 waits for a `make signoff` that passes both configurations.
 
-## What changed since release 1.0
+## ECO 1: ring_irq active low (release 1.1, not yet declared)
+
+The drive's main controller takes its interrupt input active low. ECO 1
+drives the `ring_irq` pad from the inverse of the unchanged interrupt
+register, so the pin is low while an enabled STATUS bit is set and high
+otherwise, in and after every reset too. Nothing else at the ports or in the
+register map changes. The RTL and bench change is `eco/ring_irq_active_low.patch`,
+which `make eco` applies to a copy of the project, and the layout change is
+`flow/eco.tcl` on release 1.0.1's routed database, with its own sign-off
+configuration `signoff/altaya_wfd_eco1.toml`. Figures are from run 019.
+
+| item | measured |
+|---|---|
+| changed cones, by random simulation of both synthesized netlists | 1 endpoint (`pad_ring_irq/c2p`), 1 inverter |
+| cells added, nets rerouted | 1 and 3 (sign-off frozen figures, at most 1 and 3 by the ECO's goals) |
+| ports, pins, pin order, outline, clock tree, placement | unchanged (sign-off frozen) |
+| slack, every mode and corner | equal to the release's to 1 ps; the new path has 13.09 ns setup and 1.77 ns hold slack |
+| testbench on the patched RTL, coverage, mutants | 11 of 11 runs with a new reset-end case; 98.65% and 98.03%; 27 of 30 and 15 of 20 |
+| equivalence of the ECO's routed netlist with the patched RTL | proved |
+| own checks on the ECO's routed netlist | scan, reset (pin high after reset), BIST through the ring, IR and current density of both workloads, layers: all pass |
+| hand-off views | 15 views, pin order identical to the release's |
+| sign-off checks not yet run on it | drc, lvs, grid, routing, power, ir |
+
+## What changed from release 1.0 to 1.0.1
 
 No RTL changed. The layout differs in three ways. The rail vias are four
 cuts wide, which removes the global-route overflow (run 014). The scan
@@ -100,7 +132,11 @@ the floorplan and scan checks and the scan shift simulation.
 | `make place` | floorplan, pads, macros, grid, scan and placement into `build/flow/` |
 | `make checks` | scan shift and capture patterns through every chain, and the four-state reset check |
 | `make check-bist` | memory BIST started and read through the ring on the routed netlist |
-| `make signoff` | every stage to GDS, the whole sign-off run with `--record` and the project's own checks, which run even when the sign-off run fails (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff` | every stage to GDS, the ECO, and for each of the two configurations (release, then ECO) the whole sign-off run with `--record` and the project's own checks, which run even when the sign-off run fails (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff-release`, `make signoff-eco` | the two halves of `make signoff`, one configuration each |
+| `make eco` | ECO 1 on the release's routed database into `build/eco/`: patched copy of the project (`eco/*.patch`), its synthesis and proof, the changed cones, the change on the routed database and the merged GDS |
+| `make eco-checks` | the project's own checks on the ECO's routed netlist, run in the patched copy |
+| `make eco-views` | hand-off views of the ECO's database into `build/eco/views/`, and the pin order compared with the release's |
 | `make views` | hand-off views of the routed chip into `build/views/` (GDS, LEF abstract, netlists, SPEF, Liberty models, SDC of every mode, pin order), then checks that none is missing or empty |
 | `make check-views` | the check of `make views` alone, on what `build/views/` holds |
 | `make pin-order` | bond-pad order of the routed DEF against the pad table of `flow/settings.tcl` |
@@ -109,10 +145,14 @@ the floorplan and scan checks and the scan shift simulation.
 `build/` may be a link to a cache folder; a clean checkout starts empty.
 Each layout stage, synthesis and the GDS merge is redone when the content of
 one of its inputs changes, not its date (checksums in `build/stamps/`).
-`make signoff` from a clean checkout took 3 h 13 min on this die (run 017),
-three hours of it in the sign-off run's drc, whose density deck runs on one
-core (`patience = 3` in the configuration). Its largest process held 37 GB
-resident, so run one whole sign-off at a time on a 47 GB machine.
+The release's half of `make signoff` took 3 h 13 min from a clean checkout
+(run 017), three hours of it in the sign-off run's drc, whose density deck
+runs on one core (`patience = 3` in the configuration). The sign-off
+command's own process held 25 to 37 GB from about half an hour into the run
+until its end (runs 017 and 018), so the two configurations are judged one
+after the other, and the whole `make signoff` is expected to take about 6.5
+hours on a 47 GB machine; the ECO's half has not yet been run whole. `make
+eco` alone takes 9 minutes from a clean checkout (run 019).
 
 ## Tools
 
@@ -135,6 +175,7 @@ GDS.
 | `constraints/` | SDC by mode (func, bist, shift, capture) |
 | `flow/` | layout scripts by stage |
 | `scripts/` | analysis and floorplan checks |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configurations of the release and of ECO 1, their common settings, locked limits, pending items |
+| `eco/` | RTL and bench patches of ECO 1, which `make eco` applies to a copy |
 | `doc/` | specification, format notes, interface, floorplan, power, integration, review |
 | `runs/` | run table, records and the layout picture |
