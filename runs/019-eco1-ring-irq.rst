@@ -6,9 +6,9 @@ The drive's main controller takes its interrupt input active low, so
 otherwise, in and after every reset too. We made the change as a functional
 ECO on the routed database of release 1.0.1 and left the release's RTL,
 scripts and build as they were. This record covers the ECO's build, its
-own checks and a sign-off run of its configuration without drc, lvs, the
-power grid and IR checks, on the build of commit e1cee9e. The whole sign-off run of the
-ECO's configuration has not been made yet.
+own checks and sign-off runs of its configuration in three parts, on the
+build of commit e1cee9e, in which every check but drc passed. The whole
+sign-off run of the ECO's configuration has not been made yet.
 
 The change
 ----------
@@ -79,9 +79,9 @@ ports, pins, pin order, outline, clock tree and placement. No ``except`` was
 needed: the two removed fillers and three new ones do not count as cells.
 Its goals bound the cells added to one and the nets rerouted to three.
 
-The release run of run 018 held the machine, so we ran the ECO's checks in
-two parts of their own, each with ``--only``, and left out drc, lvs, grid,
-routing, power and ir, which hold 25 GB or more in one process:
+The release run of run 018 held the machine, so we first ran the ECO's
+checks in two parts of their own, each with ``--only``, and left out drc,
+lvs, grid, routing, power and ir, which hold 25 GB or more in one process:
 
 ::
 
@@ -113,6 +113,26 @@ routing, power and ir, which hold 25 GB or more in one process:
     PASS  exceptions   3 of 3 items passed, 311 s
     PASS  clocks       32 of 32 items passed, 311 s
     PASS  sdc          40 of 40 items passed, 311 s
+
+Once run 018 had ended, a third part took the checks that need the whole
+layout, with ``-j 8`` (``--only grid,routing,power,ir,lvs,drc,goals``). Its
+process held 32 GB at its peak:
+
+::
+
+    PASS  grid         11 of 11 items passed, 310 s
+    PASS  power        5 of 5 items passed, 1452 s
+    PASS  ir           2 of 2 items passed, 3396 s
+    PASS  routing      6 of 6 items passed, 3660 s
+    PASS  lvs          25 of 25 items passed, 4328 s
+
+Its drc started an hour into the run (17:32). The front, wells and back
+decks had written their reports by 17:40, with no marker in the first two
+and the 974 bond-pad markers in the back deck that release 1.0.1's reports
+also hold; the sign-off command had not judged them yet. The density deck,
+which took 2 h 03 min in run 018, would have ended after the time that this
+session had left, so we stopped the run at 17:48. The ECO's GDS has not
+passed drc.
 
 Each part's goals check failed on the goal whose figure the other part
 measures (``this run measured no figure die_area_um2``, and
@@ -240,8 +260,8 @@ at its worst, by the ECO script's own timing on extracted wires.
 What is open
 ------------
 
-* The whole sign-off run of the ECO's configuration, with drc, lvs, grid,
-  routing, power and ir, and the record of its figures.
+* drc on the ECO's GDS, and the whole sign-off run of the ECO's
+  configuration with the record of its figures.
 * Release 1.1 waits for a ``make signoff`` from a clean checkout that gives
   SIGNOFF PASS for both configurations. That takes about 6.5 hours with the
   two runs one after the other, which ``signoff-release`` and

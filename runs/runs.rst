@@ -205,13 +205,13 @@ standard-cell area without macros and pads.
    * - 019 ECO 1, ring_irq active low
      - e1cee9e
      - one inverter on 1.0.1's routed database, 3 nets rerouted; own
-       checks pass; sign-off checks pass but drc, lvs, grid, routing,
-       power and ir, not yet run on it
+       checks pass; every sign-off check but drc passes, in three runs with
+       ``--only``; drc not finished
      - +0.523
      - 0
      - +0.095
      - not run (incremental route)
-     - 0 router markers
+     - 0 router markers, lvs clean, drc not finished
      - 0.544
 
 ``signoff.csv`` is generated: ``signoff run signoff/altaya_wfd.toml --record``

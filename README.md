@@ -27,9 +27,9 @@ f0e744d and run `make signoff` to rebuild it.
 
 **ECO 1, for release 1.1, is built but not signed off.** It turns the
 interrupt pin `ring_irq` active low by one inverter on release 1.0.1's
-routed database (run 019). Its own checks pass and so do all sign-off checks
-of its configuration but drc, lvs, grid, routing, power and ir, which have
-not been run on it yet. `signoff/pending` lists one own item, the routed
+routed database (run 019). Its own checks pass and so does every sign-off
+check of its configuration but drc, which had not finished when the run was
+stopped; the checks ran in three parts, not yet as one whole run. `signoff/pending` lists one own item, the routed
 utilization (see Open below).
 
 ## Status
@@ -96,7 +96,8 @@ configuration `signoff/altaya_wfd_eco1.toml`. Figures are from run 019.
 | equivalence of the ECO's routed netlist with the patched RTL | proved |
 | own checks on the ECO's routed netlist | scan, reset (pin high after reset), BIST through the ring, IR and current density of both workloads, layers: all pass |
 | hand-off views | 15 views, pin order identical to the release's |
-| sign-off checks not yet run on it | drc, lvs, grid, routing, power, ir |
+| grid, power, IR, routing, lvs | pass (sign-off, third part of run 019) |
+| drc | not judged; the run was stopped during the density deck, which takes about two hours |
 
 ## What changed from release 1.0 to 1.0.1
 
