@@ -4,7 +4,7 @@ task automatic set_watchdog();
   case (test_name)
     "workload":   watchdog_ns = 6.5e6;
     "slow":       watchdog_ns = 7.0e6;
-    "ring":       watchdog_ns = 5.0e5;
+    "ring":       watchdog_ns = 1.0e6;
     "overflow":   watchdog_ns = 1.0e6;
     default:      watchdog_ns = 5.0e6;
   endcase
@@ -439,11 +439,202 @@ task automatic check_test_mode_frame_reset();
   ring_expect(ADDR_ID, ID_VALUE, "ID after leaving test mode");
 endtask
 
-// Register defaults, unused addresses and core config writes
+// Interrupt pin at the end of every reset. ring_irq is active low, so it is
+// high in and after each reset unless an enabled STATUS bit is still set.
+localparam int RELEASE_EDGES = 6;
+
+task automatic expect_irq(input logic level, input string what);
+  if (ring_irq !== level)
+    fail($sformatf("%s: ring_irq is %b, expected %b", what, ring_irq, level));
+endtask
+
+// core_clk or rc_clk, named by the domain's in-reset STATUS bit
+task automatic domain_clock(input int status_bit, input bit run);
+  if (status_bit == CORE_IN_RESET)
+    core_clk_enable = run;
+  else
+    rc_clk_enable = run;
+endtask
+
+task automatic domain_edge(input int status_bit);
+  domain_clock(status_bit, 1'b1);
+  if (status_bit == CORE_IN_RESET)
+    @(posedge core_clk);
+  else
+    @(posedge rc_clk);
+  domain_clock(status_bit, 1'b0);
+endtask
+
+// The core or read-channel domain waits with its clock stopped and its reset
+// due to end. We give it one clock edge at a time, each just after a ring_clk
+// edge, and check the pin half a domain clock after the edge and in the next
+// whole ring clock. The domain's in-reset STATUS bit needs the two-flop
+// synchronizer and the interrupt flop to reach the pin, so the pin still shows
+// it there, also after the edge that ends the reset. A STATUS read after each
+// edge tells which edge that was. The other IRQ_ENABLE bits are all set when
+// the domain's own is clear, and every other STATUS bit must then be clear.
+task automatic step_out_of_reset(input int status_bit, input bit enabled, input string what);
+  logic [15:0] own;
+  logic [15:0] enable;
+  logic [15:0] status;
+  logic level;
+  real half_period;
+  string label;
+
+  own = 16'(1 << status_bit);
+  enable = enabled ? own : 16'h3FFF & ~own;
+  level = !enabled;
+  half_period = (status_bit == CORE_IN_RESET ? core_period_ns : rc_period_ns) / 2.0;
+  label = $sformatf("%s, IRQ_ENABLE %h", what, enable);
+
+  ring_write(ADDR_IRQ_ENABLE, enable);
+  ring_read(ADDR_STATUS, status);
+  if (status[status_bit] !== 1'b1 || (status & enable) !== (enabled ? own : 16'h0000))
+    fail($sformatf("%s: STATUS %h with the release due", label, status));
+  ring_idle(4);
+  expect_irq(level, {label, ", release due"});
+
+  for (int edge_count = 1; edge_count <= RELEASE_EDGES; edge_count++) begin
+    @(posedge ring_clk);
+    domain_edge(status_bit);
+    #(half_period);
+    expect_irq(level, $sformatf("%s, domain clock after edge %0d", label, edge_count));
+    @(posedge ring_clk);
+    @(negedge ring_clk);
+    expect_irq(level, $sformatf("%s, ring clock after edge %0d", label, edge_count));
+
+    ring_read(ADDR_STATUS, status);
+    if (status[status_bit] === 1'b0) begin
+      $display("%s: out of reset on edge %0d", label, edge_count);
+      ring_idle(4);
+      expect_irq(1'b1, {label, ", after the release"});
+      domain_clock(status_bit, 1'b1);
+      return;
+    end
+  end
+  fail($sformatf("%s: still in reset after %0d edges", label, RELEASE_EDGES));
+  domain_clock(status_bit, 1'b1);
+endtask
+
+// Chip reset with core_clk and rc_clk stopped, so that only the ring domain
+// leaves reset when rst_n rises. The core is in soft reset beforehand, with
+// core_in_reset enabled or masked. The interface releases the ring domain two
+// ring clocks after rst_n rises, but the RTL takes four, because the frame
+// reset has a synchronizer of its own behind the power-on one. We check the
+// pin in every ring clock from the assertion to six clocks after the rise,
+// which covers both. Both other domains are then stepped out, the core with
+// its STATUS bit as before and the read channel the other way. The enabled
+// one goes first, because the masked one needs every other STATUS bit clear.
+task automatic irq_chip_reset(input bit enabled);
+  logic [15:0] own;
+
+  own = 16'(1 << CORE_IN_RESET);
+  core_soft_reset(1'b1);
+  ring_write(ADDR_IRQ_ENABLE, enabled ? own : 16'h3FFF & ~own);
+  ring_idle(4);
+  expect_irq(!enabled, "core soft reset before rst_n");
+
+  core_clk_enable = 1'b0;
+  rc_clk_enable = 1'b0;
+  @(posedge ring_clk);
+  #(ring_period_ns / 4.0);
+  rst_n = 1'b0;
+  hold_low = 1'b0;
+  for (int clock = 0; clock < 10; clock++) begin
+    @(negedge ring_clk);
+    expect_irq(1'b1, $sformatf("ring clock %0d of rst_n", clock));
+  end
+
+  @(posedge ring_clk);
+  #(ring_period_ns / 4.0);
+  rst_n = 1'b1;
+  for (int clock = 0; clock < 6; clock++) begin
+    @(negedge ring_clk);
+    expect_irq(1'b1, $sformatf("ring clock %0d after rst_n rose", clock));
+  end
+  ring_expect(ADDR_IRQ_ENABLE, 16'h0000, "IRQ_ENABLE after rst_n");
+  expect_irq(1'b1, "core and read channel held in rst_n by their stopped clocks");
+
+  if (enabled) begin
+    step_out_of_reset(CORE_IN_RESET, 1'b1, "core domain leaving rst_n");
+    step_out_of_reset(RC_IN_RESET, 1'b0, "read-channel domain leaving rst_n");
+  end else begin
+    step_out_of_reset(RC_IN_RESET, 1'b1, "read-channel domain leaving rst_n");
+    step_out_of_reset(CORE_IN_RESET, 1'b0, "core domain leaving rst_n");
+  end
+endtask
+
+// Ring reset with the core in soft reset and core_in_reset enabled or masked.
+// The reset begins once ring_frame has been sampled high on 16 clocks, in
+// clock 16 of the first loop below, and ends two clocks after ring_frame is
+// sampled low, so clock 3 of the second loop is the first after it.
+// IRQ_ENABLE returns to 0 with the reset, so the pin is high from the reset's
+// first clock on, whatever it showed before.
+task automatic irq_ring_reset(input bit enabled);
+  logic [15:0] own;
+
+  own = 16'(1 << CORE_IN_RESET);
+  core_soft_reset(1'b1);
+  ring_write(ADDR_IRQ_ENABLE, enabled ? own : 16'h3FFF & ~own);
+  ring_idle(4);
+  expect_irq(!enabled, "core soft reset before the ring reset");
+
+  for (int clock = 0; clock < 20; clock++) begin
+    @(posedge ring_clk);
+    #(ring_period_ns / 4.0);
+    ring_frame = 1'b1;
+    ring_din = 1'b1;
+    @(negedge ring_clk);
+    expect_irq(clock < 16 ? !enabled : 1'b1, $sformatf("ring clock %0d with ring_frame high", clock));
+  end
+  for (int clock = 0; clock < 6; clock++) begin
+    @(posedge ring_clk);
+    #(ring_period_ns / 4.0);
+    ring_frame = 1'b0;
+    ring_din = 1'b0;
+    @(negedge ring_clk);
+    expect_irq(1'b1, clock == 3 ? "first ring clock after the ring reset"
+                                : $sformatf("ring clock %0d with ring_frame low", clock));
+  end
+
+  hold_low = 1'b0;
+  ring_expect(ADDR_IRQ_ENABLE, 16'h0000, "IRQ_ENABLE after the ring reset");
+  ring_expect(ADDR_CONTROL, 16'h0000, "CONTROL after the ring reset");
+  wait_status(CORE_IN_RESET, 1'b0, 4, "core soft reset released by the ring reset");
+  expect_irq(1'b1, "after the ring reset");
+endtask
+
+// Soft resets, released while the domain's clock is stopped
+task automatic irq_core_soft_reset(input bit enabled);
+  core_soft_reset(1'b1);
+  core_clk_enable = 1'b0;
+  core_soft_reset(1'b0);
+  step_out_of_reset(CORE_IN_RESET, enabled, "core soft reset");
+endtask
+
+task automatic irq_rc_soft_reset(input bit enabled);
+  rc_soft_reset(1'b1);
+  wait_status(RC_IN_RESET, 1'b1, 4, "read-channel soft reset");
+  rc_clk_enable = 1'b0;
+  rc_soft_reset(1'b0);
+  step_out_of_reset(RC_IN_RESET, enabled, "read-channel soft reset");
+endtask
+
+task automatic check_irq_at_reset_ends();
+  for (int enabled = 1; enabled >= 0; enabled--) begin
+    irq_chip_reset(enabled[0]);
+    irq_ring_reset(enabled[0]);
+    irq_core_soft_reset(enabled[0]);
+    irq_rc_soft_reset(enabled[0]);
+  end
+  ring_write(ADDR_IRQ_ENABLE, 16'h0000);
+endtask
+
+// Register defaults, unused addresses, core config writes and the interrupt pin
 task automatic run_ring();
   logic [15:0] status;
 
-  if (ring_irq !== 1'b0)
+  if (ring_irq !== 1'b1)
     fail("ring_irq after reset");
   ring_expect(ADDR_ID, ID_VALUE, "ID");
   ring_expect(ADDR_CONTROL, 16'h0000, "CONTROL default");
@@ -502,12 +693,12 @@ task automatic run_ring();
   // Interrupt from a STATUS bit
   ring_write(ADDR_IRQ_ENABLE, 16'(1 << CORE_IN_RESET));
   ring_idle(4);
-  if (ring_irq !== 1'b1)
+  if (ring_irq !== 1'b0)
     fail("ring_irq with core_in_reset enabled");
   core_soft_reset(1'b0);
   wait_status(CORE_IN_RESET, 1'b0, 4, "core reset released");
   ring_idle(4);
-  if (ring_irq !== 1'b0)
+  if (ring_irq !== 1'b1)
     fail("ring_irq after core reset released");
   ring_write(ADDR_IRQ_ENABLE, 16'h0000);
 
@@ -523,4 +714,5 @@ task automatic run_ring();
 
   check_rc_release();
   check_test_mode_frame_reset();
+  check_irq_at_reset_ends();
 endtask

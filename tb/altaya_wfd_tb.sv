@@ -97,7 +97,7 @@ module altaya_wfd_tb;
   wire out_erasure;
   wire out_kind;
   wire ring_dout;
-  wire ring_irq;
+  wire ring_irq;  // active low
 
   altaya_wfd dut (
     .rc_clk      (rc_clk),

@@ -283,7 +283,7 @@ task automatic run_reset();
   ring_expect(ADDR_IRQ_ENABLE, 16'h0000, "IRQ_ENABLE written during ring reset");
   ring_expect(ADDR_FLYWHEEL, COAST_DEFAULT, "FLYWHEEL after ring reset");
   ring_expect(ADDR_CONTROL, 16'h0000, "CONTROL after ring reset");
-  if (ring_irq !== 1'b0)
+  if (ring_irq !== 1'b1)
     fail("ring_irq after ring reset");
 
   ring_reset(20, 3);

@@ -1,4 +1,4 @@
-// Control outputs and ring registers known after reset, for the RTL or a netlist
+// Control outputs and ring registers known after reset, and ring_irq high, for the RTL or a netlist
 `timescale 1ns/1ps
 
 module reset_tb;
@@ -98,10 +98,24 @@ module reset_tb;
     end
   end
 
+  // ring_irq is active low, and IRQ_ENABLE keeps its reset value of 0
+  int not_high [string];
+
+  task automatic expect_high(input string name, input logic value);
+    if (value !== 1'b1) begin
+      if (!not_high.exists(name)) begin
+        not_high[name] = 0;
+        $display("%0.1f ns: %s reads %b, 1 expected", $realtime, name, value);
+      end
+      not_high[name]++;
+    end
+  endtask
+
   always @(negedge ring_clk) begin
     if (checking) begin
       expect_known("ring_dout", ring_dout);
       expect_known("ring_irq", ring_irq);
+      expect_high("ring_irq", ring_irq);
     end
   end
 
@@ -162,6 +176,10 @@ module reset_tb;
 
     foreach (unknown[name]) begin
       $display("%s unknown in %0d samples", name, unknown[name]);
+      errors++;
+    end
+    foreach (not_high[name]) begin
+      $display("%s low or unknown in %0d samples", name, not_high[name]);
       errors++;
     end
     $display("%0d core cycles checked, %0d registers read", samples, LAST_REGISTER + 1);

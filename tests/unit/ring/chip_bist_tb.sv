@@ -82,11 +82,11 @@ module chip_bist_tb;
     write_register(7'h02, 16'h0001);
     read_register(7'h03, status);
     check(status[8] === 1'b1, {what, ": BIST busy"});
-    while (ring_irq !== 1'b1 && wait_count < 8000) begin
+    while (ring_irq !== 1'b0 && wait_count < 8000) begin
       @(posedge ring_clk);
       #1 wait_count++;
     end
-    check(ring_irq === 1'b1, {what, ": BIST done interrupt"});
+    check(ring_irq === 1'b0, {what, ": BIST done interrupt"});
     read_register(7'h03, status);
     check(status[9] && !status[8] && status[11], {what, ": STATUS after BIST"});
     $display("%s run: done after %0d ring clocks of waiting, STATUS 0x%04h", what, wait_count, status);
