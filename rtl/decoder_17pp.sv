@@ -14,6 +14,7 @@ module decoder_17pp #(
   input  logic [LANES-1:0][11:0] mark_bits,
   input  logic [LANES-1:0]       mark_start,
   input  logic [LANES-1:0]       mark_lost,
+  input  logic [LANES-1:0]       mark_cut,
   input  logic [LANES-1:0][3:0]  mark_alignment,
   input  logic [LANES-1:0]       mark_coasted,
   input  logic [LANES-1:0][4:0]  mark_frame_number,
@@ -247,8 +248,16 @@ module decoder_17pp #(
         // The 30-bit sync moves the data start 6 bits past the sync alignment.
         // A lost mark cuts the row one entry later than the next row would
         // start, because the row before it is complete once its lookahead
-        // entry is in.
-        if (mark_start[lane] || mark_lost[lane]) begin
+        // entry is in. A cut mark comes on the last entry before a gap in the
+        // stream, and pad entries follow it. The first pad's group always
+        // holds pad bits, since the offset is at least 1, and it decodes the
+        // group before it, so that a row whose last group came in before the
+        // gap still completes. The row ends at the second pad's group, and a
+        // row start still pending is dropped.
+        if (mark_cut[lane]) begin
+          countdown_next    = 3'd2;
+          pending_lost_next = 1'b1;
+        end else if (mark_start[lane] || mark_lost[lane]) begin
           if (mark_alignment[lane] >= 4'd7) begin
             countdown_next      = mark_lost[lane] ? 3'd5 : 3'd4;
             pending_offset_next = mark_alignment[lane] - 4'd6;

@@ -3,7 +3,11 @@
 // locked. A missing sync is replaced by its predicted position for up to cfg_coast
 // frames, and one more miss loses lock. Every entry is passed on one entry late, so
 // that a sync found one entry past its predicted place can still mark the right entry.
-// With two lanes, lane 1 continues from the state that lane 0 leaves.
+// With two lanes, lane 1 continues from the state that lane 0 leaves. While lock holds
+// with a valid frame number, every row takes the predicted number, and an ID pair is
+// read only while the number is invalid. When the FIFO's read side leaves RUN, lock is
+// lost at once and the row in progress is closed with pad entries before any entry
+// from after the gap can reach it.
 module flywheel #(
   parameter int LANES = 2
 ) (
@@ -20,6 +24,7 @@ module flywheel #(
   output logic [LANES-1:0][11:0] mark_bits,
   output logic [LANES-1:0]       mark_start,
   output logic [LANES-1:0]       mark_lost,
+  output logic [LANES-1:0]       mark_cut,
   output logic [LANES-1:0][3:0]  mark_alignment,
   output logic [LANES-1:0]       mark_coasted,
   output logic [LANES-1:0][4:0]  mark_frame_number,
@@ -132,12 +137,50 @@ module flywheel #(
 
   // Break in the entry stream
   // The FIFO drops entries while its read side is out of RUN, so the entry count no longer
-  // holds. Lock is dropped at the first entry after the break, which is always lane 0, and
-  // a locked row is cut there.
-  logic break_pending;
-  logic break_while_locked;
-  logic broken;
-  logic pair_locked;
+  // holds. Entries taken before the gap still arrive during the break, the last three
+  // once the sync search's pads (PAD_AGE there) have pushed them on, 13 cycles into the
+  // break at the latest. FLUSH_DELAY cycles into the break, lane 0 marks the held entry,
+  // the last before the gap, with a cut mark, and two pad entries of zeros follow it. The
+  // decoder ends any row in progress at the second pad's group, so a row whose last group
+  // came in before the gap is kept, and no entry from after the gap reaches a row from
+  // before it. Lock drops there. Should the break end sooner, lock is dropped at the
+  // first entry after it, which is always lane 0, and a locked row is cut there.
+  localparam logic [3:0] FLUSH_DELAY = 4'd14;
+
+  logic       break_pending;
+  logic       break_while_locked;
+  logic       broken;
+  logic       pair_locked;
+  logic [3:0] break_age;
+  logic       flush_begin;
+  logic [1:0] pads_left;
+  logic       padding;
+
+  assign flush_begin = stream_break && break_age == FLUSH_DELAY;
+  assign padding     = pads_left != 2'd0;
+
+  // With two lanes the first pad shares the cut mark's cycle, and each pad after it
+  // comes alone in lane 0
+  always_ff @(posedge core_clk or negedge datapath_rst_n) begin
+    if (!datapath_rst_n) begin
+      break_age <= '0;
+      pads_left <= '0;
+    end else begin
+      if (!stream_break) begin
+        break_age <= '0;
+      end else if (break_age != FLUSH_DELAY + 4'd1) begin
+        break_age <= break_age + 4'd1;
+      end
+      if (flush_begin) begin
+        pads_left <= LANES == 1 ? 2'd2 : 2'd1;
+      end else if (padding) begin
+        pads_left <= pads_left - 2'd1;
+      end
+    end
+  end
+
+  // The flush and its pads come in cycles without entries
+  assert property (@(posedge core_clk) disable iff (!datapath_rst_n) !((flush_begin || padding) && stream_valid[0]));
 
   // A pair during the break also counts the lock that lane 0 leaves, as two single
   // entries would, in case the break ends with this cycle.
@@ -146,6 +189,9 @@ module flywheel #(
   always_ff @(posedge core_clk or negedge datapath_rst_n) begin
     if (!datapath_rst_n) begin
       break_pending      <= 1'b0;
+      break_while_locked <= 1'b0;
+    end else if (flush_begin) begin
+      break_pending      <= 1'b1;
       break_while_locked <= 1'b0;
     end else if (stream_break) begin
       break_pending      <= 1'b1;
@@ -252,10 +298,17 @@ module flywheel #(
 
   assign predicted_number[0] = following_number(frame_number);
 
+  // A valid number in lock is never replaced by the ID pair's, since two bit errors
+  // turn one valid ID into another. Lane 1 only accepts behind a quiet lane 0, so the
+  // registered state holds for it too.
+  logic trust_prediction;
+
+  assign trust_prediction = state == LOCKED && frame_number_valid;
+
   always_comb begin
     next_number[0]       = predicted_number[0];
     next_number_valid[0] = frame_number_valid;
-    if (accept[0] && lookup_valid[0]) begin
+    if (accept[0] && lookup_valid[0] && !trust_prediction) begin
       next_number[0]       = lookup_number[0];
       next_number_valid[0] = 1'b1;
     end
@@ -349,7 +402,7 @@ module flywheel #(
     end
 
     always_comb begin
-      if (accept[0] && !broken && lookup_valid[0]) begin
+      if (accept[0] && !broken && lookup_valid[0] && !trust_prediction) begin
         predicted_number[1] = lookup_successor;
       end else if (accept[0] && !broken || coast[0]) begin
         predicted_number[1] = following_number(predicted_number[0]);
@@ -361,7 +414,7 @@ module flywheel #(
     always_comb begin
       next_number[1]       = predicted_number[1];
       next_number_valid[1] = number_valid_after[0];
-      if (accept[1] && lookup_valid[1]) begin
+      if (accept[1] && lookup_valid[1] && !trust_prediction) begin
         next_number[1]       = lookup_number[1];
         next_number_valid[1] = 1'b1;
       end
@@ -424,6 +477,11 @@ module flywheel #(
       previous_id_seen   <= 1'b0;
       frame_number       <= '0;
       frame_number_valid <= 1'b0;
+    end else if (flush_begin) begin
+      state              <= SEARCH;
+      missed_syncs       <= '0;
+      previous_id_seen   <= 1'b0;
+      frame_number_valid <= 1'b0;
     end else if (stream_valid[LANES-1]) begin
       state              <= state_after[LANES-1];
       entry_count        <= count_after[LANES-1];
@@ -461,6 +519,9 @@ module flywheel #(
       held_alignment          <= '0;
       held_frame_number       <= '0;
       held_frame_number_valid <= 1'b0;
+    end else if (flush_begin) begin
+      held_bits               <= '0;
+      held_start              <= 1'b0;
     end else if (stream_valid[LANES-1]) begin
       held_bits               <= stream_bits[LANES-1];
       held_start              <= next_start[LANES-1];
@@ -496,12 +557,38 @@ module flywheel #(
       mark_bits               <= '0;
       mark_start              <= '0;
       mark_lost               <= '0;
+      mark_cut                <= '0;
+      mark_alignment          <= '0;
+      mark_coasted            <= '0;
+      mark_frame_number       <= '0;
+      mark_frame_number_valid <= '0;
+    end else if (flush_begin) begin
+      // The held entry is the last before the gap, with pads behind it in the other lanes
+      mark_valid              <= '1;
+      mark_bits               <= '0;
+      mark_bits[0]            <= held_bits;
+      mark_start              <= '0;
+      mark_lost               <= '0;
+      mark_cut                <= '0;
+      mark_cut[0]             <= 1'b1;
+      mark_alignment          <= '0;
+      mark_coasted            <= '0;
+      mark_frame_number       <= '0;
+      mark_frame_number_valid <= '0;
+    end else if (padding) begin
+      mark_valid              <= '0;
+      mark_valid[0]           <= 1'b1;
+      mark_bits               <= '0;
+      mark_start              <= '0;
+      mark_lost               <= '0;
+      mark_cut                <= '0;
       mark_alignment          <= '0;
       mark_coasted            <= '0;
       mark_frame_number       <= '0;
       mark_frame_number_valid <= '0;
     end else begin
       mark_valid <= stream_valid;
+      mark_cut   <= '0;
 
       if (stream_valid[0]) begin
         mark_bits[0] <= held_bits;

@@ -2,7 +2,8 @@
 // LDC bytes, BIS bytes and four segment erasure flags to the cluster buffer with
 // the row number in the cluster. The row number is 31 x unit + frame, where the
 // unit comes from the address field in the BIS bytes of the first three frames of
-// every address unit and counts on by itself between two fields. A cluster opens
+// every address unit and counts on by itself between two fields. A field counts only
+// when its nine bytes are clean and a codeword of its RS(9,5) code. A cluster opens
 // at the next true row 0 and closes after row 495, when the row number steps back,
 // or when the cluster number changes. Row and cluster state pass from lane 0 to
 // lane 1 within the cycle, and the LDC bytes leave compacted, lane 0 first.
@@ -109,6 +110,20 @@ module row_splitter #(
     end
   end
 
+  // Check bytes of the address field: RS(9,5) over GF(256) with the field polynomial
+  // x^8 + x^4 + x^3 + x^2 + 1 and roots alpha^0 to alpha^3, field byte 0 the highest power.
+  // Each syndrome is built by Horner's rule as the bytes arrive.
+  function automatic logic [7:0] times_alpha(logic [7:0] value);
+    times_alpha = {value[6:0], 1'b0} ^ (value[7] ? 8'h1d : 8'h00);
+  endfunction
+
+  function automatic logic [3:0][7:0] syndrome_step(logic [3:0][7:0] syndrome, logic [7:0] data);
+    syndrome_step[0] = syndrome[0] ^ data;
+    syndrome_step[1] = times_alpha(syndrome[1]) ^ data;
+    syndrome_step[2] = times_alpha(times_alpha(syndrome[2])) ^ data;
+    syndrome_step[3] = times_alpha(times_alpha(times_alpha(syndrome[3]))) ^ data;
+  endfunction
+
   // Row and cluster state
   logic        unit_known;
   logic [31:0] unit_number;
@@ -121,6 +136,7 @@ module row_splitter #(
   logic [31:0] field_number;
   logic [3:0]  field_count;
   logic        field_clean;
+  logic [3:0][7:0] field_syndrome;
 
   logic        unit_known_next;
   logic [31:0] unit_number_next;
@@ -133,6 +149,7 @@ module row_splitter #(
   logic [31:0] field_number_next;
   logic [3:0]  field_count_next;
   logic        field_clean_next;
+  logic [3:0][7:0] field_syndrome_next;
   logic [23:0] bis_data_next;
 
   logic [LANES-1:0]      lane_ldc;
@@ -234,6 +251,7 @@ module row_splitter #(
     logic [31:0] unit_next;
     logic [8:0]  row_next;
     logic        field_done;
+    logic [3:0][7:0] syndrome_after;
     logic        start_placed;
     logic        start_begin;
     logic        start_wrap;
@@ -244,28 +262,31 @@ module row_splitter #(
     logic [7:0]  data_column;
     logic [8:0]  row_number;
 
-    unit_known_next   = unit_known;
-    unit_number_next  = unit_number;
-    last_frame_next   = last_frame;
-    storing_next      = storing;
-    open_cluster_next = open_cluster;
-    row_usable_next   = row_usable;
-    last_row_next     = last_row;
-    flags_next        = flags;
-    field_number_next = field_number;
-    field_count_next  = field_count;
-    field_clean_next  = field_clean;
-    bis_data_next     = bis_data;
-    data              = ldc_data[LAST];
-    data_column       = ldc_column[LAST];
-    row_number        = row[LAST];
+    unit_known_next     = unit_known;
+    unit_number_next    = unit_number;
+    last_frame_next     = last_frame;
+    storing_next        = storing;
+    open_cluster_next   = open_cluster;
+    row_usable_next     = row_usable;
+    last_row_next       = last_row;
+    flags_next          = flags;
+    field_number_next   = field_number;
+    field_count_next    = field_count;
+    field_clean_next    = field_clean;
+    field_syndrome_next = field_syndrome;
+    bis_data_next       = bis_data;
+    data                = ldc_data[LAST];
+    data_column         = ldc_column[LAST];
+    row_number          = row[LAST];
 
     for (int lane = 0; lane < LANES; lane++) begin
       // Row start and address field, from the state that the lane finds
       unit_advance  = start_known[lane] && in_frame[lane] < last_frame;
       unit_next     = unit_advance ? unit_plus_one : unit_number;
       row_next      = unit_advance ? row_step[lane] : row_stay[lane];
-      field_done    = field_last[lane] && field_count_next == 4'd8 && field_clean_next;
+      syndrome_after = syndrome_step(field_syndrome_next, in_data[lane]);
+      field_done    = field_last[lane] && field_count_next == 4'd8 && field_clean_next
+                      && syndrome_after == '0;
       start_placed  = start_known[lane] && in_frame_valid[lane];
       start_begin   = start_placed && (unit_advance ? step_zero[lane] : stay_zero[lane]);
       start_wrap    = start_placed && start_storing[lane] && !start_begin
@@ -292,6 +313,7 @@ module row_splitter #(
         flags_next = row_flags;
 
         // The unit number is taken only from a whole field of nine clean bytes
+        // that is a codeword
         if (field_done) begin
           unit_known_next  = 1'b1;
           unit_number_next = field_number_next;
@@ -303,8 +325,9 @@ module row_splitter #(
         end
         if (field_byte[lane]) begin
           if (field_position[lane] == 4'd0 || field_position[lane] == field_count_next) begin
-            field_clean_next = (field_position[lane] == 4'd0 || field_clean_next) && !in_bad[lane];
-            field_count_next = field_position[lane] + 4'd1;
+            field_clean_next    = (field_position[lane] == 4'd0 || field_clean_next) && !in_bad[lane];
+            field_count_next    = field_position[lane] + 4'd1;
+            field_syndrome_next = field_position[lane] == 4'd0 ? {4{in_data[lane]}} : syndrome_after;
           end else begin
             field_count_next = '0;
             field_clean_next = 1'b0;
@@ -397,49 +420,51 @@ module row_splitter #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      unit_known    <= 1'b0;
-      unit_number   <= '0;
-      last_frame    <= '0;
-      storing       <= 1'b0;
-      open_cluster  <= '0;
-      row_usable    <= 1'b0;
-      last_row      <= '0;
-      flags         <= '0;
-      field_number  <= '0;
-      field_count   <= '0;
-      field_clean   <= 1'b0;
-      row           <= '0;
-      ldc_valid     <= '0;
-      ldc_data      <= '0;
-      ldc_column    <= '0;
-      bis_valid     <= '0;
-      bis_data      <= '0;
-      bis_erasure   <= '0;
-      row_valid     <= '0;
-      row_erasure   <= '0;
-      cluster_begin <= 1'b0;
-      cluster_end   <= 1'b0;
+      unit_known     <= 1'b0;
+      unit_number    <= '0;
+      last_frame     <= '0;
+      storing        <= 1'b0;
+      open_cluster   <= '0;
+      row_usable     <= 1'b0;
+      last_row       <= '0;
+      flags          <= '0;
+      field_number   <= '0;
+      field_count    <= '0;
+      field_clean    <= 1'b0;
+      field_syndrome <= '0;
+      row            <= '0;
+      ldc_valid      <= '0;
+      ldc_data       <= '0;
+      ldc_column     <= '0;
+      bis_valid      <= '0;
+      bis_data       <= '0;
+      bis_erasure    <= '0;
+      row_valid      <= '0;
+      row_erasure    <= '0;
+      cluster_begin  <= 1'b0;
+      cluster_end    <= 1'b0;
     end else begin
-      unit_known    <= unit_known_next;
-      unit_number   <= unit_number_next;
-      last_frame    <= last_frame_next;
-      storing       <= storing_next;
-      open_cluster  <= open_cluster_next;
-      row_usable    <= row_usable_next;
-      last_row      <= last_row_next;
-      flags         <= flags_next;
-      field_number  <= field_number_next;
-      field_count   <= field_count_next;
-      field_clean   <= field_clean_next;
-      bis_data      <= bis_data_next;
-      row           <= out_row;
-      ldc_valid     <= out_ldc;
-      ldc_data      <= out_data;
-      ldc_column    <= out_column;
-      bis_valid     <= out_row_end;
-      row_valid     <= out_row_end;
-      cluster_begin <= |lane_begin;
-      cluster_end   <= |lane_end;
+      unit_known     <= unit_known_next;
+      unit_number    <= unit_number_next;
+      last_frame     <= last_frame_next;
+      storing        <= storing_next;
+      open_cluster   <= open_cluster_next;
+      row_usable     <= row_usable_next;
+      last_row       <= last_row_next;
+      flags          <= flags_next;
+      field_number   <= field_number_next;
+      field_count    <= field_count_next;
+      field_clean    <= field_clean_next;
+      field_syndrome <= field_syndrome_next;
+      bis_data       <= bis_data_next;
+      row            <= out_row;
+      ldc_valid      <= out_ldc;
+      ldc_data       <= out_data;
+      ldc_column     <= out_column;
+      bis_valid      <= out_row_end;
+      row_valid      <= out_row_end;
+      cluster_begin  <= |lane_begin;
+      cluster_end    <= |lane_end;
       for (int lane = 0; lane < LANES; lane++) begin
         if (lane_row_end[lane]) begin
           bis_erasure <= lane_flags[lane][2:0];

@@ -3,11 +3,14 @@
 // lane's new entry form a 48-bit window, and the oldest of them is tested for the sync body
 // at all 12 bit positions, so 24 alignments are tested a cycle at two lanes. A hit gives
 // the position of the sync's first bit in that entry and the 6-bit sync ID after the body.
+// When the stream breaks, three zero pad entries push the three held entries on, so that
+// every entry taken before the gap reaches the flywheel before the break is acted on.
 module sync_search #(
   parameter int LANES = 2
 ) (
   input  logic                   core_clk,
   input  logic                   datapath_rst_n,
+  input  logic                   stream_break,
   input  logic [LANES-1:0]       entry_valid,
   input  logic [LANES-1:0][11:0] entry_bits,
   output logic [LANES-1:0]       stream_valid,
@@ -38,6 +41,39 @@ module sync_search #(
     assign entry_nrz[lane] = entry_bits[lane] ^ {first_level[lane], entry_bits[lane][11:1]};
   end
 
+  // Pads at a break
+  // The FIFO's last entries arrive at most one cycle into a break, and a break lasts
+  // well over PAD_AGE cycles. The pads are zero transitions and leave the NRZI level as
+  // it was. With two lanes they come as a pair and then one entry.
+  localparam logic [3:0] PAD_AGE = 4'd8;
+
+  logic [3:0]       break_age;
+  logic [LANES-1:0] pad;
+
+  always_ff @(posedge core_clk or negedge datapath_rst_n) begin
+    if (!datapath_rst_n) begin
+      break_age <= '0;
+    end else if (!stream_break) begin
+      break_age <= '0;
+    end else if (break_age != 4'hf) begin
+      break_age <= break_age + 4'd1;
+    end
+  end
+
+  always_comb begin
+    pad = '0;
+    if (stream_break) begin
+      if (LANES == 2) begin
+        pad[0] = break_age == PAD_AGE || break_age == PAD_AGE + 4'd1;
+        pad[LANES-1] = pad[0] && break_age == PAD_AGE;
+      end else begin
+        pad[0] = break_age >= PAD_AGE && break_age <= PAD_AGE + 4'd2;
+      end
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!datapath_rst_n) !(|pad && |entry_valid));
+
   // This cycle's entries and the three before them
   // The entries are registered apart from their history, so every lane's compare
   // window is fixed wiring and the shift by one or two entries stays off the compare.
@@ -60,8 +96,10 @@ module sync_search #(
       newest           <= '0;
       history          <= '0;
     end else begin
-      entry_registered <= entry_valid;
-      if (entry_valid[0]) begin
+      entry_registered <= entry_valid | pad;
+      if (pad[0]) begin
+        newest <= '0;
+      end else if (entry_valid[0]) begin
         newest <= entry_nrz;
       end
       if (entry_valid[LANES-1]) begin

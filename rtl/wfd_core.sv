@@ -161,6 +161,7 @@ module wfd_core #(
   sync_search #(.LANES(LANES)) search (
     .core_clk       (core_clk),
     .datapath_rst_n (datapath_rst_n),
+    .stream_break   (!fifo_running),
     .entry_valid    (entry_valid),
     .entry_bits     (entry_bits),
     .stream_valid   (stream_valid),
@@ -174,6 +175,7 @@ module wfd_core #(
   logic [LANES-1:0][11:0] mark_bits;
   logic [LANES-1:0] mark_start;
   logic [LANES-1:0] mark_lost;
+  logic [LANES-1:0] mark_cut;
   logic [LANES-1:0][3:0] mark_alignment;
   logic [LANES-1:0] mark_coasted;
   logic [LANES-1:0][4:0] mark_frame_number;
@@ -193,6 +195,7 @@ module wfd_core #(
     .mark_bits               (mark_bits),
     .mark_start              (mark_start),
     .mark_lost               (mark_lost),
+    .mark_cut                (mark_cut),
     .mark_alignment          (mark_alignment),
     .mark_coasted            (mark_coasted),
     .mark_frame_number       (mark_frame_number),
@@ -219,6 +222,7 @@ module wfd_core #(
     .mark_bits               (mark_bits),
     .mark_start              (mark_start),
     .mark_lost               (mark_lost),
+    .mark_cut                (mark_cut),
     .mark_alignment          (mark_alignment),
     .mark_coasted            (mark_coasted),
     .mark_frame_number       (mark_frame_number),
