@@ -45,7 +45,8 @@ port is timed at 10 ns input and 10 ns output delay against ``core_clk``.
      - in
      -
      - 87.5 MHz (11.428 ns), 25 MHz in shift and capture
-     - Core clock, also the only clock in test mode
+     - Core clock, also the only clock in test mode. Must be faster than half
+       of rc_clk (specification, section "FIFO reset handshake")
    * - ``rst_n``
      - in
      - none

@@ -142,9 +142,11 @@ advances at most once per core cycle, so lane 1 carries data only in the
 cycle or two after the core has fallen behind, for instance after the FIFO's
 reset handshake. Lane 1 carries data mainly when the core clock runs below the
 read-channel clock: at a core clock of 40 MHz against 66 MHz about two cycles
-in three take a pair, and the decoder keeps pace with a 66 MHz read channel
-down to a core clock of about 33 MHz. The throughput figure printed by the
-testbench (``FIGURE channel_mbps``) keeps its definition: channel bits
+in three take a pair. With two entries a cycle the decoder keeps pace with a
+66 MHz read channel at any core clock above 33 MHz, the same bound that the
+FIFO reset handshake sets (section "FIFO reset handshake"). The throughput
+figure printed by the testbench (``FIGURE channel_mbps``) keeps its
+definition: channel bits
 accepted, over the cycles in which the read side offered at least one entry,
 at the bench's core period. Only the sustained run at 87.5 MHz prints it.
 
@@ -187,6 +189,10 @@ side of the FIFO as a synchronous flush.
   channel at 1x speed clocks at about 5.5 MHz, and a shorter ready-low pulse
   could be missed by the write side while its pointer happens to be zero,
   which would deadlock the pair. The dwell covers rc_clk down to 2.8 MHz.
+* core_clk must be faster than half of rc_clk, which the FIFO reset
+  handshake needs. After a core soft reset the write side can hold its ready
+  low for only two rc_clk periods, and a read side that misses that pulse
+  stays in ``STOPPED`` until the next read-channel reset.
 * The write side writes, and the read side compares pointers and offers
   entries, only in ``RUN``. Entries written in any other state are dropped.
   Overflow is only flagged in ``RUN``.
