@@ -2,7 +2,7 @@ Floorplan
 =========
 
 The die is 4100.16 x 2872.80 um. A ring of 72 IO pads surrounds a core of
-3380.16 x 2147.04 um (7042 sites by 584 rows), whose south-west quarter is
+3380.16 x 2147.04 um (7042 sites by 568 rows), whose south-west quarter is
 left empty for the wobble ADC and PLL of the next version. The thirteen SRAMs
 sit in three rows, and the logic fills the two channels between them, the
 corridors through the rows and slot S1. All coordinates below are die
@@ -143,7 +143,7 @@ layouts at 24 bits, with the same L, slots and corridors.
    * - routed cell area at 111.24 um
      - 0.5385 mm2, 51.50%
    * - core
-     - 3380.16 x 2147.04 um (584 rows)
+     - 3380.16 x 2147.04 um (568 rows)
    * - die
      - 4100.16 x 2872.80 um
 

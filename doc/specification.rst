@@ -829,7 +829,7 @@ micron added to both channels adds 6,338 um2 of free area.
    * - channel height built
      - 111.24 um (the next whole-row step)
    * - core
-     - 3380.16 x 2147.04 um (584 rows), from (360, 362.88) to (3740.16,
+     - 3380.16 x 2147.04 um (568 rows), from (360, 362.88) to (3740.16,
        2509.92), with the south-west notch of 845.28 x 551.88 um
    * - die
      - 4100.16 x 2872.80 um
