@@ -225,10 +225,12 @@ frame is 1932 channel bits, so the next sync is expected 161 entries later at
 the same alignment (1932 = 161 x 12). The frame's data starts 30 bits after
 its sync, so the byte boundaries move by 6 bits from one frame to the next.
 A sync is accepted inside a window of plus or minus 2 channel bits around the
-expected position while locked. Two syncs exactly 1932 bits apart whose IDs
-name a frame give lock, and the second sync's row is the first one decoded. In lock, a missing sync is
-replaced by the predicted position (coasting) up to the number of missed
-syncs programmed in ``FLYWHEEL.coast``; one more loses lock. Lock is also
+expected position while locked. Two syncs exactly 1932 bits apart at the
+same alignment give lock, whatever their IDs, and the second sync's row is the
+first one decoded. In lock, a missing sync is replaced by the predicted
+position (coasting) up to the number of missed syncs programmed in
+``FLYWHEEL.coast``, and one more loses lock. A sync in the entry where lock is
+lost does not count toward the next lock. Lock is also
 lost whenever the FIFO's read side leaves ``RUN``, because entries may have
 been dropped and the bit count no longer holds. The row in progress is then
 abandoned, and no byte of it is stored. A row is complete, and kept, once its
