@@ -113,8 +113,9 @@ earlier.
   after FS5 is frame 30.
 
 When the previous sync was missed, or the pair does not occur in the sequence
-(a corrupted ID), the ID gives no frame number and the flywheel keeps its
-predicted number, which is the last frame plus one, modulo 31.
+(a corrupted ID), the IDs name no frame. The decoder applies these rules
+only while it has no valid frame number, and then counts frames on from the
+first one named (specification, section "Decoder chain").
 
 17PP modulation
 ---------------

@@ -236,9 +236,15 @@ been dropped and the bit count no longer holds. The row in progress is then
 abandoned, and no byte of it is stored. A row is complete, and kept, once its
 code and the one entry after it (its lookahead) have arrived before the break.
 A sync that arrives with the first entry after the break starts nothing, and
-lock is found again from two new syncs. The frame number
-within its address unit comes from the sync ID sequence (format notes, frame
-sync).
+lock is found again from two new syncs.
+
+Every row carries its frame number within the address unit. The number is
+invalid after reset and whenever lock is lost. While it is invalid, the
+number is taken from the ID pair of each accepted sync (format notes, section "Frame number in the address unit"),
+starting with the second sync that gives lock, until a pair names a frame.
+Once the number is valid, the IDs are ignored and every row, coasted ones
+too, takes the predicted number, which is the previous frame's number plus
+one (30 wraps to 0).
 
 Every entry is marked one entry late, so that a coasted frame can be marked
 at its predicted entry. With two lanes, lane 0 marks the entry held from the
