@@ -230,13 +230,18 @@ same alignment give lock, whatever their IDs, and the second sync's row is the
 first one decoded. In lock, a missing sync is replaced by the predicted
 position (coasting) up to the number of missed syncs programmed in
 ``FLYWHEEL.coast``, and one more loses lock. A sync in the entry where lock is
-lost does not count toward the next lock. Lock is also
-lost whenever the FIFO's read side leaves ``RUN``, because entries may have
-been dropped and the bit count no longer holds. The row in progress is then
-abandoned, and no byte of it is stored. A row is complete, and kept, once its
-code and the one entry after it (its lookahead) have arrived before the break.
-A sync that arrives with the first entry after the break starts nothing, and
-lock is found again from two new syncs.
+lost does not count toward the next lock.
+
+Lock is also lost whenever the FIFO's read side leaves ``RUN`` (a read-channel
+soft reset, or the FIFO stopping), because entries may have been dropped and
+the bit count no longer holds. The loss does not wait for the next entry
+(interface description, section "Resets"). The row in progress is closed with only the entries from before the
+gap and abandoned, and none of its bytes is stored. The last three entries
+before the gap, which the sync search holds, are left out of it, so no bit
+from after the gap takes part in a byte or in a run check of a row from before
+it. A row is kept only if its code and its lookahead (the one entry after its
+code) lie before those three entries. Once entries flow again, lock is found
+as from a cold start.
 
 Every row carries its frame number within the address unit. The number is
 invalid after reset and whenever lock is lost. While it is invalid, the
@@ -252,10 +257,7 @@ last valid lane of the previous cycle with entries, and lane 1 marks lane 0's
 entry. Lane 0 decides against the registered state and lane 1 against the
 state that lane 0 leaves, and the entry count steps by the number of valid
 lanes. The marks of a pair are therefore exactly those of two single entries,
-whichever lane a sync, an accept, a coast or a loss falls in. A break acts on
-the next valid entry, which is lane 0 of the first cycle with entries after
-``stream_break`` falls. Lane 1 of that cycle is an ordinary entry, and entries
-that arrive while ``stream_break`` is high are handled as usual.
+whichever lane a sync, an accept, a coast or a loss falls in.
 
 Lane 1's sync window costs little extra depth. An accept, a coast or a new
 candidate in lane 0 sets the count to 1 or 2, and a loss, a timed-out
