@@ -58,8 +58,10 @@ Sync IDs
 The six bits after the body name one of seven syncs, FS0 to FS6. The white
 paper uses seven sync IDs and an ID sequence that identifies the frame within
 its address unit. The codes below are this design's. Each has two ones, so
-any two differ in at least two bits, and each keeps the run-length limits
-against the body before it and any 17PP code after it.
+any two differ in at least two bits, and each keeps d = 1 and k = 7 against
+the body before it and any 17PP code after it. The limit of six minimum runs
+can be broken where an ID meets the code. FS0 (ending ``101``) followed by the
+legal code ``010 101 010 101``, for example, gives seven minimum runs in a row.
 
 .. list-table::
    :header-rows: 1
@@ -321,8 +323,14 @@ Run-length check
 The decoder flags an illegal run on the NRZ data bits of a frame, channel
 bits 30 to 1931. A run counts when both ones that bound it lie in that range.
 It is illegal when it has no zero or more than seven zeros, or when it is the
-seventh minimum run (one zero) in a row. Runs that reach into the sync are not
-checked, because the body itself holds 9T runs.
+seventh or any later minimum run (one zero) in a row. Runs that reach into the
+sync are not checked, because the body itself holds 9T runs.
+
+A run flags the byte or bytes that the triple holding its closing one decodes
+into, so a triple that straddles two bytes flags both. For example, triple 16
+(frame bits 32 and 33) decodes into bit 0 of row byte 3 and bit 7 of row byte
+4, and a run that closes in it flags both bytes. Triple 12 (frame bits 24 and
+25) holds one row bit and DC-control bit 0, and flags row byte 3 alone.
 
 Frame data layout
 -----------------

@@ -271,11 +271,9 @@ marks of the same entries taken one a cycle.
 
 ``decoder_17pp`` takes the NRZ bits of each frame after its 30-bit sync,
 decodes 1902 channel bits into 1268 bits, drops the 28 DC-control bits and
-delivers 155 bytes, up to two a cycle, with a flag on every byte whose channel bits
-broke the run-length rule (fewer than 1 or more than 7 zeros between ones, or
-more than six successive minimum runs). A run is charged to the bytes whose
-triples hold its closing one, so a run that straddles two bytes flags both.
-The ``ILLEGAL_RUNS`` register counts flagged bytes.
+delivers 155 bytes, up to two a cycle, each with the run-length flag defined
+in the format notes (section "Run-length check"). The ``ILLEGAL_RUNS``
+register counts flagged bytes.
 
 ``row_splitter`` splits the 155 bytes of a row into four 38-byte LDC segments
 and three BIS bytes, in the order LDC 0 to 37, BIS 0, LDC 38 to 75, BIS 1,
