@@ -286,10 +286,12 @@ only when all nine of its bytes are free of run-length flags and the frames
 are in lock. Storage begins at the next row 0, so a buffer never holds parts
 of two clusters.
 
-While lock holds, the unit number is counted on and each new field is
-compared with the count. When lock is lost and regained, nothing is stored
-until the next good field. A field is complete at the end of its unit's row
-2, which is therefore never stored after a relock. If the field names the
+While lock holds, the unit number is counted on at each row whose frame
+number is lower than that of the row before, and each new field is compared
+with the count. When lock is lost and regained, nothing is stored until the
+next good field. A field is complete when BIS byte 2 of its unit's row 2 (row
+byte 116) is decoded. Row 2 of that unit is therefore not stored after a
+relock, nor when its field ends the open cluster. If the field names the
 open cluster, storage resumes at the next row (``31 x unit + 3``), and the
 rows in between read out as erased. If it names another cluster, or its next
 row is lower than the last one stored, the open cluster ends there and the
@@ -332,7 +334,9 @@ Before a half may fill, all its 124 erasure words and its 496 BIS words are
 written to all ones (erased). This happens after reset, after memory BIST
 and after each read-out, so a row that never arrives is read out as erased.
 Clearing takes about 500 cycles after a read-out and about 1,000 after a
-reset, and a cluster that begins while no half is ``EMPTY`` is an overrun. A new cluster goes to the half that is
+reset, and a cluster that begins while no half is ``EMPTY`` is an overrun. A
+cluster begins, and takes a half, at the first byte of its row 0, even if
+that row is then abandoned. A new cluster goes to the half that is
 ``EMPTY``, the lower half first. A cluster that finds no empty half is dropped
 whole and sets the sticky overrun flag. A half becomes ``FULL`` when its row
 495 has been written or its cluster has ended, and the read side starts the
