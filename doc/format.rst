@@ -435,8 +435,8 @@ low four bits are the unit index in the cluster and the row of frame ``f`` is
 
 The check bytes use the field polynomial x^8 + x^4 + x^3 + x^2 + 1 and the
 generator with roots alpha^0 to alpha^3. Field byte 0 is the highest power, so
-all four syndromes of the nine bytes are zero. The decoder may check them, but
-it does not need to.
+all four syndromes of the nine bytes are zero. The decoder ignores a field
+whose syndromes are not all zero (specification, section "Decoder chain").
 
 Wobble
 ------

@@ -280,10 +280,14 @@ and three BIS bytes, in the order LDC 0 to 37, BIS 0, LDC 38 to 75, BIS 1,
 LDC 76 to 113, BIS 2, LDC 114 to 151. A segment is marked as an erasure when
 any of its bytes has a run-length flag, or when the row is coasted (no sync
 seen). It reads the address unit number from the address field that the first
-three rows of each address unit carry in their BIS bytes (format notes), and
-sets the row number in the cluster to ``31 x unit + frame``. A field is taken
-only when all nine of its bytes are free of run-length flags and the frames
-are in lock. Storage begins at the next row 0, so a buffer never holds parts
+three rows of each address unit carry in their BIS bytes (format notes,
+section "Address field"), and
+sets the row number in the cluster to ``31 x unit + frame``. A field acts (on
+the unit number, a cluster's start, end and resumption, and the unit count)
+only when its nine bytes carry no run-length flag, come from locked frames
+with valid frame numbers, and form a codeword of the RS(9,5) code, that is,
+all four syndromes (roots alpha^0 to alpha^3) are zero. Any other field is
+ignored. Storage begins at the next row 0, so a buffer never holds parts
 of two clusters.
 
 While lock holds, the unit number is counted on at each row whose frame
