@@ -137,7 +137,7 @@ The ring carries one 32-bit frame at a time on ``ring_din`` and the response
 to the previous frame on ``ring_dout``, both MSB first. ``ring_frame`` is
 high for exactly the clock that carries bit 31 of a frame and low for the
 other 31 bits. Frames may follow each other directly or with any number of
-idle clocks between them.
+idle clocks between them, and ring_clk may stop between frames.
 
 .. list-table::
    :header-rows: 1
@@ -199,8 +199,8 @@ clocks. Its reset is released two clocks after ``ring_frame`` is sampled low
 again, and a frame may start on the next clock. While the ring domain is in
 reset it ignores frames and ``ring_dout`` is low. After a ring reset the first
 frame returns an all-zero response. A frame that is cut short by a new
-``ring_frame`` pulse is dropped, and the response shifted out during it is
-not defined.
+``ring_frame`` pulse is dropped, and the responses shifted out during it and
+during the frame that cut it are not defined.
 
 Registers
 ---------
@@ -278,7 +278,7 @@ the usual response.
      - CLUSTERS_OUT
      - ro
      - 0
-     - Clusters read out
+     - Clusters read out, each counted when its last byte has left
    * - 0x0C
      - CLUSTERS_DROPPED
      - ro
@@ -440,7 +440,8 @@ alone, as the table shows.
      - Every datapath unit from the wobble loop to the output port is held
        in reset, and the FIFO read side is flushed. ``out_valid`` goes low
        and any cluster in the buffer is lost. Config registers, the snapshot
-       and BIST keep their state. Sticky core flags and the entry counters
+       and BIST keep their state. Sticky core flags, the entry counters,
+       CLUSTERS_OUT, CLUSTERS_DROPPED, ILLEGAL_RUNS and the ADIP word
        clear. The FIFO write side drops entries until the read side runs
        again, without flagging overflow.
    * - read channel
@@ -454,9 +455,10 @@ alone, as the table shows.
    * - ring
      - ``ring_frame`` high for 16 ring clocks
      - CONTROL, IRQ_ENABLE and the config registers return to their
-       defaults, and the core takes the default config. Because CONTROL
-       clears, a soft reset of the core or read channel that was set is
-       released. BIST and the datapath otherwise run on.
+       defaults, and the LO captures clear. The core takes the default
+       config. Because CONTROL clears, a soft reset of the core or read
+       channel that was set is released. BIST and the datapath otherwise run
+       on.
    * - BIST
      - a BIST run
      - The datapath is held in reset for the whole run, whatever CONTROL
@@ -472,7 +474,8 @@ the decoder has locked again and a new cluster has begun.
 
 In test mode every domain reset follows ``rst_n`` directly and the soft
 resets have no effect, so scan shift cannot reset the chip from its own
-register contents. ``rst_n`` must be held high during shift.
+register contents. STATUS bit 12 still shows CONTROL.rc_soft_reset.
+``rst_n`` must be held high during shift.
 
 Memory BIST
 -----------
