@@ -132,12 +132,58 @@ in lane 1 closes the wobble after lane 0's products are added. A wobble is good 
 its in-phase sum exceeds 4096 and twice the magnitude of its quadrature sum.
 The sums of a closed wobble are registered and judged in the next cycle,
 which keeps the add, the compare and the count out of one path. Good wobbles
-are counted over windows of 32 wobbles. At the end of a window
-``wobble_locked`` is set when at least 20 were good and cleared when fewer than
-12 were good, and otherwise it keeps its value. With the test vectors' amplitude of 64 and noise up to 30% of it,
-``wobble_locked`` is set at the end of the second window, about 370 samples
-after the first sample. MSK marks cost at most 12 good
-wobbles in a window, so a locked loop never drops lock on the sync units.
+are counted over windows of 32 wobbles, and the first window ends at the 32nd
+wrap after reset. At the end of a window ``wobble_locked`` is set when at
+least 20 were good and cleared when fewer than 12 were good, and otherwise it
+keeps its value. MSK marks cost at most 12 good wobbles in a window, so a
+locked loop never drops lock on the sync units.
+
+Lock can therefore come no earlier than the end of the first window, about
+180 samples after the first sample. With the test vectors' amplitude of 64
+and noise up to 30% of it, it typically comes at the end of the second
+window, about 370 samples after the first sample. How late it can come
+depends on the wobble phase at which the loop starts. A start about half a
+wobble from lock puts the loop near its unstable point, which it leaves
+slowly. We measured this with the wobble bench (section "Unit tests") at
+amplitude 64, noise 2 and 19 in equal parts, the default ``LOOP_GAIN`` and
+``NCO_INC``, no frequency offset and two words a run, with its generator
+changed to start at a chosen channel bit of the wobble and at a random sample
+of the ADIP word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - starting points
+     - lanes
+     - runs
+     - lock at the end of window
+     - samples after the first sample
+   * - whole wobble, 0.5-bit steps
+     - 1
+     - 3,312
+     - 1 to 7 (86% by the second)
+     - 186 to 1,296
+   * - whole wobble, 0.5-bit steps
+     - 2
+     - 3,312
+     - 1 to 5 (86% by the second)
+     - 187 to 934
+   * - within 3 bits of the slowest start, 0.01 to 0.05-bit steps
+     - 1
+     - 4,336
+     - 2 to 8
+     - 369 to 1,480
+   * - within 3 bits of the slowest start, 0.01 to 0.05-bit steps
+     - 2
+     - 4,336
+     - 2 to 9
+     - 376 to 1,669
+
+From any starting phase, lock therefore came at the end of the first to the
+ninth window (about 180 to 1,670 samples), most often the second. The slowest
+start is near channel bit 17 of the wobble, where the NCO begins half a turn
+from lock. The upper end is a measured figure and not a bound, since a start
+closer still to that point can take longer.
 
 Demodulator
 -----------
