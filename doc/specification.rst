@@ -146,9 +146,9 @@ in three take a pair. With two entries a cycle the decoder keeps pace with a
 66 MHz read channel at any core clock above 33 MHz, the same bound that the
 FIFO reset handshake sets (section "FIFO reset handshake"). The throughput
 figure printed by the testbench (``FIGURE channel_mbps``) keeps its
-definition: channel bits
-accepted, over the cycles in which the read side offered at least one entry,
-at the bench's core period. Only the sustained run at 87.5 MHz prints it.
+definition: channel bits accepted, over the cycles in which the read side
+offered at least one entry, at the bench's core period. Only the sustained run
+at 87.5 MHz prints it.
 
 Counters and tables count entries and bytes in stream order, lane 0 before
 lane 1. ``ACCEPTED`` adds one for each valid lane, and ``OFFERED`` one for
@@ -235,21 +235,21 @@ lost does not count toward the next lock.
 Lock is also lost whenever the FIFO's read side leaves ``RUN`` (a read-channel
 soft reset, or the FIFO stopping), because entries may have been dropped and
 the bit count no longer holds. The loss does not wait for the next entry
-(interface description, section "Resets"). The row in progress is closed with only the entries from before the
-gap and abandoned, and none of its bytes is stored. The last three entries
-before the gap, which the sync search holds, are left out of it, so no bit
-from after the gap takes part in a byte or in a run check of a row from before
-it. A row is kept only if its code and its lookahead (the one entry after its
-code) lie before those three entries. Once entries flow again, lock is found
-as from a cold start.
+(interface description, section "Resets"). The row in progress is closed with
+only the entries from before the gap and abandoned, and none of its bytes is
+stored. The last three entries before the gap, which the sync search holds,
+are left out of it, so no bit from after the gap takes part in a byte or in a
+run check of a row from before it. A row is kept only if its code and its
+lookahead (the one entry after its code) lie before those three entries. Once
+entries flow again, lock is found as from a cold start.
 
 Every row carries its frame number within the address unit. The number is
-invalid after reset and whenever lock is lost. While it is invalid, the
-number is taken from the ID pair of each accepted sync (format notes, section "Frame number in the address unit"),
-starting with the second sync that gives lock, until a pair names a frame.
-Once the number is valid, the IDs are ignored and every row, coasted ones
-too, takes the predicted number, which is the previous frame's number plus
-one (30 wraps to 0).
+invalid after reset and whenever lock is lost. While it is invalid, the number
+is taken from the ID pair of each accepted sync (format notes, section "Frame
+number in the address unit"), starting with the second sync that gives lock,
+until a pair names a frame. Once the number is valid, the IDs are ignored and
+every row, coasted ones too, takes the predicted number, which is the previous
+frame's number plus one (30 wraps to 0).
 
 Every entry is marked one entry late, so that a coasted frame can be marked
 at its predicted entry. With two lanes, lane 0 marks the entry held from the
@@ -276,19 +276,18 @@ in the format notes (section "Run-length check"). The ``ILLEGAL_RUNS``
 register counts flagged bytes.
 
 ``row_splitter`` splits the 155 bytes of a row into four 38-byte LDC segments
-and three BIS bytes, in the order LDC 0 to 37, BIS 0, LDC 38 to 75, BIS 1,
-LDC 76 to 113, BIS 2, LDC 114 to 151. A segment is marked as an erasure when
-any of its bytes has a run-length flag, or when the row is coasted (no sync
-seen). It reads the address unit number from the address field that the first
-three rows of each address unit carry in their BIS bytes (format notes,
-section "Address field"), and
-sets the row number in the cluster to ``31 x unit + frame``. A field acts (on
-the unit number, a cluster's start, end and resumption, and the unit count)
-only when its nine bytes carry no run-length flag, come from locked frames
-with valid frame numbers, and form a codeword of the RS(9,5) code, that is,
-all four syndromes (roots alpha^0 to alpha^3) are zero. Any other field is
-ignored. Storage begins at the next row 0, so a buffer never holds parts
-of two clusters.
+and three BIS bytes, in the order LDC 0 to 37, BIS 0, LDC 38 to 75, BIS 1, LDC
+76 to 113, BIS 2, LDC 114 to 151. A segment is marked as an erasure when any
+of its bytes has a run-length flag, or when the row is coasted (no sync seen).
+It reads the address unit number from the address field that the first three
+rows of each address unit carry in their BIS bytes (format notes, section
+"Address field"), and sets the row number in the cluster to
+``31 x unit + frame``. A field acts (on the unit number, a cluster's start, end and
+resumption, and the unit count) only when its nine bytes carry no run-length
+flag, come from locked frames with valid frame numbers, and form a codeword of
+the RS(9,5) code, that is, all four syndromes (roots alpha^0 to alpha^3) are
+zero. Any other field is ignored. Storage begins at the next row 0, so a
+buffer never holds parts of two clusters.
 
 While lock holds, the unit number is counted on at each row whose frame
 number is lower than that of the row before, and each new field is compared
