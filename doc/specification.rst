@@ -142,11 +142,13 @@ advances at most once per core cycle, so lane 1 carries data only in the
 cycle or two after the core has fallen behind, for instance after the FIFO's
 reset handshake. Lane 1 carries data mainly when the core clock runs below the
 read-channel clock: at a core clock of 40 MHz against 66 MHz about two cycles
-in three take a pair, and the decoder keeps pace with a 66 MHz read channel
-down to a core clock of about 33 MHz. The throughput figure printed by the
-testbench (``FIGURE channel_mbps``) keeps its definition: channel bits
-accepted, over the cycles in which the read side offered at least one entry,
-at the bench's core period. Only the sustained run at 87.5 MHz prints it.
+in three take a pair. With two entries a cycle the decoder keeps pace with a
+66 MHz read channel at any core clock above 33 MHz, the same bound that the
+FIFO reset handshake sets (section "FIFO reset handshake"). The throughput
+figure printed by the testbench (``FIGURE channel_mbps``) keeps its
+definition: channel bits accepted, over the cycles in which the read side
+offered at least one entry, at the bench's core period. Only the sustained run
+at 87.5 MHz prints it.
 
 Counters and tables count entries and bytes in stream order, lane 0 before
 lane 1. ``ACCEPTED`` adds one for each valid lane, and ``OFFERED`` one for
@@ -187,6 +189,10 @@ side of the FIFO as a synchronous flush.
   channel at 1x speed clocks at about 5.5 MHz, and a shorter ready-low pulse
   could be missed by the write side while its pointer happens to be zero,
   which would deadlock the pair. The dwell covers rc_clk down to 2.8 MHz.
+* core_clk must be faster than half of rc_clk, which the FIFO reset
+  handshake needs. After a core soft reset the write side can hold its ready
+  low for only two rc_clk periods, and a read side that misses that pulse
+  stays in ``STOPPED`` until the next read-channel reset.
 * The write side writes, and the read side compares pointers and offers
   entries, only in ``RUN``. Entries written in any other state are dropped.
   Overflow is only flagged in ``RUN``.
@@ -219,18 +225,31 @@ frame is 1932 channel bits, so the next sync is expected 161 entries later at
 the same alignment (1932 = 161 x 12). The frame's data starts 30 bits after
 its sync, so the byte boundaries move by 6 bits from one frame to the next.
 A sync is accepted inside a window of plus or minus 2 channel bits around the
-expected position while locked. Two syncs exactly 1932 bits apart whose IDs
-name a frame give lock, and the second sync's row is the first one decoded. In lock, a missing sync is
-replaced by the predicted position (coasting) up to the number of missed
-syncs programmed in ``FLYWHEEL.coast``; one more loses lock. Lock is also
-lost whenever the FIFO's read side leaves ``RUN``, because entries may have
-been dropped and the bit count no longer holds. The row in progress is then
-abandoned, and no byte of it is stored. A row is complete, and kept, once its
-code and the one entry after it (its lookahead) have arrived before the break.
-A sync that arrives with the first entry after the break starts nothing, and
-lock is found again from two new syncs. The frame number
-within its address unit comes from the sync ID sequence (format notes, frame
-sync).
+expected position while locked. Two syncs exactly 1932 bits apart at the
+same alignment give lock, whatever their IDs, and the second sync's row is the
+first one decoded. In lock, a missing sync is replaced by the predicted
+position (coasting) up to the number of missed syncs programmed in
+``FLYWHEEL.coast``, and one more loses lock. A sync in the entry where lock is
+lost does not count toward the next lock.
+
+Lock is also lost whenever the FIFO's read side leaves ``RUN`` (a read-channel
+soft reset, or the FIFO stopping), because entries may have been dropped and
+the bit count no longer holds. The loss does not wait for the next entry
+(interface description, section "Resets"). The row in progress is closed with
+only the entries from before the gap and abandoned, and none of its bytes is
+stored. The last three entries before the gap, which the sync search holds,
+are left out of it, so no bit from after the gap takes part in a byte or in a
+run check of a row from before it. A row is kept only if its code and its
+lookahead (the one entry after its code) lie before those three entries. Once
+entries flow again, lock is found as from a cold start.
+
+Every row carries its frame number within the address unit. The number is
+invalid after reset and whenever lock is lost. While it is invalid, the number
+is taken from the ID pair of each accepted sync (format notes, section "Frame
+number in the address unit"), starting with the second sync that gives lock,
+until a pair names a frame. Once the number is valid, the IDs are ignored and
+every row, coasted ones too, takes the predicted number, which is the previous
+frame's number plus one (30 wraps to 0).
 
 Every entry is marked one entry late, so that a coasted frame can be marked
 at its predicted entry. With two lanes, lane 0 marks the entry held from the
@@ -238,10 +257,7 @@ last valid lane of the previous cycle with entries, and lane 1 marks lane 0's
 entry. Lane 0 decides against the registered state and lane 1 against the
 state that lane 0 leaves, and the entry count steps by the number of valid
 lanes. The marks of a pair are therefore exactly those of two single entries,
-whichever lane a sync, an accept, a coast or a loss falls in. A break acts on
-the next valid entry, which is lane 0 of the first cycle with entries after
-``stream_break`` falls. Lane 1 of that cycle is an ordinary entry, and entries
-that arrive while ``stream_break`` is high are handled as usual.
+whichever lane a sync, an accept, a coast or a loss falls in.
 
 Lane 1's sync window costs little extra depth. An accept, a coast or a new
 candidate in lane 0 sets the count to 1 or 2, and a loss, a timed-out
@@ -255,27 +271,30 @@ marks of the same entries taken one a cycle.
 
 ``decoder_17pp`` takes the NRZ bits of each frame after its 30-bit sync,
 decodes 1902 channel bits into 1268 bits, drops the 28 DC-control bits and
-delivers 155 bytes, up to two a cycle, with a flag on every byte whose channel bits
-broke the run-length rule (fewer than 1 or more than 7 zeros between ones, or
-more than six successive minimum runs). A run is charged to the bytes whose
-triples hold its closing one, so a run that straddles two bytes flags both.
-The ``ILLEGAL_RUNS`` register counts flagged bytes.
+delivers 155 bytes, up to two a cycle, each with the run-length flag defined
+in the format notes (section "Run-length check"). The ``ILLEGAL_RUNS``
+register counts flagged bytes.
 
 ``row_splitter`` splits the 155 bytes of a row into four 38-byte LDC segments
-and three BIS bytes, in the order LDC 0 to 37, BIS 0, LDC 38 to 75, BIS 1,
-LDC 76 to 113, BIS 2, LDC 114 to 151. A segment is marked as an erasure when
-any of its bytes has a run-length flag, or when the row is coasted (no sync
-seen). It reads the address unit number from the address field that the first
-three rows of each address unit carry in their BIS bytes (format notes), and
-sets the row number in the cluster to ``31 x unit + frame``. A field is taken
-only when all nine of its bytes are free of run-length flags and the frames
-are in lock. Storage begins at the next row 0, so a buffer never holds parts
-of two clusters.
+and three BIS bytes, in the order LDC 0 to 37, BIS 0, LDC 38 to 75, BIS 1, LDC
+76 to 113, BIS 2, LDC 114 to 151. A segment is marked as an erasure when any
+of its bytes has a run-length flag, or when the row is coasted (no sync seen).
+It reads the address unit number from the address field that the first three
+rows of each address unit carry in their BIS bytes (format notes, section
+"Address field"), and sets the row number in the cluster to
+``31 x unit + frame``. A field acts (on the unit number, a cluster's start, end and
+resumption, and the unit count) only when its nine bytes carry no run-length
+flag, come from locked frames with valid frame numbers, and form a codeword of
+the RS(9,5) code, that is, all four syndromes (roots alpha^0 to alpha^3) are
+zero. Any other field is ignored. Storage begins at the next row 0, so a
+buffer never holds parts of two clusters.
 
-While lock holds, the unit number is counted on and each new field is
-compared with the count. When lock is lost and regained, nothing is stored
-until the next good field. A field is complete at the end of its unit's row
-2, which is therefore never stored after a relock. If the field names the
+While lock holds, the unit number is counted on at each row whose frame
+number is lower than that of the row before, and each new field is compared
+with the count. When lock is lost and regained, nothing is stored until the
+next good field. A field is complete when BIS byte 2 of its unit's row 2 (row
+byte 116) is decoded. Row 2 of that unit is therefore not stored after a
+relock, nor when its field ends the open cluster. If the field names the
 open cluster, storage resumes at the next row (``31 x unit + 3``), and the
 rows in between read out as erased. If it names another cluster, or its next
 row is lower than the last one stored, the open cluster ends there and the
@@ -318,7 +337,9 @@ Before a half may fill, all its 124 erasure words and its 496 BIS words are
 written to all ones (erased). This happens after reset, after memory BIST
 and after each read-out, so a row that never arrives is read out as erased.
 Clearing takes about 500 cycles after a read-out and about 1,000 after a
-reset, and a cluster that begins while no half is ``EMPTY`` is an overrun. A new cluster goes to the half that is
+reset, and a cluster that begins while no half is ``EMPTY`` is an overrun. A
+cluster begins, and takes a half, at the first byte of its row 0, even if
+that row is then abandoned. A new cluster goes to the half that is
 ``EMPTY``, the lower half first. A cluster that finds no empty half is dropped
 whole and sets the sticky overrun flag. A half becomes ``FULL`` when its row
 495 has been written or its cluster has ended, and the read side starts the
@@ -823,7 +844,7 @@ micron added to both channels adds 6,338 um2 of free area.
    * - channel height built
      - 111.24 um (the next whole-row step)
    * - core
-     - 3380.16 x 2147.04 um (584 rows), from (360, 362.88) to (3740.16,
+     - 3380.16 x 2147.04 um (568 rows), from (360, 362.88) to (3740.16,
        2509.92), with the south-west notch of 845.28 x 551.88 um
    * - die
      - 4100.16 x 2872.80 um
