@@ -66,7 +66,6 @@ include tools/tools.mk
 -include flow/views.mk
 -include tests/checks.mk
 -include flow/checks.mk
--include flow/eco.mk
 SIGNOFF_EXTRA += check-ir check-em equiv-routed
 
 .PHONY: rtl-lint cases synth equiv equiv-placed early early-synth check-floorplan check-placed bench mutants ci equiv-routed \
@@ -144,26 +143,15 @@ SIGNOFF_EXTRA += check-layers
 .NOTPARALLEL: ci
 ci: rtl-lint bench units mutants synth equiv check-reset early-synth check-placed early check-floorplan check-scan equiv-placed
 
-# Every level from a clean checkout to GDS, both sign-off configurations and our own checks
+# Every level from a clean checkout to GDS, the sign-off run and our own checks
 # A whole run writes its figures to runs/signoff.csv. The own checks run even when the sign-off run fails,
 # and the target fails when either does. make signoff SIGNOFF_FLAGS=--release applies the release bars instead,
-# since the sign-off command takes --release and --record only in separate runs. The release's configuration
-# is judged before the ECO's, one sign-off run at a time, because each can hold 37 GB; signoff-release and
-# signoff-eco are the two halves, for a machine or session that can hold only one.
+# since the sign-off command takes --release and --record only in separate runs.
 SIGNOFF_FLAGS ?= --record
-.PHONY: signoff-release signoff-eco
-signoff:
-	rc=0; $(MAKE) signoff-release || rc=1; $(MAKE) signoff-eco || rc=1; exit $$rc
-
-signoff-release: synth equiv $(FINAL_DEF) $(FINAL_GDS)
+signoff: synth equiv $(FINAL_DEF) $(FINAL_GDS)
 	rc=0; signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || rc=$$?; \
 	$(if $(SIGNOFF_EXTRA),$(MAKE) -k $(SIGNOFF_EXTRA) || rc=1;) \
-	echo "make signoff: release sign-off run and own checks exit $$rc"; exit $$rc
-
-signoff-eco: eco
-	rc=0; signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || rc=$$?; \
-	$(MAKE) -k eco-checks || rc=1; \
-	echo "make signoff: ECO sign-off run and own checks exit $$rc"; exit $$rc
+	echo "make signoff: sign-off run and own checks exit $$rc"; exit $$rc
 
 clean:
 	rm -rf $(BUILD)/lint $(SYNTH_DIR) $(BUILD)/equiv $(BUILD)/signoff_* $(BUILD)/check_placed

@@ -1,4 +1,10 @@
 # ECO 1 (ring_irq active low) on the routed database of release 1.0.1
+#
+# These targets run at commit fd35ea2, whose Makefile includes this file
+# ('make eco', 'make signoff-eco'). Later layouts take the change from the
+# RTL, so the Makefile no longer includes it, and the patch in eco/, the ECO
+# script flow/eco.tcl, scripts/eco_cone.py, scripts/eco_design.py and the
+# configuration signoff/altaya_wfd_eco1.toml are kept only for that commit.
 
 ECO_DIR     = $(BUILD)/eco
 ECO_SRC     = $(ECO_DIR)/src

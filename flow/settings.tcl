@@ -34,7 +34,7 @@ set top_module altaya_wfd
 set threads 4
 
 # Floorplan
-# The core is 7042 sites by 584 rows, with 111.24 um channels between the
+# The core is 7042 sites by 568 rows, with 111.24 um channels between the
 # macro rows. Its lower edge is moved up to the next row boundary (96
 # rows), so about 360 um of pad ring and seal ring space surround it.
 set site CoreSite
