@@ -448,10 +448,11 @@ alone, as the table shows.
      - CONTROL.rc_soft_reset = 1
      - The FIFO write side is flushed and its overflow flag clears. Entries
        arriving meanwhile are dropped, and the core sees no stale or repeated
-       entry afterwards. Frame lock is lost at once, so within about 20 core
-       clocks STATUS shows frame_locked and cluster_aligned clear, and the
-       row in progress is abandoned. Lock is regained as from a cold start
-       once entries flow again.
+       entry afterwards. Frame lock is lost at once, so within about 25 core
+       clocks STATUS shows frame_locked and cluster_aligned clear. The row
+       in progress is kept only if its code came in before the gap
+       (specification, section "Decoder chain"). Lock is regained as from a
+       cold start once entries flow again.
    * - ring
      - ``ring_frame`` high for 16 ring clocks
      - CONTROL, IRQ_ENABLE and the config registers return to their

@@ -217,7 +217,9 @@ before them, and tests both lanes' entries, so 24 alignments are tested a
 cycle. Lane 1 continues the NRZI conversion from lane 0's last level. Each
 lane reports exactly what one entry a cycle would give for the same entry.
 The output valids repeat the input valids three cycles later, and each lane
-then carries the entry that lay three entries earlier in the stream.
+then carries the entry that lay three entries earlier in the stream. At a
+break in the stream, the three pad entries described below take the place of
+input entries.
 
 ``flywheel`` counts entries from the last accepted sync, one for each valid
 lane, and a frame boundary can fall in either lane. A recording
@@ -235,13 +237,17 @@ lost does not count toward the next lock.
 Lock is also lost whenever the FIFO's read side leaves ``RUN`` (a read-channel
 soft reset, or the FIFO stopping), because entries may have been dropped and
 the bit count no longer holds. The loss does not wait for the next entry
-(interface description, section "Resets"). The row in progress is closed with
-only the entries from before the gap and abandoned, and none of its bytes is
-stored. The last three entries before the gap, which the sync search holds,
-are left out of it, so no bit from after the gap takes part in a byte or in a
-run check of a row from before it. A row is kept only if its code and its
-lookahead (the one entry after its code) lie before those three entries. Once
-entries flow again, lock is found as from a cold start.
+(interface description, section "Resets"). Eight cycles into the break the
+sync search pushes the three entries that it holds on with three pad entries
+of zeros, so that every entry taken before the gap reaches the flywheel. At 14
+cycles the flywheel marks its held entry, the last before the gap, with a cut
+mark, and two pad entries follow it. The decoder ends the row in progress at
+the second pad's group: a row is kept when its code, which ends 6 bits into
+the next sync, came in before the gap, and a row that had not is abandoned,
+with none of its bytes stored. No bit from after the gap takes part in a byte
+or in a run check of a row from before it. After the gap the decoder sees the
+three pad entries and then the new entries, and lock is found as from a cold
+start.
 
 Every row carries its frame number within the address unit. The number is
 invalid after reset and whenever lock is lost. While it is invalid, the number
