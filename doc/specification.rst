@@ -638,9 +638,9 @@ run has a watchdog, and its last line is ``BENCH PASS`` or ``BENCH FAIL``.
    * - ``break``
      - 87.5 MHz
      - workload, then seek
-     - read-channel breaks one, two and three entries after the end of row 5
-       of cluster 0x400, with every row from the cut on read out erased, and
-       at 25.25 ns a break right after row 5's lookahead
+     - read-channel breaks on row 5's last code entry of cluster 0x400 and
+       one, two and three entries after it, with every row from the cut on
+       read out erased, and at 25.25 ns a break right after row 5's lookahead
 
 The workload run alone prints ``FIGURE channel_mbps`` (section "Lanes"),
 12 x ACCEPTED / (OFFERED x core period), which must be at least
@@ -795,8 +795,8 @@ and ``done_in_reset`` checks that.
 Outline and RTL freeze
 ----------------------
 
-The RTL at 24 channel bits is frozen at commit 9f26a9b, the last commit that
-changed ``rtl/``. The freeze at 12 bits (commit e50d59b) was reopened for the
+The RTL at 24 channel bits was frozen at commit 9f26a9b and reopened twice,
+each time for a report (table below). The freeze at 12 bits (commit e50d59b) was reopened for the
 move to 24 bits, for the reason given in the design review (section "Change
 to 24 channel bits per cycle"). After the freeze an RTL change needs a reason
 from a report, a review or a failing test. At the freeze the bench passes all
@@ -829,6 +829,26 @@ Changes after the freeze at 12 bits, each called for by a failing test:
        sync starts at bit 9: the decoder timed the cut as for an alignment
        under 7 and the last row of cluster 0x622 read out erased, so the
        cluster was never complete (also at 12 bits)
+
+Changes after the freeze at 24 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - report
+   * - eac4eab
+     - ``altaya_wfd``: ``ring_irq`` is active low
+     - the drive's main controller takes its interrupt input active low
+   * - 2cbccea
+     - ``flywheel``, ``row_splitter``, ``sync_search``, ``decoder_17pp``:
+       the frame number follows the prediction in lock, an address field
+       acts only as a codeword of its RS(9,5) code, and lock and the row in
+       progress drop when the FIFO's read side leaves ``RUN``
+     - simulation at the ports: a wrong but valid sync ID, a slip at frame 0
+       of a unit, one wrong AUN byte with legal code and a long read-channel
+       flush each lost or misplaced rows
 
 The outline follows from the routed cell area and the 52% utilization
 target, with the L, the macro slots and the corridors as at 12 bits. Only the
