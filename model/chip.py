@@ -79,6 +79,12 @@ class Flywheel:
     def row_end(self, position):
         return position + recording.FRAME_BITS + 12
 
+    def break_end(self, position):
+        # A break cuts the row in progress at its first group that holds a bit
+        # from after the gap, so a row is kept only if its last 12-bit group,
+        # which ends 6 bits into the next sync, came in before the gap
+        return position + recording.FRAME_BITS + 6 - 1
+
     def complete(self, position):
         # a frame is decoded only if its code and lookahead are in the stream
         return self.row_end(position) <= len(self.nrz)
@@ -121,7 +127,7 @@ class Flywheel:
             position = self.nearest_sync(expected)
 
             # a break before the next row is out abandons that row
-            stop = self.break_between(last, self.row_end(expected if position is None else position))
+            stop = self.break_between(last, self.break_end(expected if position is None else position))
             if stop is not None:
                 return self.lose(stop)
 
@@ -152,7 +158,7 @@ class Flywheel:
             if position is None:
                 break
 
-            stop = self.break_between(position, self.row_end(position))
+            stop = self.break_between(position, self.break_end(position))
             if stop is not None:
                 after = self.lose(stop)
                 continue
@@ -243,12 +249,16 @@ def field_clean(rows):
     return not any(row.bad[index] for row in rows for index in recording.BIS_ROW_BYTES)
 
 
+PAD_BITS = 36
+
+
 def splice(nrz, breaks):
     """The stream that the decoder sees when the read side leaves RUN.
 
     Each break is (entry, dropped): the read side leaves RUN before that
-    entry and the next dropped entries never reach the decoder. Returns the
-    stream and the break positions in it, with the bits left out at each.
+    entry and the next dropped entries never reach the decoder. The sync
+    search's three pad entries of zeros follow the gap. Returns the stream and
+    the break positions in it, with the bits left out at each, less the pads.
     """
     pieces = []
     cuts = []
@@ -256,9 +266,10 @@ def splice(nrz, breaks):
     seen = 0
     for entry, dropped in sorted(breaks):
         piece = nrz[taken:12 * entry]
-        pieces.append(piece)
+        pieces.append(piece + "0" * PAD_BITS)
         seen += len(piece)
-        cuts.append((seen, 12 * dropped))
+        cuts.append((seen, 12 * dropped - PAD_BITS))
+        seen += PAD_BITS
         taken = 12 * (entry + dropped)
     pieces.append(nrz[taken:])
     return "".join(pieces), cuts

@@ -245,11 +245,12 @@ endtask
 
 // Read-channel breaks near a row end
 // In the workload case the sync of row r of cluster 0x400 lies in entry
-// 89837 - 161 x (496 - r). A row is complete once its code and one entry of
-// lookahead have reached the decoder. The run breaks one, two and three
-// entries after row 5's end: the first drops the lookahead, the second keeps
-// the row, and the third brings the next row's sync in with the first entry
-// after the break. +break_entry=N runs one break.
+// 89837 - 161 x (496 - r). A row is complete once its code, which ends 6
+// bits into the next row's sync, has reached the decoder. The run breaks on
+// row 5's last code entry and one, two and three entries after it: the first
+// drops row 5, the second keeps it without its lookahead, the third keeps it
+// with the lookahead, and the fourth brings the next row's sync in with the
+// first entry after the break. +break_entry=N runs one break.
 localparam int CLUSTER_END_ENTRY = 89837;
 localparam int BREAK_ENTRY = CLUSTER_END_ENTRY - 161 * (495 - 5) + 1;
 localparam int BREAK_CHECK_BYTES = 2 * 248;
@@ -279,7 +280,7 @@ end
 // another cluster, which closes cluster 0x400 with the rows before the cut.
 task automatic break_at(input int break_entry);
   break_entry_taken = break_entry;
-  break_row = 495 - (CLUSTER_END_ENTRY + 1 - break_entry) / 161;
+  break_row = 495 - (CLUSTER_END_ENTRY - break_entry) / 161;
   $display("break at entry %0d, rows from %0d on are erased", break_entry, break_row);
 
   load_case("workload");
@@ -347,8 +348,8 @@ task automatic run_break();
   if ($value$plusargs("break_entry=%d", break_entry)) begin
     break_at(break_entry);
   end else begin
-    for (int late = 0; late < 3; late++) begin
-      if (late > 0) begin
+    for (int late = -1; late < 3; late++) begin
+      if (late > -1) begin
         stim_running = 1'b0;
         power_on_reset();
       end

@@ -21,6 +21,7 @@ module decoder_chain_tb;
   logic [11:0] mark_bits;
   logic        mark_start;
   logic        mark_lost;
+  logic        mark_cut;
   logic [3:0]  mark_alignment;
   logic        mark_coasted;
   logic [4:0]  mark_frame_number;
@@ -42,6 +43,7 @@ module decoder_chain_tb;
   ) search (
     .core_clk       (core_clk),
     .datapath_rst_n (datapath_rst_n),
+    .stream_break   (1'b0),
     .entry_valid    (entry_valid),
     .entry_bits     (entry_bits),
     .stream_valid   (stream_valid),
@@ -67,6 +69,7 @@ module decoder_chain_tb;
     .mark_bits               (mark_bits),
     .mark_start              (mark_start),
     .mark_lost               (mark_lost),
+    .mark_cut                (mark_cut),
     .mark_alignment          (mark_alignment),
     .mark_coasted            (mark_coasted),
     .mark_frame_number       (mark_frame_number),
@@ -82,6 +85,7 @@ module decoder_chain_tb;
     .mark_bits               (mark_bits),
     .mark_start              (mark_start),
     .mark_lost               (mark_lost),
+    .mark_cut                (mark_cut),
     .mark_alignment          (mark_alignment),
     .mark_coasted            (mark_coasted),
     .mark_frame_number       (mark_frame_number),

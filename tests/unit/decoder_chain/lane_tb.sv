@@ -27,6 +27,7 @@ module lane_tb;
   logic [11:0] single_mark_bits;
   logic        single_mark_start;
   logic        single_mark_lost;
+  logic        single_mark_cut;
   logic [3:0]  single_mark_alignment;
   logic        single_mark_coasted;
   logic [4:0]  single_mark_frame_number;
@@ -37,6 +38,7 @@ module lane_tb;
   ) single_search (
     .core_clk       (core_clk),
     .datapath_rst_n (datapath_rst_n),
+    .stream_break   (single_break),
     .entry_valid    (single_entry_valid),
     .entry_bits     (single_entry_bits),
     .stream_valid   (single_stream_valid),
@@ -62,6 +64,7 @@ module lane_tb;
     .mark_bits               (single_mark_bits),
     .mark_start              (single_mark_start),
     .mark_lost               (single_mark_lost),
+    .mark_cut                (single_mark_cut),
     .mark_alignment          (single_mark_alignment),
     .mark_coasted            (single_mark_coasted),
     .mark_frame_number       (single_mark_frame_number),
@@ -81,6 +84,7 @@ module lane_tb;
   logic [1:0][11:0] dual_mark_bits;
   logic [1:0]       dual_mark_start;
   logic [1:0]       dual_mark_lost;
+  logic [1:0]       dual_mark_cut;
   logic [1:0][3:0]  dual_mark_alignment;
   logic [1:0]       dual_mark_coasted;
   logic [1:0][4:0]  dual_mark_frame_number;
@@ -91,6 +95,7 @@ module lane_tb;
   ) dual_search (
     .core_clk       (core_clk),
     .datapath_rst_n (datapath_rst_n),
+    .stream_break   (dual_break),
     .entry_valid    (dual_entry_valid),
     .entry_bits     (dual_entry_bits),
     .stream_valid   (dual_stream_valid),
@@ -116,6 +121,7 @@ module lane_tb;
     .mark_bits               (dual_mark_bits),
     .mark_start              (dual_mark_start),
     .mark_lost               (dual_mark_lost),
+    .mark_cut                (dual_mark_cut),
     .mark_alignment          (dual_mark_alignment),
     .mark_coasted            (dual_mark_coasted),
     .mark_frame_number       (dual_mark_frame_number),
@@ -149,12 +155,13 @@ module lane_tb;
   // Flattened output streams
   logic [22:0] single_syncs [$];
   logic [22:0] dual_syncs [$];
-  logic [24:0] single_marks [$];
-  logic [24:0] dual_marks [$];
+  logic [25:0] single_marks [$];
+  logic [25:0] dual_marks [$];
 
-  function automatic logic [24:0] mark_word(logic [11:0] bits, logic start, logic lost, logic [3:0] alignment,
-                                            logic coasted, logic [4:0] number, logic number_valid);
-    mark_word = {bits, start, lost, alignment, coasted, number, number_valid};
+  function automatic logic [25:0] mark_word(logic [11:0] bits, logic start, logic lost, logic cut,
+                                            logic [3:0] alignment, logic coasted, logic [4:0] number,
+                                            logic number_valid);
+    mark_word = {bits, start, lost, cut, alignment, coasted, number, number_valid};
   endfunction
 
   always @(posedge core_clk) begin
@@ -163,7 +170,7 @@ module lane_tb;
         single_syncs.push_back({single_stream_bits, single_sync_hit, single_sync_alignment, single_sync_id});
       end
       if (single_mark_valid) begin
-        single_marks.push_back(mark_word(single_mark_bits, single_mark_start, single_mark_lost,
+        single_marks.push_back(mark_word(single_mark_bits, single_mark_start, single_mark_lost, single_mark_cut,
                                          single_mark_alignment, single_mark_coasted, single_mark_frame_number,
                                          single_mark_frame_number_valid));
       end
@@ -173,7 +180,7 @@ module lane_tb;
                                 dual_sync_id[lane]});
         end
         if (dual_mark_valid[lane]) begin
-          dual_marks.push_back(mark_word(dual_mark_bits[lane], dual_mark_start[lane], dual_mark_lost[lane],
+          dual_marks.push_back(mark_word(dual_mark_bits[lane], dual_mark_start[lane], dual_mark_lost[lane], dual_mark_cut[lane],
                                          dual_mark_alignment[lane], dual_mark_coasted[lane],
                                          dual_mark_frame_number[lane], dual_mark_frame_number_valid[lane]));
         end
@@ -374,7 +381,7 @@ module lane_tb;
   // Stream comparison
   int errors = 0;
 
-  task automatic compare(string name, ref logic [24:0] expected [$], ref logic [24:0] actual [$]);
+  task automatic compare(string name, ref logic [25:0] expected [$], ref logic [25:0] actual [$]);
     if (expected.size() != actual.size()) begin
       $display("BENCH FAIL %s: %0d words from one lane, %0d from two", name, expected.size(), actual.size());
       errors++;
@@ -389,8 +396,8 @@ module lane_tb;
     end
   endtask
 
-  logic [24:0] single_sync_words [$];
-  logic [24:0] dual_sync_words [$];
+  logic [25:0] single_sync_words [$];
+  logic [25:0] dual_sync_words [$];
 
   initial begin
     if (!$value$plusargs("vectors=%s", directory)) begin
@@ -446,8 +453,8 @@ module lane_tb;
     join
     repeat (DRAIN + 4) @(negedge core_clk);
 
-    foreach (single_syncs[index]) single_sync_words.push_back({2'b00, single_syncs[index]});
-    foreach (dual_syncs[index]) dual_sync_words.push_back({2'b00, dual_syncs[index]});
+    foreach (single_syncs[index]) single_sync_words.push_back({3'b000, single_syncs[index]});
+    foreach (dual_syncs[index]) dual_sync_words.push_back({3'b000, dual_syncs[index]});
     compare("sync stream", single_sync_words, dual_sync_words);
     compare("mark stream", single_marks, dual_marks);
 

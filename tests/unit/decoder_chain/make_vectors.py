@@ -8,7 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 
-from model import channel_code  # noqa: E402
+from model import channel_code, galois  # noqa: E402
 
 BODY = "01010000000010000000010"
 SYNC_IDS = ["000101", "001001", "001010", "010001", "010010", "010100", "100100"]
@@ -64,11 +64,13 @@ class Stream:
             sync_id = SYNC_IDS[ID_SEQUENCE[number]]
             row = [self.rng.randrange(256) for _ in range(155)]
             if address is not None:
+                # The address field: the unit number, a zero byte and the four check bytes
                 unit = address + (first_number + offset) // 31
+                message = [(unit >> (8 * (3 - position))) & 0xFF for position in range(4)] + [0]
+                field_bytes = message + galois.check_symbols(galois.BYTE_FIELD, message, 4)
                 for segment, index in enumerate((38, 77, 116)):
-                    field = 3 * number + segment
-                    if number < 3 and field < 4:
-                        row[index] = (unit >> (8 * (3 - field))) & 0xFF
+                    if number < 3:
+                        row[index] = field_bytes[3 * number + segment]
             data = frame_data(row, self.rng)
             code, next_terminated = channel_code.encode(data, sync_id[-1])
             assert len(code) == 1902

@@ -3,6 +3,9 @@
 // Both start from the same free state. At step 0 the two-lane unit takes nothing, one entry
 // or a pair, and the one-lane unit takes lane 0's entry; at step 1 the one-lane unit takes
 // lane 1's entry under the same break. At step 2 the state and the marks must agree.
+// The break's flush runs in cycles without entries, so both start at most three cycles
+// into a break, as entries can still arrive then, and with no pads to send; the bench
+// lane_tb compares the flush's marks between one and two lanes.
 module pair_proof (
   input logic             core_clk,
   input logic             stream_break,
@@ -58,6 +61,7 @@ module pair_proof (
   logic [1:0][11:0] pair_mark_bits;
   logic [1:0]       pair_mark_start;
   logic [1:0]       pair_mark_lost;
+  logic [1:0]       pair_mark_cut;
   logic [1:0][3:0]  pair_mark_alignment;
   logic [1:0]       pair_mark_coasted;
   logic [1:0][4:0]  pair_mark_frame_number;
@@ -79,6 +83,7 @@ module pair_proof (
     .mark_bits               (pair_mark_bits),
     .mark_start              (pair_mark_start),
     .mark_lost               (pair_mark_lost),
+    .mark_cut                (pair_mark_cut),
     .mark_alignment          (pair_mark_alignment),
     .mark_coasted            (pair_mark_coasted),
     .mark_frame_number       (pair_mark_frame_number),
@@ -117,6 +122,7 @@ module pair_proof (
   logic [11:0] single_mark_bits;
   logic        single_mark_start;
   logic        single_mark_lost;
+  logic        single_mark_cut;
   logic [3:0]  single_mark_alignment;
   logic        single_mark_coasted;
   logic [4:0]  single_mark_frame_number;
@@ -138,6 +144,7 @@ module pair_proof (
     .mark_bits               (single_mark_bits),
     .mark_start              (single_mark_start),
     .mark_lost               (single_mark_lost),
+    .mark_cut                (single_mark_cut),
     .mark_alignment          (single_mark_alignment),
     .mark_coasted            (single_mark_coasted),
     .mark_frame_number       (single_mark_frame_number),
@@ -158,6 +165,8 @@ module pair_proof (
       assume (pair_wheel.frame_number_valid == single_wheel.frame_number_valid);
       assume (pair_wheel.break_pending == single_wheel.break_pending);
       assume (pair_wheel.break_while_locked == single_wheel.break_while_locked);
+      assume (pair_wheel.break_age == single_wheel.break_age && pair_wheel.break_age <= 4'd3);
+      assume (pair_wheel.pads_left == 2'd0 && single_wheel.pads_left == 2'd0);
       assume (pair_wheel.held_bits == single_wheel.held_bits);
       assume (pair_wheel.held_start == single_wheel.held_start);
       assume (pair_wheel.held_alignment == single_wheel.held_alignment);
@@ -170,20 +179,20 @@ module pair_proof (
   end
 
   // Marks and state after step 0 and step 1
-  function automatic logic [25:0] mark_word(logic valid, logic [11:0] bits, logic start, logic lost,
+  function automatic logic [26:0] mark_word(logic valid, logic [11:0] bits, logic start, logic lost, logic cut,
                                             logic [3:0] alignment, logic coasted, logic [4:0] number,
                                             logic number_valid);
-    mark_word = {valid, bits, start, lost, alignment, coasted, number, number_valid};
+    mark_word = {valid, bits, start, lost, cut, alignment, coasted, number, number_valid};
   endfunction
 
-  logic [1:0][25:0] pair_marks;
-  logic [25:0]      single_first_mark;
-  logic [25:0]      single_mark;
+  logic [1:0][26:0] pair_marks;
+  logic [26:0]      single_first_mark;
+  logic [26:0]      single_mark;
   logic [38:0]      pair_state;
   logic [38:0]      single_state;
   logic             pair_last;
 
-  assign single_mark = mark_word(single_mark_valid, single_mark_bits, single_mark_start, single_mark_lost,
+  assign single_mark = mark_word(single_mark_valid, single_mark_bits, single_mark_start, single_mark_lost, single_mark_cut,
                                  single_mark_alignment, single_mark_coasted, single_mark_frame_number,
                                  single_mark_frame_number_valid);
 
@@ -197,7 +206,8 @@ module pair_proof (
     if (step == 2'd1) begin
       for (int lane = 0; lane < 2; lane++) begin
         pair_marks[lane] <= mark_word(pair_mark_valid[lane], pair_mark_bits[lane], pair_mark_start[lane],
-                                      pair_mark_lost[lane], pair_mark_alignment[lane], pair_mark_coasted[lane],
+                                      pair_mark_lost[lane], pair_mark_cut[lane], pair_mark_alignment[lane],
+                                      pair_mark_coasted[lane],
                                       pair_mark_frame_number[lane], pair_mark_frame_number_valid[lane]);
       end
       single_first_mark <= single_mark;
@@ -221,11 +231,11 @@ module pair_proof (
 
   always_comb begin
     if (step == 2'd2) begin
-      assert (pair_marks[0][25] == single_first_mark[25]);
-      if (single_first_mark[25]) begin
+      assert (pair_marks[0][26] == single_first_mark[26]);
+      if (single_first_mark[26]) begin
         assert (pair_marks[0] == single_first_mark);
       end
-      assert (pair_marks[1][25] == (kept_valid[1] && single_mark_valid));
+      assert (pair_marks[1][26] == (kept_valid[1] && single_mark_valid));
       if (kept_valid[1]) begin
         assert (pair_marks[1] == single_mark);
       end
