@@ -201,6 +201,38 @@ def check_chip():
     assert model.losses == 1
     check_readout(model, case, 0x11, set(range(200, 220)))
 
+    # Two bit errors turn FS3 of row 395 into FS0. In lock the row keeps its
+    # predicted number, so nothing is renumbered.
+    renamed = stimulus.set_bits(clean, case.records[lead + 395].start + 24, recording.SYNC_IDS[0])
+    check_readout(chip.Chip().run(renamed), case, 0x11, set())
+
+    # A relock whose second sync has a corrupted ID locks without a frame
+    # number. Rows are skipped until an accepted sync's ID pair names one.
+    garbled = missed
+    start = case.records[lead + 105].start + 24
+    garbled = stimulus.set_bits(garbled, start, stimulus.garbled_id(garbled[start:start + 6]))
+    events = chip.flywheel(garbled, 3)
+    lost = next(index for index, event in enumerate(events) if isinstance(event, chip.Lost))
+    assert [event.frame for event in events[lost + 1:lost + 4]] == [None, None, 107 % 31]
+    check_readout(chip.Chip().run(garbled), case, 0x11, set(range(100, 127)))
+
+    # Bit 1 of field byte 1 of unit 4, coded with legal runs. The field fails
+    # its check bytes and is ignored, and the changed byte is stored.
+    faults = stimulus.Faults(field_bits=[(lead + 4 * recording.UNIT_FRAMES, 1, 1)])
+    flipped = stimulus.Stimulus(seed=5, cluster=0x10, unit=14, frame=0, frames=lead + recording.CLUSTER_ROWS + 20,
+                                cut=9, faults=faults, first_adip_address=0, adip_unit=0)
+    check_readout(chip.Chip().run(flipped.nrz), flipped, 0x11, set())
+
+    # Six bits before the sync of unit 9, frame 0. Rows 279 to 281 are
+    # coasted at the old alignment and their field fails its check bytes,
+    # lock is lost and taken again, and the field of unit 10 resumes storage.
+    faults = stimulus.Faults(late_syncs=[(lead + 9 * recording.UNIT_FRAMES, 6)])
+    slipped = stimulus.Stimulus(seed=5, cluster=0x10, unit=14, frame=0, frames=lead + recording.CLUSTER_ROWS + 20,
+                                cut=9, faults=faults, first_adip_address=0, adip_unit=0)
+    model = chip.Chip().run(slipped.nrz)
+    assert model.losses == 1 and model.coasted == 3
+    check_readout(model, slipped, 0x11, set(range(279, 313)))
+
     # A run closing in triple 16 flags bytes 3 and 4, which share that triple
     start = case.records[lead].start + recording.SYNC_BITS + 3 * 16
     position = next(start + offset for offset in range(3) if clean[start + offset - 1:start + offset + 2] == "100")
@@ -210,7 +242,7 @@ def check_chip():
     flagged = [index for index, bad in enumerate(row.bad) if bad]
     assert flagged == [3, 4], flagged
     assert chip.Chip().run(damaged).illegal_runs == 2
-    print("chip model: clean, relocked and reset clusters read out as written, runs flag bytes")
+    print("chip model: clean, relocked and reset clusters read out as written, IDs and fields in lock, runs flag bytes")
 
 
 def main():

@@ -14,6 +14,7 @@ core period given to ``Chip``.
 """
 
 import channel_code
+import galois
 import recording
 
 CORE_PERIOD = 11.428
@@ -95,15 +96,13 @@ class Flywheel:
         return self.syncs[self.index:]
 
     def acquire(self, after):
-        """Lock on two syncs one frame apart whose IDs name the frame."""
+        """Lock on two syncs one frame apart, numbered by their ID pair if it names a frame."""
         candidate = None
         for position in self.syncs_after(after):
             if candidate is not None and self.break_between(candidate, position) is not None:
                 candidate = None
             if candidate is not None and position == candidate + recording.FRAME_BITS and self.complete(position):
-                frame = recording.frame_from_ids(sync_id(self.nrz, candidate), sync_id(self.nrz, position))
-                if frame is not None:
-                    return position, frame
+                return position, recording.frame_from_ids(sync_id(self.nrz, candidate), sync_id(self.nrz, position))
             candidate = position
         return None, None
 
@@ -118,12 +117,16 @@ class Flywheel:
         return position
 
     def track(self, last, frame):
-        """Follow lock from an accepted sync; return where lock was lost."""
+        """Follow lock from an accepted sync; return where lock was lost.
+
+        Once the frame number is valid, rows take the predicted number and the
+        IDs are not read. Until then an accepted sync's ID pair may give it.
+        """
         previous_id = sync_id(self.nrz, last)
         missed = 0
         while self.complete(last + recording.FRAME_BITS):
             expected = last + recording.FRAME_BITS
-            predicted = (frame + 1) % recording.UNIT_FRAMES
+            predicted = None if frame is None else (frame + 1) % recording.UNIT_FRAMES
             position = self.nearest_sync(expected)
 
             # a break before the next row is out abandons that row
@@ -133,17 +136,21 @@ class Flywheel:
 
             if position is not None:
                 current_id = sync_id(self.nrz, position)
-                number = recording.frame_from_ids(previous_id, current_id)
-                frame = predicted if number is None else number
+                if predicted is None:
+                    frame = recording.frame_from_ids(previous_id, current_id)
+                else:
+                    frame = predicted
                 previous_id = current_id
                 missed = 0
                 last = position
                 self.events.append(Row(position, frame, False))
                 continue
 
+            # Lock is lost in the entry after the predicted sync's, and no sync
+            # up to the end of that entry counts toward the next lock
             missed += 1
             if missed > self.coast:
-                return self.lose(expected + SYNC_WINDOW)
+                return self.lose(12 * (expected // 12 + 2) - 1)
             frame = predicted
             previous_id = None
             last = expected
@@ -240,13 +247,20 @@ def bit_time(position, core_period):
     return (position // 12 + 1) * RC_PERIOD + PIPELINE_CYCLES * core_period
 
 
+def address_field(rows):
+    return [rows[position // 3].data[recording.BIS_ROW_BYTES[position % 3]] for position in range(9)]
+
+
 def address_unit_number(rows):
-    field = [rows[position // 3].data[recording.BIS_ROW_BYTES[position % 3]] for position in range(9)]
+    field = address_field(rows)
     return (field[0] << 24) | (field[1] << 16) | (field[2] << 8) | field[3]
 
 
-def field_clean(rows):
-    return not any(row.bad[index] for row in rows for index in recording.BIS_ROW_BYTES)
+def field_good(rows):
+    """No run-length flag on the nine bytes, and all four syndromes zero."""
+    if any(row.bad[index] for row in rows for index in recording.BIS_ROW_BYTES):
+        return False
+    return not any(galois.syndromes(galois.BYTE_FIELD, address_field(rows), 4))
 
 
 PAD_BITS = 36
@@ -316,9 +330,9 @@ class Chip:
             self.coasted += event.coasted
             self.illegal_runs += sum(event.bad)
 
-            # Unit count
+            # Unit count, which a row without a frame number leaves alone
             number = None
-            if unit is not None:
+            if unit is not None and event.frame is not None:
                 if event.frame == 0:
                     unit = (unit + 1) % recording.CLUSTER_UNITS
                     if unit == 0:
@@ -327,7 +341,7 @@ class Chip:
 
             # Address field, taken at the end of frame 2 of a unit
             recent = (recent + [event])[-3:]
-            if [row.frame for row in recent] == [0, 1, 2] and field_clean(recent):
+            if [row.frame for row in recent] == [0, 1, 2] and field_good(recent):
                 unit_number = address_unit_number(recent)
                 field_row = recording.UNIT_FRAMES * (unit_number & 0xF) + 2
                 open_number = current.number if current is not None else dropping

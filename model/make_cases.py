@@ -36,7 +36,7 @@ def workload():
 def seek():
     frames = 11 * recording.UNIT_FRAMES + recording.CLUSTER_ROWS + READOUT_FRAMES
     first = 11 * recording.UNIT_FRAMES
-    faults = stimulus.Faults(late_syncs=[first + 100])
+    faults = stimulus.Faults(late_syncs=[(first + 100, 10)])
     return dict(seed=12, cluster=0xFFFFF, unit=5, frame=0, frames=frames, cut=0,
                 faults=faults, first_adip_address=0x0B0000, adip_unit=47)
 

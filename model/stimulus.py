@@ -4,7 +4,6 @@ import recording
 import wobble
 
 UNIT_BITS = wobble.UNIT_WOBBLES * wobble.WOBBLE_BITS
-LATE_SYNC_BITS = 10
 
 
 def garbled_id(identifier):
@@ -21,12 +20,15 @@ def set_bits(stream, position, bits):
 class Faults:
     """Frame indices (counted from the first frame written) to damage."""
 
-    def __init__(self, illegal_runs=(), missed_syncs=(), garbled_ids=(), dropped_rows=(), late_syncs=()):
+    def __init__(self, illegal_runs=(), missed_syncs=(), garbled_ids=(), dropped_rows=(), late_syncs=(),
+                 replaced_ids=(), field_bits=()):
         self.illegal_runs = list(illegal_runs)
         self.missed_syncs = list(missed_syncs)
         self.garbled_ids = list(garbled_ids)
         self.dropped_rows = list(dropped_rows)
         self.late_syncs = list(late_syncs)
+        self.replaced_ids = list(replaced_ids)
+        self.field_bits = list(field_bits)
 
 
 def inject_illegal_run(stream, frame_start, row_byte):
@@ -53,6 +55,10 @@ def apply_faults(stream, records, faults):
         start = records[index].start + 24
         stream = set_bits(stream, start, garbled_id(stream[start:start + 6]))
 
+    # another valid ID, as two bit errors can make of any ID
+    for index, identifier in faults.replaced_ids:
+        stream = set_bits(stream, records[index].start + 24, recording.SYNC_IDS[identifier])
+
     for index in faults.dropped_rows:
         # no sync and legal runs, keeping the # bit that the row before reads
         start = records[index].start
@@ -60,15 +66,31 @@ def apply_faults(stream, records, faults):
         stream = set_bits(stream, start, filler)
 
     # The frame's first bits are written twice, so its sync and every later
-    # one come LATE_SYNC_BITS late. The row before reads the same bits after
+    # one come that many bits late. The row before reads the same bits after
     # its code as it did before, since they repeat the start of the sync.
-    for index in sorted(faults.late_syncs, reverse=True):
+    for index, bits in sorted(faults.late_syncs, reverse=True):
         start = records[index].start
-        stream = stream[:start] + stream[start:start + LATE_SYNC_BITS] + stream[start:]
+        stream = stream[:start] + stream[start:start + bits] + stream[start:]
         for record in records[index:]:
-            record.start += LATE_SYNC_BITS
+            record.start += bits
 
     return stream, injected
+
+
+def flip_field_bits(writer, cluster, unit, frame, field_bits):
+    """Invert address field bits before the track is written.
+
+    Each item is (frame index of the unit's frame 0, field byte, bit). The
+    frame is coded from the changed byte, so its runs stay legal.
+    """
+    first = (recording.CLUSTER_UNITS * cluster + unit) * recording.UNIT_FRAMES + frame
+    for index, field_byte, bit in field_bits:
+        units, offset = divmod(first + index, recording.UNIT_FRAMES)
+        if offset != 0:
+            raise ValueError("frame %d is not frame 0 of its address unit" % index)
+        number, unit_in_cluster = divmod(units, recording.CLUSTER_UNITS)
+        row = recording.UNIT_FRAMES * unit_in_cluster + field_byte // 3
+        writer.cluster(number).bis[row][field_byte % 3] ^= 1 << bit
 
 
 class Stimulus:
@@ -77,6 +99,7 @@ class Stimulus:
     def __init__(self, seed, cluster, unit, frame, frames, cut, faults,
                  first_adip_address, adip_unit, slips=(), spoils=(), amplitude=64, noise=2.0):
         writer = recording.TrackWriter(seed)
+        flip_field_bits(writer, cluster, unit, frame, faults.field_bits)
         stream, records = writer.write(cluster, unit, frame, frames)
         stream, self.injected = apply_faults(stream, records, faults)
 
