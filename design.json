@@ -76,7 +76,8 @@
       "+test=seek",
       "+test=overflow",
       "+test=ring",
-      "+test=break"
+      "+test=break",
+      "+test=faults"
     ]
   },
   "spec": "doc/specification.rst",

@@ -72,12 +72,38 @@ def adip():
                 slips=slips, spoils=spoils, amplitude=48, noise=4.0)
 
 
+# The fault cases stream one cluster and a little more. Their run stops
+# rc_clk after the last entry, so they need no frames for the read-out.
+TAIL_FRAMES = 4
+
+
+def sync_id():
+    # Two bit errors turn FS3 of unit 12, frame 23 into FS0
+    frames = LEAD_FRAMES + recording.CLUSTER_ROWS + 150
+    row = LEAD_FRAMES + recording.UNIT_FRAMES * 12 + 23
+    faults = stimulus.Faults(replaced_ids=[(row, 0)])
+    return dict(seed=16, cluster=0x0950, unit=14, frame=0, frames=frames, cut=4,
+                faults=faults, first_adip_address=0x0F1000, adip_unit=33)
+
+
+def fields():
+    # Bit 1 of field byte 1 of unit 2 inverted and coded with legal runs, and
+    # six channel bits before the sync of unit 9, frame 0
+    frames = LEAD_FRAMES + recording.CLUSTER_ROWS + TAIL_FRAMES
+    faults = stimulus.Faults(field_bits=[(LEAD_FRAMES + recording.UNIT_FRAMES * 2, 1, 1)],
+                             late_syncs=[(LEAD_FRAMES + recording.UNIT_FRAMES * 9, 6)])
+    return dict(seed=17, cluster=0x0A60, unit=14, frame=0, frames=frames, cut=8,
+                faults=faults, first_adip_address=0x102000, adip_unit=12)
+
+
 SCENARIOS = {
     "workload": workload,
     "seek": seek,
     "erasure": erasure,
     "coast": coast,
     "adip": adip,
+    "sync_id": sync_id,
+    "fields": fields,
 }
 
 

@@ -426,6 +426,7 @@ module altaya_wfd_tb;
 
   `include "altaya_wfd_runs.svh"
   `include "paired_runs.svh"
+  `include "fault_runs.svh"
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -449,6 +450,7 @@ module altaya_wfd_tb;
       "overflow":   run_overflow();
       "ring":       run_ring();
       "break":      run_break();
+      "faults":     run_faults();
       default:      fail({"unknown test ", test_name});
     endcase
 
