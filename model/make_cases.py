@@ -96,6 +96,13 @@ def fields():
                 faults=faults, first_adip_address=0x102000, adip_unit=12)
 
 
+def flush():
+    # A clean stream whose syncs start at bit 8 of an entry
+    frames = LEAD_FRAMES + recording.CLUSTER_ROWS + TAIL_FRAMES
+    return dict(seed=19, cluster=0x0C80, unit=14, frame=0, frames=frames, cut=4,
+                faults=stimulus.Faults(), first_adip_address=0x124000, adip_unit=7)
+
+
 SCENARIOS = {
     "workload": workload,
     "seek": seek,
@@ -278,6 +285,77 @@ def build_slow(directory):
     return values
 
 
+# Read-channel flushes in the flush case. Each one starts in row r of the
+# stored cluster and is released in row r + 22, so it is held for 52 to 56
+# us (3422 to 3682 entries) while STATUS is read, lock is taken again on the
+# syncs of rows r + 23 and r + 24, and storage resumes after the next field.
+# The testbench writes CONTROL at the line that the case gives and checks
+# that the write has taken effect 100 lines later, as in reset_rc. Both
+# windows lie well inside one row. With the cut 10 entries into the row, the
+# decoder of eac4eab counted a flagged byte after one of these flushes, at
+# either width and at both core clocks of the run.
+FLUSH_ROWS = (40, 160, 280)
+FLUSH_HOLD_ROWS = 22
+FLUSH_CUT_OFFSET = 10
+FLUSH_RELEASE_OFFSET = 15
+FLUSH_WRITE_LINES = 100
+
+
+def flush_windows(case, number):
+    syncs = {record.unit * recording.UNIT_FRAMES + record.frame: record.start // 12
+             for record in case.records if record.cluster == number}
+    windows = []
+    for row in FLUSH_ROWS:
+        first = syncs[row] + FLUSH_CUT_OFFSET
+        release = syncs[row + FLUSH_HOLD_ROWS] + FLUSH_RELEASE_OFFSET
+        windows.append((first, first + FLUSH_WRITE_LINES, release, release + FLUSH_WRITE_LINES))
+    return windows
+
+
+def flush_clusters(case, corner):
+    breaks = [(cut, resume - cut) for cut, resume in corner]
+    model = chip.Chip(coast=3).run(case.nrz, breaks=breaks)
+    return model, model.output_clusters()
+
+
+def build_flush(directory):
+    """A clean cluster through long read-channel flushes."""
+    name = "flush"
+    settings = flush()
+    case = stimulus.Stimulus(**settings)
+    windows = flush_windows(case, settings["cluster"] + 1)
+
+    # The flushes lie far apart, so each one is moved through the corners of
+    # its cut and resumption with the others at their earliest, and then all
+    # of them together to their latest
+    ends = [[(first, release_first), (last + CUT_MARGIN, release_first),
+             (first, release_last + RESUME_MARGIN), (last + CUT_MARGIN, release_last + RESUME_MARGIN)]
+            for first, last, release_first, release_last in windows]
+    earliest = [corners[0] for corners in ends]
+    corners = [earliest[:index] + [end] + earliest[index + 1:] for index, own in enumerate(ends) for end in own[1:]]
+    corners = [earliest] + corners + [[own[-1] for own in ends]]
+    model, clusters = flush_clusters(case, corners[0])
+    reference = [cluster.output() for cluster in clusters]
+    for corner in corners[1:]:
+        other, others = flush_clusters(case, corner)
+        if [cluster.output() for cluster in others] != reference or other.illegal_runs != model.illegal_runs:
+            raise SystemExit("%s: the output depends on where in %s the flushes fall" % (name, corner))
+    if model.illegal_runs:
+        raise SystemExit("%s: %d flagged bytes in a clean stream" % (name, model.illegal_runs))
+    check_round_trip(name, case, clusters)
+
+    write_stimulus(os.path.join(directory, name + "_stimulus.hex"), name, case)
+    write_expected(os.path.join(directory, name + "_expected.hex"), name, clusters)
+    values = parameters(case, model, clusters, settings)
+    values += [("not used by this case", 0)] * (40 - len(values))
+    for index, window in enumerate(windows):
+        labels = ["line at which flush %d starts" % index, "last line at which it takes effect",
+                  "first line at which it is released", "last line at which it is released"]
+        values += list(zip(labels, window))
+    write_parameters(os.path.join(directory, name + "_parameters.hex"), name, values)
+    return values
+
+
 def build(name, directory):
     settings = SCENARIOS[name]()
     case = stimulus.Stimulus(**settings)
@@ -296,15 +374,17 @@ def main():
     parser = argparse.ArgumentParser(description="Generate the test cases in tests/cases.")
     default = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
     parser.add_argument("directory", nargs="?", default=default)
-    parser.add_argument("--only", nargs="*", choices=sorted(SCENARIOS) + ["reset_rc", "slow"])
+    parser.add_argument("--only", nargs="*", choices=sorted(SCENARIOS) + ["reset_rc", "slow", "flush"])
     arguments = parser.parse_args()
 
     os.makedirs(arguments.directory, exist_ok=True)
-    for name in arguments.only or list(SCENARIOS) + ["reset_rc", "slow"]:
+    for name in arguments.only or list(SCENARIOS) + ["reset_rc", "slow", "flush"]:
         if name == "reset_rc":
             values = build_reset_rc(arguments.directory)
         elif name == "slow":
             values = build_slow(arguments.directory)
+        elif name == "flush":
+            values = build_flush(arguments.directory)
         else:
             values = build(name, arguments.directory)
         summary = ", ".join("%s %d" % (label, value) for label, value in values[:10])

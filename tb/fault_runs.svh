@@ -1,6 +1,9 @@
-// Fault cases: a wrong but valid sync ID, and address fields that fail their check bytes
+// Fault cases: a wrong but valid sync ID, address fields that fail their check bytes, and long
+// read-channel flushes
 
 localparam int FAULT_CHECK_BYTES = 5000;
+localparam int STATUS_READ_LINES = 200;
+localparam int FLUSH_SLOTS = 4;
 localparam real RATED_PERIOD_NS = 11.428;
 localparam real PAIRED_PERIOD_NS = 25.25;
 
@@ -74,6 +77,55 @@ task automatic run_fields_case();
   end_fault_case("fields");
 endtask
 
+// Read-channel flushes of 52 to 56 us in the fill of a clean cluster, with
+// STATUS read all through. Each read must show frame lock and cluster
+// alignment already lost, since the FIFO stopped more than a microsecond
+// earlier. The cut row and every row up to the next field read out erased,
+// and no bit after a gap may reach a run check of a row before it, so
+// ILLEGAL_RUNS stays at zero.
+task automatic flush_read_channel(input int index);
+  int slot;
+  int reads;
+  logic [15:0] status;
+
+  slot = PARAM_BREAK_FIRST + FLUSH_SLOTS * index;
+  wait_line(int'(params[slot]) - 2 * STATUS_READ_LINES);
+  expect_status(FRAME_LOCKED, 1'b1, $sformatf("flush %0d: before the flush", index));
+  expect_status(CLUSTER_ALIGNED, 1'b1, $sformatf("flush %0d: before the flush", index));
+
+  wait_line(int'(params[slot]));
+  ring_write(ADDR_CONTROL, 16'h0002);
+  $display("flush %0d from line %0d", index, command_line);
+  if (command_line > int'(params[slot + 1]))
+    fail($sformatf("flush %0d at line %0d, after line %0d that the case assumes", index, command_line,
+                   params[slot + 1]));
+
+  reads = 0;
+  while (stim_index + STATUS_READ_LINES < int'(params[slot + 2])) begin
+    ring_read(ADDR_STATUS, status);
+    reads++;
+    if (status[RC_IN_RESET] !== 1'b1 || status[FRAME_LOCKED] !== 1'b0 || status[CLUSTER_ALIGNED] !== 1'b0)
+      fail($sformatf("flush %0d: STATUS %h at line %0d, read %0d of the flush", index, status, stim_index, reads));
+  end
+
+  wait_line(int'(params[slot + 2]));
+  ring_write(ADDR_CONTROL, 16'h0000);
+  $display("flush %0d released at line %0d after %0d STATUS reads", index, command_line, reads);
+  if (command_line > int'(params[slot + 3]))
+    fail($sformatf("flush %0d released at line %0d, after line %0d that the case assumes", index, command_line,
+                   params[slot + 3]));
+  wait_status(RC_IN_RESET, 1'b0, 4, $sformatf("flush %0d released", index));
+  wait_status(FRAME_LOCKED, 1'b1, 8, $sformatf("relock after flush %0d", index));
+endtask
+
+task automatic run_flush_case();
+  begin_fault_case("flush", PAIRED_PERIOD_NS);
+  start_fault_stream("flush");
+  for (int slot = PARAM_BREAK_FIRST; slot < PARAM_DEPTH && params[slot] != 0; slot += FLUSH_SLOTS)
+    flush_read_channel((slot - PARAM_BREAK_FIRST) / FLUSH_SLOTS);
+  end_fault_case("flush");
+endtask
+
 // Every case, or the one that +fault=NAME names
 task automatic run_faults();
   string only;
@@ -84,6 +136,8 @@ task automatic run_faults();
     run_sync_id_case();
   if (only == "" || only == "fields")
     run_fields_case();
-  if (only != "" && only != "sync_id" && only != "fields")
+  if (only == "" || only == "flush")
+    run_flush_case();
+  if (only != "" && only != "sync_id" && only != "fields" && only != "flush")
     fail({"unknown fault case ", only});
 endtask
