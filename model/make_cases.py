@@ -97,7 +97,9 @@ def fields():
 
 
 def flush():
-    # A clean stream whose syncs start at bit 8 of an entry
+    # A clean stream whose syncs start at bit 8 of an entry. With syncs at
+    # bit 5, as in workload, none of the flushes we tried made eac4eab count
+    # a flagged byte.
     frames = LEAD_FRAMES + recording.CLUSTER_ROWS + TAIL_FRAMES
     return dict(seed=19, cluster=0x0C80, unit=14, frame=0, frames=frames, cut=4,
                 faults=stimulus.Faults(), first_adip_address=0x124000, adip_unit=7)
@@ -291,9 +293,9 @@ def build_slow(directory):
 # syncs of rows r + 23 and r + 24, and storage resumes after the next field.
 # The testbench writes CONTROL at the line that the case gives and checks
 # that the write has taken effect 100 lines later, as in reset_rc. Both
-# windows lie well inside one row. With the cut 10 entries into the row, the
-# decoder of eac4eab counted a flagged byte after one of these flushes, at
-# either width and at both core clocks of the run.
+# windows lie well inside one row. Cuts 10 entries into these rows made the
+# decoder of eac4eab, which let bits from after a gap into the row before
+# it, count flagged bytes at either width and at both core clocks.
 FLUSH_ROWS = (40, 160, 280)
 FLUSH_HOLD_ROWS = 22
 FLUSH_CUT_OFFSET = 10
