@@ -1,0 +1,143 @@
+// Fault cases: a wrong but valid sync ID, address fields that fail their check bytes, and long
+// read-channel flushes
+
+localparam int FAULT_CHECK_BYTES = 5000;
+localparam int STATUS_READ_LINES = 200;
+localparam int FLUSH_SLOTS = 4;
+localparam real RATED_PERIOD_NS = 11.428;
+localparam real PAIRED_PERIOD_NS = 25.25;
+
+bit stop_after_stream = 1'b0;
+
+// rc_clk stops on the edge that takes the last line, so that no entries of
+// zeros follow the stream
+always @(posedge rc_clk) begin
+  if (stop_after_stream && stim_running && stim_index >= stim_count) begin
+    rc_clk_enable = 1'b0;
+    train_run = 1'b0;
+  end
+end
+
+// Each case starts from a chip reset at its own core period, or at the one
+// that the run gives. At 25.25 ns rc_clk comes from the train, so most core
+// cycles take a pair.
+task automatic begin_fault_case(input string name, input real own_period);
+  real given;
+
+  stim_running = 1'b0;
+  stop_after_stream = 1'b0;
+  compare_enable = 1'b0;
+  pause_train();
+  rc_clk_enable = 1'b1;
+  stim_index = 0;
+  core_period_ns = $value$plusargs("core_period_ns=%f", given) ? given : own_period;
+  $display("case %s at a core period of %0.3f ns", name, core_period_ns);
+  power_on_reset();
+endtask
+
+task automatic start_fault_stream(input string name);
+  stream_case(name, FAULT_CHECK_BYTES);
+  stop_after_stream = 1'b1;
+  if (core_period_ns > rc_period_ns)
+    start_train();
+endtask
+
+// The counters are read once the whole stream has gone in
+task automatic end_fault_case(input string name);
+  logic [15:0] illegal_runs;
+
+  finish_stream(name);
+  wait_line(stim_count);
+  core_cycles(16);
+  expect_no_overflow(name);
+  illegal_runs = params[PARAM_ILLEGAL_RUNS][15:0];
+  ring_expect(ADDR_ILLEGAL_RUNS, illegal_runs, {name, ": illegal runs"});
+  expect_status(ILLEGAL_RUN_SEEN, illegal_runs != 0, name);
+  ring_expect(ADDR_CLUSTERS_DROPPED, params[PARAM_CLUSTERS_DROPPED][15:0], {name, ": clusters dropped"});
+endtask
+
+// FS0 in place of FS3 at unit 12, frame 23 of the stored cluster. The frame
+// number is kept by prediction in lock, so every row of the cluster is
+// stored under its own number.
+task automatic run_sync_id_case();
+  begin_fault_case("sync_id", RATED_PERIOD_NS);
+  start_fault_stream("sync_id");
+  end_fault_case("sync_id");
+endtask
+
+// Bit 1 of field byte 1 of unit 2 inverted with legal runs, so that field
+// must be ignored and its row stored with the changed byte. Then six
+// channel bits before the sync of unit 9, frame 0: rows 0 to 2 of unit 9 are
+// coasted at the old alignment, and their field, read from shifted bits, has
+// no run-length flag but fails its check bytes. Lock is lost and taken
+// again, and the field of unit 10 resumes storage at its row 3.
+task automatic run_fields_case();
+  begin_fault_case("fields", PAIRED_PERIOD_NS);
+  start_fault_stream("fields");
+  end_fault_case("fields");
+endtask
+
+// Read-channel flushes of 52 to 56 us in the fill of a clean cluster, with
+// STATUS read all through. Each read must show frame lock and cluster
+// alignment already lost, since the FIFO stopped more than a microsecond
+// earlier. The cut row and every row up to the next field read out erased,
+// and no bit after a gap may reach a run check of a row before it, so
+// ILLEGAL_RUNS stays at zero.
+task automatic flush_read_channel(input int index);
+  int slot;
+  int reads;
+  logic [15:0] status;
+
+  slot = PARAM_BREAK_FIRST + FLUSH_SLOTS * index;
+  wait_line(int'(params[slot]) - 2 * STATUS_READ_LINES);
+  expect_status(FRAME_LOCKED, 1'b1, $sformatf("flush %0d: before the flush", index));
+  expect_status(CLUSTER_ALIGNED, 1'b1, $sformatf("flush %0d: before the flush", index));
+
+  wait_line(int'(params[slot]));
+  ring_write(ADDR_CONTROL, 16'h0002);
+  $display("flush %0d from line %0d", index, command_line);
+  if (command_line > int'(params[slot + 1]))
+    fail($sformatf("flush %0d at line %0d, after line %0d that the case assumes", index, command_line,
+                   params[slot + 1]));
+
+  reads = 0;
+  while (stim_index + STATUS_READ_LINES < int'(params[slot + 2])) begin
+    ring_read(ADDR_STATUS, status);
+    reads++;
+    if (status[RC_IN_RESET] !== 1'b1 || status[FRAME_LOCKED] !== 1'b0 || status[CLUSTER_ALIGNED] !== 1'b0)
+      fail($sformatf("flush %0d: STATUS %h at line %0d, read %0d of the flush", index, status, stim_index, reads));
+  end
+
+  wait_line(int'(params[slot + 2]));
+  ring_write(ADDR_CONTROL, 16'h0000);
+  $display("flush %0d released at line %0d after %0d STATUS reads", index, command_line, reads);
+  if (command_line > int'(params[slot + 3]))
+    fail($sformatf("flush %0d released at line %0d, after line %0d that the case assumes", index, command_line,
+                   params[slot + 3]));
+  wait_status(RC_IN_RESET, 1'b0, 4, $sformatf("flush %0d released", index));
+  wait_status(FRAME_LOCKED, 1'b1, 8, $sformatf("relock after flush %0d", index));
+endtask
+
+task automatic run_flush_case();
+  begin_fault_case("flush", PAIRED_PERIOD_NS);
+  start_fault_stream("flush");
+  for (int slot = PARAM_BREAK_FIRST; slot < PARAM_DEPTH && params[slot] != 0; slot += FLUSH_SLOTS)
+    flush_read_channel((slot - PARAM_BREAK_FIRST) / FLUSH_SLOTS);
+  end_fault_case("flush");
+endtask
+
+// Every case, or the one that +fault=NAME names
+task automatic run_faults();
+  string only;
+
+  if (!$value$plusargs("fault=%s", only))
+    only = "";
+  if (only == "" || only == "sync_id")
+    run_sync_id_case();
+  if (only == "" || only == "fields")
+    run_fields_case();
+  if (only == "" || only == "flush")
+    run_flush_case();
+  if (only != "" && only != "sync_id" && only != "fields" && only != "flush")
+    fail({"unknown fault case ", only});
+endtask
