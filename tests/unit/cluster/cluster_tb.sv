@@ -232,17 +232,55 @@ module cluster_tb #(
     return 8'((cluster * 131 + row_number * 17 + index * 7 + (row_number >> 3)) ^ (index >> 2));
   endfunction
 
+  // GF(256) with the field polynomial x^8 + x^4 + x^3 + x^2 + 1
+  function automatic logic [7:0] gf_multiply(logic [7:0] left, logic [7:0] right);
+    logic [7:0] product;
+    product = '0;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      if (right[bit_index]) begin
+        product ^= left;
+      end
+      left = {left[6:0], 1'b0} ^ (left[7] ? 8'h1d : 8'h00);
+    end
+    return product;
+  endfunction
+
+  // Address field byte: the unit number, a zero byte and the four RS(9,5)
+  // check bytes for the roots alpha^0 to alpha^3, field byte 0 the highest power
+  function automatic logic [7:0] field_byte(logic [31:0] unit_number, int position);
+    logic [7:0] generator [5];
+    logic [7:0] remainder [9];
+    logic [7:0] root;
+    logic [7:0] factor;
+    generator = '{8'h01, 8'h00, 8'h00, 8'h00, 8'h00};
+    root = 8'h01;
+    for (int power = 0; power < 4; power++) begin
+      for (int index = power + 1; index > 0; index--) begin
+        generator[index] ^= gf_multiply(generator[index - 1], root);
+      end
+      root = gf_multiply(root, 8'h02);
+    end
+    remainder = '{unit_number[31:24], unit_number[23:16], unit_number[15:8], unit_number[7:0], 8'h00,
+                  8'h00, 8'h00, 8'h00, 8'h00};
+    for (int index = 0; index < 5; index++) begin
+      factor = remainder[index];
+      for (int offset = 1; offset < 5; offset++) begin
+        remainder[index + offset] ^= gf_multiply(generator[offset], factor);
+      end
+    end
+    if (position < 5) begin
+      return position < 4 ? unit_number[8 * (3 - position) +: 8] : 8'h00;
+    end
+    return remainder[position];
+  endfunction
+
   function automatic logic [7:0] bis_byte(int cluster, int row_number, int lane);
     int unit_index;
     int frame;
-    int field_index;
-    logic [31:0] unit_number;
     unit_index  = row_number / 31;
     frame       = row_number % 31;
-    field_index = 3 * frame + lane;
-    unit_number = 32'(cluster * 16 + unit_index);
-    if (frame < 3 && field_index < 4) begin
-      return unit_number[8 * (3 - field_index) +: 8];
+    if (frame < 3) begin
+      return field_byte(32'(cluster * 16 + unit_index), 3 * frame + lane);
     end
     return pattern(cluster, row_number, 200 + lane);
   endfunction

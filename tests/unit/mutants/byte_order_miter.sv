@@ -6,6 +6,7 @@ module byte_order_miter (
   input logic [1:0][11:0] mark_bits,
   input logic [1:0]       mark_start,
   input logic [1:0]       mark_lost,
+  input logic [1:0]       mark_cut,
   input logic [1:0][3:0]  mark_alignment,
   input logic [1:0]       mark_coasted,
   input logic [1:0][4:0]  mark_frame_number,
@@ -33,7 +34,7 @@ module byte_order_miter (
 
   decoder_17pp orig (
     .core_clk (clk), .datapath_rst_n (rst_n),
-    .mark_valid, .mark_bits, .mark_start, .mark_lost, .mark_alignment, .mark_coasted,
+    .mark_valid, .mark_bits, .mark_start, .mark_lost, .mark_cut, .mark_alignment, .mark_coasted,
     .mark_frame_number, .mark_frame_number_valid,
     .byte_valid, .byte_data (), .byte_index, .byte_bad (), .frame_number, .frame_number_valid,
     .frame_coasted (), .frame_locked, .frame_lost, .illegal_run_count (), .illegal_run_seen ()

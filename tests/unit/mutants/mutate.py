@@ -110,7 +110,7 @@ VARIANTS = {
 for lane in (0, 1):
     VARIANTS[f"m91_lane{lane}"] = ("row_splitter.sv", [(
         "        if (field_byte[lane]) begin\n",
-        f"        if (lane == {lane} && field_last[lane] && field_clean_next) begin\n"
+        f"        if (lane == {lane} && field_last[lane] && field_clean_next && syndrome_after == '0) begin\n"
         "          unit_known_next = 1'b1;\n"
         "        end\n"
         "        if (field_byte[lane]) begin\n",
