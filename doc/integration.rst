@@ -736,7 +736,7 @@ drives.
    * - 1.0 (f0e744d), 1.0.1
      - high
      - low
-   * - 1.1 (ECO 1)
+   * - 1.1
      - low
      - high
 

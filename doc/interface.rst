@@ -411,7 +411,7 @@ main controller takes its interrupt input active low.
    * - 1.0, 1.0.1
      - high
      - low
-   * - 1.1 (ECO 1)
+   * - 1.1
      - low
      - high
 

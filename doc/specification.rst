@@ -641,6 +641,14 @@ run has a watchdog, and its last line is ``BENCH PASS`` or ``BENCH FAIL``.
      - read-channel breaks on row 5's last code entry of cluster 0x400 and
        one, two and three entries after it, with every row from the cut on
        read out erased, and at 25.25 ns a break right after row 5's lookahead
+   * - ``faults``
+     - 87.5 MHz and 39.6 MHz
+     - ``sync_id``, ``fields`` and ``flush`` (see Test cases)
+     - FS0 read in place of FS3 at unit 12, frame 23 of a stored cluster,
+       with no row stored under a wrong number; an AUN byte changed before
+       coding and a 6-bit slip at frame 0 of unit 9, with the fields refused;
+       three read-channel flushes of 52 to 56 us with STATUS read throughout,
+       frame_locked and cluster_aligned clear and ILLEGAL_RUNS at 0
 
 The workload run alone prints ``FIGURE channel_mbps`` (section "Lanes"),
 12 x ACCEPTED / (OFFERED x core period), which must be at least
