@@ -213,6 +213,17 @@ standard-cell area without macros and pads.
      - not run (incremental route)
      - 0 router markers, lvs clean, drc not finished
      - 0.544
+   * - 020 decoder mends, ring_irq active low
+     - 8b48156
+     - whole ``make signoff`` from a clean checkout, SIGNOFF PASS with 29
+       checks; bench, coverage, mutants and gate simulation again on
+       c16b9d3 with the ``faults`` run
+     - +0.745
+     - 0
+     - +0.092
+     - 0
+     - 0 router markers, lvs clean, drc pass
+     - 0.543
 
 ``signoff.csv`` is generated: ``signoff run signoff/altaya_wfd.toml --record``
 wrote it in run 006 (so_all, every check but drc), again with the same
@@ -222,4 +233,5 @@ layout. The record check of later whole runs holds their main figures to
 it. Run 013 wrote the same 14 figures again, and run 015, with the release
 bars, found each of them equal to the record. Run 017 wrote the figures of
 the layout of run 016, whose excepted endpoints, slack, power, cell area and
-wire differ from release 1.0's.
+wire differ from release 1.0's. Run 020 wrote the figures of the layout of
+commit 8b48156, whose RTL differs from release 1.0.1's.
