@@ -4,22 +4,24 @@ Chip integration
 Altaya-WFD is one flat die in IHP SG13G2: a ring of 72 pads around a core
 with 13 SRAM macros, bonded at 70 um square bond pads on TopMetal2. This
 page gives what the package, the board and the tester need to place and
-connect it. Every figure names the layout it comes from. The current one is
-the layout of run 017 (commit 833a6cb), at 24 channel bits a core clock,
-which ``make signoff`` signed off from a clean checkout. It is release 1.0.1
-(commit 346e0eb), whose release run (run 018) rebuilt the same layout. The
-12-bit layout of run 008 (commit 05b912c) is kept beside it where the
-figures changed.
+connect it. Every figure names the layout it comes from. The figures below
+come from the layout of run 017 (commit 833a6cb), at 24 channel bits a core
+clock, which ``make signoff`` signed off from a clean checkout. It is release
+1.0.1 (commit 346e0eb), whose release run (run 018) rebuilt the same layout.
+The layout of run 020 (commit 8b48156), also signed off from a clean
+checkout, keeps its pads, pad order, outline and macro places and changes
+the interrupt polarity (see Reset and mode pins); its timing, power and scan
+figures are in its run record. The 12-bit layout of run 008 (commit
+05b912c) is kept beside it where the figures changed.
 
 All views for the hand-off are written by ``make views`` into
 ``build/views/`` from the routed database (see Views below). The views of
-runs 017 and 018 passed ``make check-views`` and ``make pin-order``. ECO 1
-(run 019) changes only the polarity of ``ring_irq`` (see Reset and mode
-pins), and ``make eco-views`` writes its views into ``build/eco/views/``,
-with a pin order identical to release 1.0.1's. The scan and BIST
+runs 017 and 018 (release 1.0.1) and of run 020 (the layout of commit
+8b48156, with ``ring_irq`` active low) passed ``make check-views`` and
+``make pin-order``; the pad order is the same in both. The scan and BIST
 results of the 12-bit layout come from run 009
 (``runs/009-hand-off-views.rst``), and those at 24 bits from the own checks
-of run 017.
+of runs 017 and 020.
 
 Release 1.0 (commit f0e744d) has the layout of run 012. It differs from
 run 017's in its rail vias, its scan order and the place of its output

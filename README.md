@@ -10,7 +10,21 @@ controller receives the LDC bytes of a finished cluster in codeword order on a
 source-synchronous output bus, followed by the BIS bytes. Control and status
 go through a serial register ring. The core runs at 87.5 MHz.
 
-![routed layout of commit 833a6cb](runs/layout.png)
+![routed layout of commit 8b48156](runs/layout.png)
+
+**The current layout is that of commit 8b48156, signed off by run 020.** It
+drives the interrupt pin `ring_irq` active low, and its decoder carries
+three mends (see What changed from release 1.0.1). `make signoff` from a
+clean checkout of 8b48156 gave SIGNOFF PASS with 29 checks, the
+die-area goal included, and every one of the project's own checks passed on
+that build (run 020; three of them ran in a second make command, see the
+run record). The commits after it add the bench run `faults`,
+with a case for each mend, and change unit benches and documents; the RTL,
+the constraints and the layout scripts are those of 8b48156. On the same
+layout, the bench (12 of 12 runs), coverage, mutants and gate simulation
+passed again on commit c16b9d3 (run 020, second part). It is not yet
+declared a release: release 1.1 waits for one whole `make signoff` of the
+commit that carries the new bench run.
 
 **Release 1.0.1 is commit 346e0eb.** `make signoff` from a clean checkout
 of its layout (commit 833a6cb, whose design files 346e0eb keeps unchanged)
@@ -25,79 +39,80 @@ that commit gave SIGNOFF PASS with 29 checks (run 013), and the release bars
 on the same build gave SIGNOFF PASS with 30 checks (run 015). Check out
 f0e744d and run `make signoff` to rebuild it.
 
-**ECO 1, for release 1.1, is built but not signed off.** It turns the
-interrupt pin `ring_irq` active low by one inverter on release 1.0.1's
-routed database (run 019). Its own checks pass and so does every sign-off
-check of its configuration but drc, which had not finished when the run was
-stopped; the checks ran in three parts, not yet as one whole run. `signoff/pending` lists one own item, the routed
-utilization (see Open below).
-
 ## Status
 
-The table gives release 1.0.1 (commit 346e0eb, the layout of 833a6cb): the
-chip at 24 channel bits per cycle, the RTL frozen at 9f26a9b, laid out at
-the outline derived for 52% utilization. Every figure comes from run 017
-unless the row names another run, and run 018 gave the same figures with the
-release bars.
+The table gives the layout of commit 8b48156: the chip at 24 channel bits
+per cycle, with `ring_irq` active low and the decoder mends, laid out at the
+outline derived for 52% utilization. Every figure comes from run 020 unless
+the row names another part of it.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| decode rate, sustained 12x | at least 1050 Mbit/s | 1050.05 | bench run `test=workload`, sign-off goals |
-| testbench, RTL and routed netlist | every run passes | 11 of 11; gate simulation 22 of 22 | sign-off bench and gatesim |
-| coverage, lines and branches | 90% | 98.65% and 98.03% | sign-off coverage |
-| mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 15 of 20. Of the eight survivors, unit benches catch three and proofs show the other five equivalent where they are read (`tests/unit/mutants`) | sign-off mutants, `make units` |
-| logic cells at 24 channel bits | the count that synthesis gives, 22,327 (the first estimate was about 32,000) | 20,933 routed, 22,327 from synthesis | sign-off size, synthesis |
-| equivalence and RTL match of the routed netlist | proved | pass; the rtl check rests 47 of 15,856 points on 20,000 random cycles, and the equivalence checker proves the whole routed netlist | sign-off equiv and rtl, `make equiv-routed` |
-| setup, every mode, slow corner, extracted | no negative slack | +0.523 ns | sign-off slack |
-| hold, every mode and corner | no negative slack | +0.095 ns | sign-off slack |
-| clock-domain crossings, constraints, exceptions | every one listed and bounded | pass; 1,148 excepted endpoints | sign-off crossings, sdc, constrained, exceptions |
-| port-register clock arrival, every corner | 3% or 500 ps of the mean (with macros) | slow corner core_clk 0.007, rc_clk 0.004, ring_clk 0.091 ns | sign-off clocks |
-| die and core | derived for 52%; die area at most 11,779,000 um2 | die 4100.16 x 2872.80 um (11,778,940 um2), core 3380.16 x 2147.04 um with a 845.28 x 551.88 um notch | sign-off size and goals |
-| utilization of the area free of macros, halos and notch | 52% | 52.05% (0.05 points over, see below) | `scripts/utilization.py` |
-| static IR drop at 1.25 x peak, BIST on all 13 macros | at most 24 mV per rail | VDD 18.41, VSS 9.54 mV, with all 13 macros accessing in each of the window's 481 cycles | `make check-ir` |
-| static IR drop at 1.25 x peak, sustained read | at most 24 mV per rail | VDD 2.83, VSS 1.89 mV | `make check-ir` |
-| supply current density at 1.25 x peak | under 70% of the DC limit | BIST 28.4%, read 5.4% of that limit, every solved segment checked | `make check-em` |
+| decode rate, sustained 12x | at least 1050 Mbit/s | 1050.06 | bench run `test=workload`, sign-off goals |
+| testbench, RTL and routed netlist | every run passes | 11 of 11 with the bench of 8b48156, gate simulation 22 of 22; with the `faults` run 12 of 12 and 24 of 24 (second part) | sign-off bench and gatesim |
+| coverage, lines and branches | 90% | 98.70% and 97.71%, the same with the `faults` run | sign-off coverage |
+| mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 15 of 20; 27 of 30 and 15 of 20 with the `faults` run. Of its eight survivors, unit benches catch three and proofs show four equivalent where they are read (`tests/unit/mutants`); mutant 107 has no check yet | sign-off mutants, `make units` |
+| logic cells at 24 channel bits | the count that synthesis gives, 22,694 (the first estimate was about 32,000) | 21,309 routed, 22,694 from synthesis | sign-off size, synthesis |
+| equivalence and RTL match of the routed netlist | proved | pass; the rtl check rests 50 of 15,988 points on 20,000 random cycles, and the equivalence checker proves the whole routed netlist | sign-off equiv and rtl, `make equiv-routed` |
+| setup, every mode, slow corner, extracted | no negative slack | +0.745 ns | sign-off slack |
+| hold, every mode and corner | no negative slack | +0.092 ns | sign-off slack |
+| clock-domain crossings, constraints, exceptions | every one listed and bounded | pass; 1,152 excepted endpoints | sign-off crossings, sdc, constrained, exceptions |
+| port-register clock arrival, every corner | 3% or 500 ps of the mean (with macros) | pass; largest spread 0.054 ns (output-bus registers, slow corner) | sign-off clocks |
+| die and core | derived for 52%; die area at most 11,779,000 um2 | die 4100.16 x 2872.80 um (11,778,940 um2), core 3380.16 x 2147.04 um (568 rows) with a 845.28 x 551.88 um notch | sign-off size and goals |
+| utilization of the area free of macros, halos and notch | 52% | 51.89% routed, 46.27% placed | `scripts/utilization.py` |
+| static IR drop at 1.25 x peak, BIST on all 13 macros | at most 24 mV per rail | VDD 18.39, VSS 9.20 mV, with all 13 macros accessing in each of the window's 481 cycles | `make check-ir` |
+| static IR drop at 1.25 x peak, sustained read | at most 24 mV per rail | VDD 2.74, VSS 1.71 mV | `make check-ir` |
+| supply current density at 1.25 x peak | under 70% of the DC limit | BIST 28.3%, read 6.0% of that limit, every solved segment checked | `make check-em` |
 | signal layers | Metal1 to Metal5 (sign-off's routing limit is TopMetal2, since it counts the ports, which are TopMetal2 bond pads) | pass | `make check-layers` |
-| scan chains | 8, balanced, shift through each | 8 of 524 to 525 flops, grouped by clock; shift and 4 capture patterns pass | `make check-scan` |
+| scan chains | 8, balanced, shift through each | 8 of 530 to 531 flops, grouped by clock; shift and 4 capture patterns of 4,240 to 4,241 bits pass | `make check-scan` |
 | memory BIST through the ring | runs and reports | fail flags 0x0000 clean, 0x1080 with two faulty macros | `make check-bist` |
-| outputs known after reset (four-state) | none unknown | pass on RTL and netlist | `make check-reset` |
+| outputs known after reset (four-state) | none unknown | pass on RTL and netlist, `ring_irq` high | `make check-reset` |
 | global route overflow, router markers, antennas | none | 0, 0, 0 | flow logs, sign-off routing and antenna |
 | LVS | clean | 25 of 25 | sign-off lvs |
 | DRC with density | clean | pass (the kit's 974 bond-pad Pad.fR markers inside the pad cells not counted; extra rules off above 10,000 cells) | sign-off drc |
+| hand-off views | every view, pin order as the pad table | 15 views, pin order pass | `make views check-views pin-order` |
 
 Open:
 
-* The routed layout fills 52.05% of the free area, 0.05 points over the 52%
-  that the outline was derived for (listed in `signoff/pending`). The placed
-  design fills 45.66%, and the repair after the clock tree varied the
-  routed figure between 52.04% and 52.48% over the four layouts that run
-  016 tried.
-* ECO 1 has not had a whole sign-off run of its configuration, and release
-  1.1 waits for a `make signoff` that passes both configurations.
+* Release 1.1 is not declared yet. The whole `make signoff` ran on 8b48156,
+  and the `faults` bench run that came after it has passed only in a run of
+  the bench-side checks on the same layout.
+* Mutant 107 survives with no unit bench or proof.
 
-## ECO 1: ring_irq active low (release 1.1, not yet declared)
+## ECO 1 (not released)
 
-The drive's main controller takes its interrupt input active low. ECO 1
-drives the `ring_irq` pad from the inverse of the unchanged interrupt
-register, so the pin is low while an enabled STATUS bit is set and high
-otherwise, in and after every reset too. Nothing else at the ports or in the
-register map changes. The RTL and bench change is `eco/ring_irq_active_low.patch`,
-which `make eco` applies to a copy of the project, and the layout change is
-`flow/eco.tcl` on release 1.0.1's routed database, with its own sign-off
-configuration `signoff/altaya_wfd_eco1.toml`. Figures are from run 019.
+ECO 1 turned `ring_irq` active low by one inverter on release 1.0.1's routed
+database (run 019). Its drc had not finished when that run was stopped, and
+it was never released. The current RTL carries the same polarity, so the
+layout above needs no ECO. The ECO's patch (`eco/`), script
+(`flow/eco.tcl`), make file (`flow/eco.mk`), cone finder
+(`scripts/eco_cone.py`, `scripts/eco_design.py`) and configuration
+(`signoff/altaya_wfd_eco1.toml`) stay in the tree, outside the build and CI,
+and run at commit fd35ea2 (`make eco` there).
 
-| item | measured |
-|---|---|
-| changed cones, by random simulation of both synthesized netlists | 1 endpoint (`pad_ring_irq/c2p`), 1 inverter |
-| cells added, nets rerouted | 1 and 3 (sign-off frozen figures, at most 1 and 3 by the ECO's goals) |
-| ports, pins, pin order, outline, clock tree, placement | unchanged (sign-off frozen) |
-| slack, every mode and corner | equal to the release's to 1 ps; the new path has 13.09 ns setup and 1.77 ns hold slack |
-| testbench on the patched RTL, coverage, mutants | 11 of 11 runs with a new reset-end case; 98.65% and 98.03%; 27 of 30 and 15 of 20 |
-| equivalence of the ECO's routed netlist with the patched RTL | proved |
-| own checks on the ECO's routed netlist | scan, reset (pin high after reset), BIST through the ring, IR and current density of both workloads, layers: all pass |
-| hand-off views | 15 views, pin order identical to the release's |
-| grid, power, IR, routing, lvs | pass (sign-off, third part of run 019) |
-| drc | not judged; the run was stopped during the density deck, which takes about two hours |
+## What changed from release 1.0.1
+
+The RTL changed in four ways, each called for by a report (specification,
+section "Outline and RTL freeze"):
+
+* `ring_irq` is low while an enabled STATUS bit is set and high otherwise,
+  in and after every reset (commit eac4eab).
+* While the flywheel is locked with a valid frame number, every row takes
+  the predicted number, and a sync ID pair that contradicts it no longer
+  renumbers the frames (commit 2cbccea).
+* An address field acts only when its nine bytes are a codeword of its
+  RS(9,5) code, so a slip's coasted rows or one wrong AUN byte with legal
+  code no longer end or misplace the open cluster (commit 2cbccea).
+* When the FIFO's read side leaves RUN, lock and cluster alignment drop
+  about 25 core clocks into the break, and the row in progress is kept only
+  if its code came in before the gap; no entry from after the gap takes part
+  in it (commit 2cbccea).
+
+The layout was rebuilt from synthesis with release 1.0.1's floorplan, scan
+order and scripts. The repair on extracted wires stops after two rounds
+(`tools/`). The logic grew by 367 cells from synthesis, and the routed
+layout fills 51.89% of the free area, under the 52% target that 1.0.1 missed
+by 0.05 points. `make signoff` judges one configuration again.
 
 ## What changed from release 1.0 to 1.0.1
 
@@ -133,11 +148,7 @@ the floorplan and scan checks and the scan shift simulation.
 | `make place` | floorplan, pads, macros, grid, scan and placement into `build/flow/` |
 | `make checks` | scan shift and capture patterns through every chain, and the four-state reset check |
 | `make check-bist` | memory BIST started and read through the ring on the routed netlist |
-| `make signoff` | every stage to GDS, the ECO, and for each of the two configurations (release, then ECO) the whole sign-off run with `--record` and the project's own checks, which run even when the sign-off run fails (`SIGNOFF_FLAGS=--release` for the release bars) |
-| `make signoff-release`, `make signoff-eco` | the two halves of `make signoff`, one configuration each |
-| `make eco` | ECO 1 on the release's routed database into `build/eco/`: patched copy of the project (`eco/*.patch`), its synthesis and proof, the changed cones, the change on the routed database and the merged GDS |
-| `make eco-checks` | the project's own checks on the ECO's routed netlist, run in the patched copy |
-| `make eco-views` | hand-off views of the ECO's database into `build/eco/views/`, and the pin order compared with the release's |
+| `make signoff` | every stage to GDS, then the whole sign-off run with `--record` and the project's own checks, which run even when the sign-off run fails (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make views` | hand-off views of the routed chip into `build/views/` (GDS, LEF abstract, netlists, SPEF, Liberty models, SDC of every mode, pin order), then checks that none is missing or empty |
 | `make check-views` | the check of `make views` alone, on what `build/views/` holds |
 | `make pin-order` | bond-pad order of the routed DEF against the pad table of `flow/settings.tcl` |
@@ -146,14 +157,11 @@ the floorplan and scan checks and the scan shift simulation.
 `build/` may be a link to a cache folder; a clean checkout starts empty.
 Each layout stage, synthesis and the GDS merge is redone when the content of
 one of its inputs changes, not its date (checksums in `build/stamps/`).
-The release's half of `make signoff` took 3 h 13 min from a clean checkout
-(run 017), three hours of it in the sign-off run's drc, whose density deck
-runs on one core (`patience = 3` in the configuration). The sign-off
-command's own process held 25 to 37 GB from about half an hour into the run
-until its end (runs 017 and 018), so the two configurations are judged one
-after the other, and the whole `make signoff` is expected to take about 6.5
-hours on a 47 GB machine; the ECO's half has not yet been run whole. `make
-eco` alone takes 9 minutes from a clean checkout (run 019).
+`make signoff` took about 3 h 20 min from a clean checkout (run 020), the
+layout 8 minutes of it and the sign-off run's drc about three hours, whose
+density deck runs on one core (`patience = 3` in the configuration). The
+sign-off command's own process holds 25 to 37 GB for most of the run (runs
+017, 018 and 020), so run one at a time on a 47 GB machine.
 
 ## Tools
 
@@ -176,7 +184,7 @@ GDS.
 | `constraints/` | SDC by mode (func, bist, shift, capture) |
 | `flow/` | layout scripts by stage |
 | `scripts/` | analysis and floorplan checks |
-| `signoff/` | sign-off configurations of the release and of ECO 1, their common settings, locked limits, pending items |
-| `eco/` | RTL and bench patches of ECO 1, which `make eco` applies to a copy |
+| `signoff/` | sign-off configuration, its common settings, locked limits, pending items, and ECO 1's configuration (run at fd35ea2) |
+| `eco/` | RTL and bench patch of ECO 1, which `make eco` applies to a copy at commit fd35ea2 |
 | `doc/` | specification, format notes, interface, floorplan, power, integration, review |
 | `runs/` | run table, records and the layout picture |
