@@ -168,11 +168,11 @@ def erased_rows(output):
     return rows
 
 
-def check_readout(model, case, number, erased):
+def check_readout(model, case, number, erased, moved=None):
     clusters = model.output_clusters()
     assert [cluster.number for cluster in clusters] == [number]
     output = clusters[0].output()
-    written = case.writer.cluster(number).codeword_order()
+    written = case.writer.cluster(number).codeword_order(moved)
     assert all(item[3] or item[4] == byte for item, byte in zip(output, written))
     assert erased_rows(output) == erased, sorted(erased_rows(output) ^ erased)
 
@@ -216,6 +216,32 @@ def check_chip():
     assert [event.frame for event in events[lost + 1:lost + 4]] == [None, None, 107 % 31]
     check_readout(chip.Chip().run(garbled), case, 0x11, set(range(100, 127)))
 
+    # The relock of rows 104 and 105 reads FS0 in place of FS3 at row 105
+    # (frame 12), so the number is set to 0. Row 106's pair agrees by chance,
+    # row 107's sets 14, and rows 108 and 109 confirm it.
+    relocked = stimulus.set_bits(missed, case.records[lead + 105].start + 24, recording.SYNC_IDS[0])
+    events = chip.flywheel(relocked, 3)
+    lost = next(index for index, event in enumerate(events) if isinstance(event, chip.Lost))
+    assert [event.frame for event in events[lost + 1:lost + 7]] == [0, 1, 14, 15, 16, 17]
+    check_readout(chip.Chip().run(relocked), case, 0x11, set(range(100, 127)))
+
+    # In lock the track goes on from the end of unit 2 with unit 5. The count
+    # stores unit 5's rows 0 and 1 as rows 93 and 94, the field of unit 5
+    # leaves row 95 unstored and resumes storage at row 158.
+    faults = stimulus.Faults(unit_jumps=[(lead + 3 * recording.UNIT_FRAMES, 5)])
+    jumped = stimulus.Stimulus(seed=5, cluster=0x10, unit=14, frame=0, frames=lead + recording.CLUSTER_ROWS + 20,
+                               cut=9, faults=faults, first_adip_address=0, adip_unit=0)
+    check_readout(chip.Chip().run(jumped.nrz), jumped, 0x11, set(range(95, 158)), {93: 155, 94: 156})
+
+    # Back from the end of unit 8 to unit 7: rows 279 and 280 hold unit 7's
+    # rows 0 and 1, and the field, whose next row 220 lies behind row 280,
+    # ends the cluster with row 281 unstored.
+    faults = stimulus.Faults(unit_jumps=[(lead + 9 * recording.UNIT_FRAMES, 7)])
+    jumped = stimulus.Stimulus(seed=5, cluster=0x10, unit=14, frame=0, frames=lead + 9 * recording.UNIT_FRAMES + 10,
+                               cut=9, faults=faults, first_adip_address=0, adip_unit=0)
+    check_readout(chip.Chip().run(jumped.nrz), jumped, 0x11, set(range(281, recording.CLUSTER_ROWS)),
+                  {279: 217, 280: 218})
+
     # Bit 1 of field byte 1 of unit 4, coded with legal runs. The field fails
     # its check bytes and is ignored, and the changed byte is stored.
     faults = stimulus.Faults(field_bits=[(lead + 4 * recording.UNIT_FRAMES, 1, 1)])
@@ -242,7 +268,8 @@ def check_chip():
     flagged = [index for index, bad in enumerate(row.bad) if bad]
     assert flagged == [3, 4], flagged
     assert chip.Chip().run(damaged).illegal_runs == 2
-    print("chip model: clean, relocked and reset clusters read out as written, IDs and fields in lock, runs flag bytes")
+    print("chip model: clean, relocked and reset clusters read out as written, IDs confirmed and fields checked"
+          " in lock, runs flag bytes")
 
 
 def main():

@@ -24,6 +24,7 @@ CLEAR_CYCLES = 496
 PIPELINE_CYCLES = 18
 MARGIN_NS = 20000.0
 SYNC_WINDOW = 2
+TRUSTED_AFTER = 2
 
 
 class Row:
@@ -119,10 +120,11 @@ class Flywheel:
     def track(self, last, frame):
         """Follow lock from an accepted sync; return where lock was lost.
 
-        Once the frame number is valid, rows take the predicted number and the
-        IDs are not read. Until then an accepted sync's ID pair may give it.
+        The frame number follows the ID pairs until two pairs in a row have
+        named the predicted number, and from then on the IDs are not read.
         """
         previous_id = sync_id(self.nrz, last)
+        confirmations = 0
         missed = 0
         while self.complete(last + recording.FRAME_BITS):
             expected = last + recording.FRAME_BITS
@@ -136,10 +138,14 @@ class Flywheel:
 
             if position is not None:
                 current_id = sync_id(self.nrz, position)
-                if predicted is None:
-                    frame = recording.frame_from_ids(previous_id, current_id)
-                else:
-                    frame = predicted
+                named = recording.frame_from_ids(previous_id, current_id)
+                frame = predicted
+                if confirmations < TRUSTED_AFTER and named is not None:
+                    if named == predicted:
+                        confirmations += 1
+                    else:
+                        frame = named
+                        confirmations = 0
                 previous_id = current_id
                 missed = 0
                 last = position
@@ -266,9 +272,6 @@ def field_good(rows):
 PAD_BITS = 36
 
 
-PAD_BITS = 36
-
-
 def splice(nrz, breaks):
     """The stream that the decoder sees when the read side leaves RUN.
 
@@ -318,6 +321,7 @@ class Chip:
         current = None
         dropping = None
         last_row = None
+        previous_frame = None
 
         for event in flywheel(self.nrz, self.coast, [cut for cut, _ in self.cuts]):
 
@@ -325,6 +329,7 @@ class Chip:
             if isinstance(event, Lost):
                 self.losses += 1
                 unit = None
+                previous_frame = None
                 recent = []
                 continue
 
@@ -336,19 +341,25 @@ class Chip:
             # Unit count, which a row without a frame number leaves alone
             number = None
             if unit is not None and event.frame is not None:
-                if event.frame == 0:
+                if previous_frame is not None and event.frame < previous_frame:
                     unit = (unit + 1) % recording.CLUSTER_UNITS
                     if unit == 0:
                         cluster_number += 1
                 number = recording.UNIT_FRAMES * unit + event.frame
+            if event.frame is not None:
+                previous_frame = event.frame
 
-            # Address field, taken at the end of frame 2 of a unit
+            # Address field, taken at the end of frame 2 of a unit. One that
+            # disagrees with the count leaves its row unstored, as after a
+            # relock.
             recent = (recent + [event])[-3:]
             if [row.frame for row in recent] == [0, 1, 2] and field_good(recent):
                 unit_number = address_unit_number(recent)
                 field_row = recording.UNIT_FRAMES * (unit_number & 0xF) + 2
+                if number != field_row or cluster_number != unit_number >> 4:
+                    number = None
                 open_number = current.number if current is not None else dropping
-                if open_number is not None and (unit_number >> 4 != open_number or field_row < last_row):
+                if open_number is not None and (unit_number >> 4 != open_number or field_row + 1 < last_row):
                     if current is not None:
                         self.finish(current, event.start + recording.FRAME_BITS)
                     current = None

@@ -104,17 +104,21 @@ class Cluster:
                 data.append(self.bis[row][column // 38])
         return data
 
-    def codeword_order(self):
-        """Bytes in output order: LDC codewords, then BIS codewords."""
+    def codeword_order(self, moved=None):
+        """Bytes in output order: LDC codewords, then BIS codewords.
+
+        moved maps a row to the row whose bytes it holds instead.
+        """
+        moved = moved or {}
         stream = []
         for codeword in range(LDC_CODEWORDS):
             for index in range(LDC_LENGTH):
                 row, column = ldc_position(codeword, index)
-                stream.append(self.ldc[row][column])
+                stream.append(self.ldc[moved.get(row, row)][column])
         for codeword in range(BIS_CODEWORDS):
             for index in range(BIS_LENGTH):
                 row, lane = bis_position(codeword, index)
-                stream.append(self.bis[row][lane])
+                stream.append(self.bis[moved.get(row, row)][lane])
         return stream
 
 
@@ -198,14 +202,22 @@ class TrackWriter:
             self.clusters[number] = Cluster(number, self.seed)
         return self.clusters[number]
 
-    def write(self, cluster, unit, frame, count):
-        """Return the NRZ stream and FrameRecords of count frames."""
+    def write(self, cluster, unit, frame, count, jumps=None):
+        """Return the NRZ stream and FrameRecords of count frames.
+
+        jumps maps a frame index to a unit of the same cluster, whose frame 0
+        the track goes on with at that index.
+        """
+        jumps = jumps or {}
         pieces = []
         records = []
         terminated = False
         position = 0
 
-        for _ in range(count):
+        for index in range(count):
+            if index in jumps:
+                unit = jumps[index]
+                frame = 0
             row = UNIT_FRAMES * unit + frame
             row_bytes = self.cluster(cluster).row_bytes(row)
             sync = ("1" if terminated else "0") + SYNC_BODY[1:] + SYNC_IDS[SYNC_SEQUENCE[frame]]

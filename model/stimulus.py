@@ -21,7 +21,7 @@ class Faults:
     """Frame indices (counted from the first frame written) to damage."""
 
     def __init__(self, illegal_runs=(), missed_syncs=(), garbled_ids=(), dropped_rows=(), late_syncs=(),
-                 replaced_ids=(), field_bits=()):
+                 replaced_ids=(), field_bits=(), unit_jumps=()):
         self.illegal_runs = list(illegal_runs)
         self.missed_syncs = list(missed_syncs)
         self.garbled_ids = list(garbled_ids)
@@ -29,6 +29,7 @@ class Faults:
         self.late_syncs = list(late_syncs)
         self.replaced_ids = list(replaced_ids)
         self.field_bits = list(field_bits)
+        self.unit_jumps = list(unit_jumps)
 
 
 def inject_illegal_run(stream, frame_start, row_byte):
@@ -100,7 +101,7 @@ class Stimulus:
                  first_adip_address, adip_unit, slips=(), spoils=(), amplitude=64, noise=2.0):
         writer = recording.TrackWriter(seed)
         flip_field_bits(writer, cluster, unit, frame, faults.field_bits)
-        stream, records = writer.write(cluster, unit, frame, frames)
+        stream, records = writer.write(cluster, unit, frame, frames, dict(faults.unit_jumps))
         stream, self.injected = apply_faults(stream, records, faults)
 
         self.writer = writer
