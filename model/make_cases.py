@@ -96,6 +96,25 @@ def fields():
                 faults=faults, first_adip_address=0x102000, adip_unit=12)
 
 
+def lock_id():
+    # Filler without syncs up to frame 11 of unit 14, whose sync is the first
+    # one seen. Two bit errors turn FS3 of frame 12, the sync that gives lock,
+    # into FS0. After the number is trusted, four missed syncs from frame 18
+    # lose lock, and the relock on frames 22 and 23 reads FS1 in place of FS3
+    # at frame 23, again two bit errors, naming frame 9.
+    frames = LEAD_FRAMES + recording.CLUSTER_ROWS + TAIL_FRAMES
+    faults = stimulus.Faults(dropped_rows=range(11), replaced_ids=[(12, 0), (23, 1)],
+                             missed_syncs=[18, 19, 20, 21])
+    return dict(seed=20, cluster=0x0D90, unit=14, frame=0, frames=frames, cut=1,
+                faults=faults, first_adip_address=0x136000, adip_unit=21)
+
+
+# Rows that read out erased in the one cluster that a case stores
+ERASED_ROWS = {
+    "lock_id": set(),
+}
+
+
 def flush():
     # A clean stream whose syncs start at bit 8 of an entry. With syncs at
     # bit 5, as in workload, none of the flushes we tried made eac4eab count
@@ -113,6 +132,7 @@ SCENARIOS = {
     "adip": adip,
     "sync_id": sync_id,
     "fields": fields,
+    "lock_id": lock_id,
 }
 
 
@@ -195,6 +215,20 @@ def check_round_trip(name, case, clusters):
             if not item[3] and item[4] != written[position]:
                 raise SystemExit("%s: cluster %x byte %d decoded %02x, written %02x"
                                  % (name, cluster.number, position, item[4], written[position]))
+
+
+def check_erased_rows(name, clusters, erased):
+    """The one stored cluster must read out erased in exactly the given rows."""
+    if len(clusters) != 1:
+        raise SystemExit("%s: %d clusters read out, not one" % (name, len(clusters)))
+    rows = set()
+    for position, item in enumerate(clusters[0].output()[:recording.LDC_CODEWORDS * recording.LDC_LENGTH]):
+        if item[3]:
+            codeword, index = divmod(position, recording.LDC_LENGTH)
+            rows.add(recording.ldc_position(codeword, index)[0])
+    if rows != erased:
+        raise SystemExit("%s: rows %s read out erased and should not, rows %s should and do not"
+                         % (name, sorted(rows - erased), sorted(erased - rows)))
 
 
 # Lines of the reset_rc run. The testbench starts its write of
@@ -364,6 +398,8 @@ def build(name, directory):
     model = chip.Chip(coast=3).run(case.nrz)
     clusters = model.output_clusters()
     check_round_trip(name, case, clusters)
+    if name in ERASED_ROWS:
+        check_erased_rows(name, clusters, ERASED_ROWS[name])
 
     write_stimulus(os.path.join(directory, name + "_stimulus.hex"), name, case)
     write_expected(os.path.join(directory, name + "_expected.hex"), name, clusters)

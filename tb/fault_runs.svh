@@ -1,4 +1,4 @@
-// Fault cases: a wrong but valid sync ID, address fields that fail their check bytes, and long
+// Fault cases: wrong but valid sync IDs, address fields that fail their check bytes, and long
 // read-channel flushes
 
 localparam int FAULT_CHECK_BYTES = 5000;
@@ -126,18 +126,37 @@ task automatic run_flush_case();
   end_fault_case("flush");
 endtask
 
+// Filler without syncs, then FS0 in place of FS3 at the sync that gives
+// lock, and later a relock that reads FS1 in place of FS3. Each wrong ID sets
+// a wrong frame number that the next pair agrees with by chance, the pair
+// after that corrects it, and two more confirm it before the field of unit
+// 15, so the next cluster is stored whole.
+task automatic run_lock_id_case();
+  begin_fault_case("lock_id", RATED_PERIOD_NS);
+  start_fault_stream("lock_id");
+  end_fault_case("lock_id");
+endtask
+
 // Every case, or the one that +fault=NAME names
 task automatic run_faults();
   string only;
+  string names [4] = '{"sync_id", "fields", "flush", "lock_id"};
+  bit known;
 
   if (!$value$plusargs("fault=%s", only))
     only = "";
+  known = (only == "");
+  foreach (names[index])
+    known |= (only == names[index]);
+  if (!known)
+    fail({"unknown fault case ", only});
+
   if (only == "" || only == "sync_id")
     run_sync_id_case();
   if (only == "" || only == "fields")
     run_fields_case();
   if (only == "" || only == "flush")
     run_flush_case();
-  if (only != "" && only != "sync_id" && only != "fields" && only != "flush")
-    fail({"unknown fault case ", only});
+  if (only == "" || only == "lock_id")
+    run_lock_id_case();
 endtask
