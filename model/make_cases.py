@@ -109,9 +109,27 @@ def lock_id():
                 faults=faults, first_adip_address=0x136000, adip_unit=21)
 
 
-# Rows that read out erased in the one cluster that a case stores
+def unit_jump():
+    # In lock and on time, the track goes on from frame 30 of unit 2 with
+    # frame 0 of unit 5, and from frame 30 of unit 8 with frame 0 of unit 7
+    first = LEAD_FRAMES + 3 * recording.UNIT_FRAMES
+    second = first + 4 * recording.UNIT_FRAMES
+    frames = second + 3 + TAIL_FRAMES
+    faults = stimulus.Faults(unit_jumps=[(first, 5), (second, 7)])
+    return dict(seed=21, cluster=0x0EA0, unit=14, frame=0, frames=frames, cut=11,
+                faults=faults, first_adip_address=0x148000, adip_unit=40)
+
+
+# Rows that read out erased in the one cluster that a case stores, and rows
+# that hold another row's bytes. In unit_jump the count stores rows 0 and 1
+# of units 5 and 7 as rows 93, 94, 279 and 280, the field of unit 5 resumes
+# storage at row 158, and that of unit 7 ends the cluster.
 ERASED_ROWS = {
     "lock_id": set(),
+    "unit_jump": set(range(95, 158)) | set(range(281, recording.CLUSTER_ROWS)),
+}
+MOVED_ROWS = {
+    "unit_jump": {93: 155, 94: 156, 279: 217, 280: 218},
 }
 
 
@@ -133,6 +151,7 @@ SCENARIOS = {
     "sync_id": sync_id,
     "fields": fields,
     "lock_id": lock_id,
+    "unit_jump": unit_jump,
 }
 
 
@@ -207,10 +226,10 @@ def write_parameters(path, name, values):
             handle.write("// %d %s\n%08x\n" % (slot, label, value))
 
 
-def check_round_trip(name, case, clusters):
+def check_round_trip(name, case, clusters, moved=None):
     """Every byte not flagged as erased must equal the byte written."""
     for cluster in clusters:
-        written = case.writer.cluster(cluster.number).codeword_order()
+        written = case.writer.cluster(cluster.number).codeword_order(moved)
         for position, item in enumerate(cluster.output()):
             if not item[3] and item[4] != written[position]:
                 raise SystemExit("%s: cluster %x byte %d decoded %02x, written %02x"
@@ -397,7 +416,7 @@ def build(name, directory):
     case = stimulus.Stimulus(**settings)
     model = chip.Chip(coast=3).run(case.nrz)
     clusters = model.output_clusters()
-    check_round_trip(name, case, clusters)
+    check_round_trip(name, case, clusters, MOVED_ROWS.get(name))
     if name in ERASED_ROWS:
         check_erased_rows(name, clusters, ERASED_ROWS[name])
 

@@ -1,5 +1,5 @@
-// Fault cases: wrong but valid sync IDs, address fields that fail their check bytes, and long
-// read-channel flushes
+// Fault cases: wrong but valid sync IDs, address fields that fail their check bytes or disagree
+// with the unit count, and long read-channel flushes
 
 localparam int FAULT_CHECK_BYTES = 5000;
 localparam int STATUS_READ_LINES = 200;
@@ -137,10 +137,22 @@ task automatic run_lock_id_case();
   end_fault_case("lock_id");
 endtask
 
+// In lock and on time, the track jumps from the end of unit 2 to unit 5 and
+// later from the end of unit 8 back to unit 7. The count stores rows 0 and
+// 1 of each as those of the unit it expects. Row 2 holds a field that
+// disagrees with the count, so it must read out erased. The field of unit 5
+// resumes storage at row 158, and that of unit 7, whose next row lies
+// behind the last one stored, ends the cluster.
+task automatic run_unit_jump_case();
+  begin_fault_case("unit_jump", PAIRED_PERIOD_NS);
+  start_fault_stream("unit_jump");
+  end_fault_case("unit_jump");
+endtask
+
 // Every case, or the one that +fault=NAME names
 task automatic run_faults();
   string only;
-  string names [4] = '{"sync_id", "fields", "flush", "lock_id"};
+  string names [5] = '{"sync_id", "fields", "flush", "lock_id", "unit_jump"};
   bit known;
 
   if (!$value$plusargs("fault=%s", only))
@@ -159,4 +171,6 @@ task automatic run_faults();
     run_flush_case();
   if (only == "" || only == "lock_id")
     run_lock_id_case();
+  if (only == "" || only == "unit_jump")
+    run_unit_jump_case();
 endtask
