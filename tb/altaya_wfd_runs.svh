@@ -6,7 +6,7 @@ task automatic set_watchdog();
     "slow":       watchdog_ns = 7.0e6;
     "ring":       watchdog_ns = 1.0e6;
     "overflow":   watchdog_ns = 1.0e6;
-    "faults":     watchdog_ns = 9.0e6;
+    "faults":     watchdog_ns = 14.0e6;
     default:      watchdog_ns = 5.0e6;
   endcase
 endtask

@@ -1,11 +1,16 @@
 // Fault cases: wrong but valid sync IDs, address fields that fail their check bytes or disagree
-// with the unit count, and long read-channel flushes
+// with the unit count, long read-channel flushes, and the entry counters across them
 
 localparam int FAULT_CHECK_BYTES = 5000;
 localparam int STATUS_READ_LINES = 200;
 localparam int FLUSH_SLOTS = 4;
 localparam real RATED_PERIOD_NS = 11.428;
 localparam real PAIRED_PERIOD_NS = 25.25;
+localparam int SINGLE_EDGE_GAP = 8;
+localparam int START_EDGES = 48;
+localparam int RESUME_EDGES = 32;
+localparam int STOP_EDGES = 64;
+localparam int FRAME_ENTRIES = 161;
 
 bit stop_after_stream = 1'b0;
 
@@ -149,10 +154,98 @@ task automatic run_unit_jump_case();
   end_fault_case("unit_jump");
 endtask
 
+// Single rc_clk edges, far enough apart that the core takes each entry
+// before the next one is written
+task automatic rc_single_edges(input int count);
+  for (int edge_index = 0; edge_index < count; edge_index++) begin
+    @(posedge core_clk);
+    #2.4;
+    rc_train = 1'b1;
+    #(train_period_ns / 2.0);
+    rc_train = 1'b0;
+    core_cycles(SINGLE_EDGE_GAP);
+  end
+endtask
+
+// ACCEPTED against OFFERED over the workload stream at the rated clocks,
+// with the read-channel reset of reset_rc in cluster 0x400 and a second one
+// that ends the stream after that cluster's fill. At 11.428 ns a core cycle
+// never sees two rc_clk edges, so the core can only take a pair from a
+// backlog behind a FIFO handshake. rc_clk therefore runs as single edges
+// through both handshakes, every cycle that offers entries offers exactly
+// one, and the counters must agree at either width. The case keeps the rated
+// period whatever +core_period_ns says.
+task automatic run_counts_case();
+  logic [31:0] offered;
+  logic [31:0] accepted;
+  int edges_start;
+
+  stim_running = 1'b0;
+  stop_after_stream = 1'b0;
+  compare_enable = 1'b0;
+  pause_train();
+  rc_clk_enable = 1'b0;
+  stim_index = 0;
+  core_period_ns = RATED_PERIOD_NS;
+  $display("case counts at a core period of %0.3f ns", core_period_ns);
+  power_on_reset();
+  edges_start = rc_edge_count;
+
+  // First handshake
+  stream_case("reset_rc", FAULT_CHECK_BYTES, "workload");
+  rc_single_edges(START_EDGES);
+  rc_clk_enable = 1'b1;
+
+  // Read-channel reset in the fill
+  wait_line(int'(params[PARAM_BREAK_FIRST]));
+  ring_write(ADDR_CONTROL, 16'h0002);
+  $display("counts: read-channel reset at line %0d", command_line);
+  if (command_line > int'(params[PARAM_BREAK_LAST]))
+    fail($sformatf("counts: read-channel reset at line %0d, after line %0d that the case assumes", command_line,
+                   params[PARAM_BREAK_LAST]));
+  wait_status(RC_IN_RESET, 1'b1, 4, "counts: read-channel reset");
+
+  wait_line(int'(params[PARAM_RESUME_FIRST]));
+  rc_clk_enable = 1'b0;
+  ring_write(ADDR_CONTROL, 16'h0000);
+  $display("counts: read-channel reset released at line %0d", command_line);
+  if (command_line > int'(params[PARAM_RESUME_LAST]))
+    fail($sformatf("counts: read-channel reset released at line %0d, after line %0d that the case assumes",
+                   command_line, params[PARAM_RESUME_LAST]));
+  rc_single_edges(RESUME_EDGES);
+  rc_clk_enable = 1'b1;
+  wait_status(RC_IN_RESET, 1'b0, 4, "counts: read-channel reset released");
+  wait_status(FRAME_LOCKED, 1'b1, 8, "counts: relock");
+
+  // A second read-channel reset stops both counters after the fill of
+  // cluster 0x400, and the stream ends there
+  wait_line(int'(params[PARAM_FILL_END]) + FRAME_ENTRIES);
+  ring_write(ADDR_CONTROL, 16'h0002);
+  wait_line(command_line + STOP_EDGES);
+  rc_clk_enable = 1'b0;
+  stim_count = stim_index;
+  expect_status(FRAME_LOCKED, 1'b0, "counts: read channel stopped");
+  core_cycles(64);
+  ring_idle(16);
+
+  ring_read_wide(ADDR_OFFERED_HI, offered);
+  ring_read_wide(ADDR_ACCEPTED_HI, accepted);
+  $display("counts: OFFERED %0d ACCEPTED %0d, %0d rc_clk edges since the chip reset", offered, accepted,
+           rc_edge_count - edges_start);
+  if (accepted !== offered)
+    fail($sformatf("counts: ACCEPTED %0d against OFFERED %0d with one entry in every offered cycle", accepted,
+                   offered));
+  if (accepted > 32'(rc_edge_count - edges_start) || offered < 32'(int'(params[PARAM_FILL_END]) / 2))
+    fail($sformatf("counts: ACCEPTED %0d and OFFERED %0d for %0d rc_clk edges", accepted, offered,
+                   rc_edge_count - edges_start));
+
+  end_fault_case("counts");
+endtask
+
 // Every case, or the one that +fault=NAME names
 task automatic run_faults();
   string only;
-  string names [5] = '{"sync_id", "fields", "flush", "lock_id", "unit_jump"};
+  string names [6] = '{"sync_id", "fields", "flush", "lock_id", "unit_jump", "counts"};
   bit known;
 
   if (!$value$plusargs("fault=%s", only))
@@ -173,4 +266,6 @@ task automatic run_faults();
     run_lock_id_case();
   if (only == "" || only == "unit_jump")
     run_unit_jump_case();
+  if (only == "" || only == "counts")
+    run_counts_case();
 endtask
