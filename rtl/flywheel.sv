@@ -3,9 +3,10 @@
 // locked. A missing sync is replaced by its predicted position for up to cfg_coast
 // frames, and one more miss loses lock. Every entry is passed on one entry late, so
 // that a sync found one entry past its predicted place can still mark the right entry.
-// With two lanes, lane 1 continues from the state that lane 0 leaves. While lock holds
-// with a valid frame number, every row takes the predicted number, and an ID pair is
-// read only while the number is invalid. When the FIFO's read side leaves RUN, lock is
+// With two lanes, lane 1 continues from the state that lane 0 leaves. The frame number
+// comes from the sync ID pairs until two pairs in a row have named the predicted number;
+// from then on, while lock holds, every row takes the predicted number and the IDs are
+// ignored. When the FIFO's read side leaves RUN, lock is
 // lost at once and the row in progress is closed with pad entries before any entry
 // from after the gap can reach it.
 module flywheel #(
@@ -47,6 +48,7 @@ module flywheel #(
   logic        previous_id_seen;
   logic [4:0]  frame_number;
   logic        frame_number_valid;
+  logic [1:0]  confirmations;
 
   // Sync ID codes FS0 to FS6, 7 for an invalid ID
   function automatic logic [2:0] id_name(logic [5:0] code);
@@ -134,6 +136,7 @@ module flywheel #(
   logic [LANES-1:0]      previous_seen_after;
   logic [LANES-1:0][4:0] number_after;
   logic [LANES-1:0]      number_valid_after;
+  logic [LANES-1:0][1:0] confirmations_after;
 
   // Break in the entry stream
   // The FIFO drops entries while its read side is out of RUN, so the entry count no longer
@@ -298,12 +301,18 @@ module flywheel #(
 
   assign predicted_number[0] = following_number(frame_number);
 
-  // A valid number in lock is never replaced by the ID pair's, since two bit errors
-  // turn one valid ID into another. Lane 1 only accepts behind a quiet lane 0, so the
-  // registered state holds for it too.
-  logic trust_prediction;
+  // Two bit errors turn one valid ID into another, so a number taken from one pair is
+  // trusted only once two later pairs in a row have named the predicted number. The
+  // first of them shares the second ID of the pair that set the number; the second
+  // shares none of its IDs. A pair that names another number replaces the number and
+  // starts the count again. Once trusted, the number is never replaced while lock holds.
+  // Lane 1 only accepts behind a quiet lane 0, so the registered state holds for it too.
+  localparam logic [1:0] TRUSTED = 2'd2;
 
-  assign trust_prediction = state == LOCKED && frame_number_valid;
+  logic             trust_prediction;
+  logic [LANES-1:0] confirm;
+
+  assign trust_prediction = state == LOCKED && frame_number_valid && confirmations == TRUSTED;
 
   always_comb begin
     next_number[0]       = predicted_number[0];
@@ -313,6 +322,8 @@ module flywheel #(
       next_number_valid[0] = 1'b1;
     end
   end
+
+  assign confirm[0] = frame_number_valid && lookup_number[0] == predicted_number[0];
 
   // A sync in the first entry after a break starts no row, since lock drops there
   assign next_start[0] = accept[0] && !broken;
@@ -326,12 +337,14 @@ module flywheel #(
     previous_seen_after[0] = previous_id_seen;
     number_after[0]        = frame_number;
     number_valid_after[0]  = frame_number_valid;
+    confirmations_after[0] = confirmations;
 
     if (broken) begin
       state_after[0]         = SEARCH;
       missed_after[0]        = '0;
       previous_seen_after[0] = 1'b0;
       number_valid_after[0]  = 1'b0;
+      confirmations_after[0] = '0;
     end else if (accept[0]) begin
       state_after[0]         = LOCKED;
       count_after[0]         = 8'd1;
@@ -341,6 +354,9 @@ module flywheel #(
       previous_seen_after[0] = 1'b1;
       number_after[0]        = next_number[0];
       number_valid_after[0]  = next_number_valid[0];
+      if (lookup_valid[0] && !trust_prediction) begin
+        confirmations_after[0] = confirm[0] ? confirmations + 2'd1 : 2'd0;
+      end
     end else if (coast[0]) begin
       count_after[0]         = 8'd2;
       missed_after[0]        = missed_syncs + 4'd1;
@@ -353,11 +369,13 @@ module flywheel #(
       previous_id_after[0]   = current_name[0];
       previous_seen_after[0] = 1'b1;
       number_valid_after[0]  = 1'b0;
+      confirmations_after[0] = '0;
     end else if (lose[0]) begin
       state_after[0]         = SEARCH;
       missed_after[0]        = '0;
       previous_seen_after[0] = 1'b0;
       number_valid_after[0]  = 1'b0;
+      confirmations_after[0] = '0;
     end else if (state == CANDIDATE && window_passed) begin
       state_after[0] = SEARCH;
     end
@@ -420,6 +438,8 @@ module flywheel #(
       end
     end
 
+    assign confirm[1] = number_valid_after[0] && lookup_number[1] == predicted_number[1];
+
     assign next_start[1] = accept[1];
 
     assign count_plus_two = entry_count >= 8'hfe ? 8'hff : entry_count + 8'd2;
@@ -433,6 +453,7 @@ module flywheel #(
       previous_seen_after[1] = previous_seen_after[0];
       number_after[1]        = number_after[0];
       number_valid_after[1]  = number_valid_after[0];
+      confirmations_after[1] = confirmations_after[0];
 
       if (accept[1]) begin
         state_after[1]         = LOCKED;
@@ -443,6 +464,9 @@ module flywheel #(
         previous_seen_after[1] = 1'b1;
         number_after[1]        = next_number[1];
         number_valid_after[1]  = next_number_valid[1];
+        if (lookup_valid[1] && !trust_prediction) begin
+          confirmations_after[1] = confirm[1] ? confirmations_after[0] + 2'd1 : 2'd0;
+        end
       end else if (coast[1]) begin
         count_after[1]         = 8'd2;
         missed_after[1]        = missed_syncs + 4'd1;
@@ -455,11 +479,13 @@ module flywheel #(
         previous_id_after[1]   = current_name[1];
         previous_seen_after[1] = 1'b1;
         number_valid_after[1]  = 1'b0;
+        confirmations_after[1] = '0;
       end else if (lose[1]) begin
         state_after[1]         = SEARCH;
         missed_after[1]        = '0;
         previous_seen_after[1] = 1'b0;
         number_valid_after[1]  = 1'b0;
+        confirmations_after[1] = '0;
       end else if (state == CANDIDATE && lane_passed && quiet) begin
         state_after[1] = SEARCH;
       end
@@ -477,11 +503,13 @@ module flywheel #(
       previous_id_seen   <= 1'b0;
       frame_number       <= '0;
       frame_number_valid <= 1'b0;
+      confirmations      <= '0;
     end else if (flush_begin) begin
       state              <= SEARCH;
       missed_syncs       <= '0;
       previous_id_seen   <= 1'b0;
       frame_number_valid <= 1'b0;
+      confirmations      <= '0;
     end else if (stream_valid[LANES-1]) begin
       state              <= state_after[LANES-1];
       entry_count        <= count_after[LANES-1];
@@ -491,6 +519,7 @@ module flywheel #(
       previous_id_seen   <= previous_seen_after[LANES-1];
       frame_number       <= number_after[LANES-1];
       frame_number_valid <= number_valid_after[LANES-1];
+      confirmations      <= confirmations_after[LANES-1];
     end else if (stream_valid[0]) begin
       state              <= state_after[0];
       entry_count        <= count_after[0];
@@ -500,6 +529,7 @@ module flywheel #(
       previous_id_seen   <= previous_seen_after[0];
       frame_number       <= number_after[0];
       frame_number_valid <= number_valid_after[0];
+      confirmations      <= confirmations_after[0];
     end
   end
 

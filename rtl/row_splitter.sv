@@ -5,7 +5,8 @@
 // every address unit and counts on by itself between two fields. A field counts only
 // when its nine bytes are clean and a codeword of its RS(9,5) code. A cluster opens
 // at the next true row 0 and closes after row 495, when the row number steps back,
-// or when the cluster number changes. Row and cluster state pass from lane 0 to
+// or at a field that names another cluster or a unit whose next row lies behind the
+// last row stored. Row and cluster state pass from lane 0 to
 // lane 1 within the cycle, and the LDC bytes leave compacted, lane 0 first.
 module row_splitter #(
   parameter int LANES = 2
@@ -251,6 +252,9 @@ module row_splitter #(
     logic [31:0] unit_next;
     logic [8:0]  row_next;
     logic        field_done;
+    logic        field_disagrees;
+    logic        field_behind;
+    logic [8:0]  field_next_row;
     logic [3:0][7:0] syndrome_after;
     logic        start_placed;
     logic        start_begin;
@@ -287,6 +291,10 @@ module row_splitter #(
       syndrome_after = syndrome_step(field_syndrome_next, in_data[lane]);
       field_done    = field_last[lane] && field_count_next == 4'd8 && field_clean_next
                       && syndrome_after == '0;
+      // The field's own next row, row 3 of its unit, against the last row stored
+      field_next_row  = {field_number_next[3:0], 5'd0} - {5'd0, field_number_next[3:0]} + 9'd3;
+      field_behind    = field_next_row < start_last_row[lane];
+      field_disagrees = field_number_next != unit_number_next;
       start_placed  = start_known[lane] && in_frame_valid[lane];
       start_begin   = start_placed && (unit_advance ? step_zero[lane] : stay_zero[lane]);
       start_wrap    = start_placed && start_storing[lane] && !start_begin
@@ -313,11 +321,16 @@ module row_splitter #(
         flags_next = row_flags;
 
         // The unit number is taken only from a whole field of nine clean bytes
-        // that is a codeword
+        // that is a codeword. A field that disagrees with the count leaves the row in
+        // progress, its unit's row 2, unstored. It ends the open cluster when it names
+        // another cluster or when its next row lies behind the last row stored.
         if (field_done) begin
           unit_known_next  = 1'b1;
           unit_number_next = field_number_next;
-          if (start_storing[lane] && field_number_next[31:4] != open_cluster) begin
+          if (field_disagrees) begin
+            row_usable_next = 1'b0;
+          end
+          if (start_storing[lane] && (field_number_next[31:4] != open_cluster || field_behind)) begin
             lane_end[lane]  = 1'b1;
             storing_next    = 1'b0;
             row_usable_next = 1'b0;

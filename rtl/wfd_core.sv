@@ -389,6 +389,8 @@ module wfd_core #(
   );
 
   // Core status
+  // The decoder takes every entry that the FIFO offers, so ACCEPTED counts the FIFO's
+  // entries; the pad entries that the sync search adds at a break are not counted.
   logic [31:0] offered_count;
   logic [31:0] accepted_count;
   logic adip_word_seen;
@@ -397,7 +399,7 @@ module wfd_core #(
     .clk             (core_clk),
     .rst_n           (datapath_rst_n),
     .entry_valid     (entry_valid),
-    .entry_accepted  (stream_valid),
+    .entry_accepted  (entry_valid),
     .adip_word_valid (adip_word_valid),
     .offered_count   (offered_count),
     .accepted_count  (accepted_count),

@@ -163,6 +163,7 @@ module pair_proof (
       assume (pair_wheel.previous_id_seen == single_wheel.previous_id_seen);
       assume (pair_wheel.frame_number == single_wheel.frame_number);
       assume (pair_wheel.frame_number_valid == single_wheel.frame_number_valid);
+      assume (pair_wheel.confirmations == single_wheel.confirmations);
       assume (pair_wheel.break_pending == single_wheel.break_pending);
       assume (pair_wheel.break_while_locked == single_wheel.break_while_locked);
       assume (pair_wheel.break_age == single_wheel.break_age && pair_wheel.break_age <= 4'd3);
@@ -188,8 +189,8 @@ module pair_proof (
   logic [1:0][26:0] pair_marks;
   logic [26:0]      single_first_mark;
   logic [26:0]      single_mark;
-  logic [38:0]      pair_state;
-  logic [38:0]      single_state;
+  logic [40:0]      pair_state;
+  logic [40:0]      single_state;
   logic             pair_last;
 
   assign single_mark = mark_word(single_mark_valid, single_mark_bits, single_mark_start, single_mark_lost, single_mark_cut,
@@ -198,7 +199,8 @@ module pair_proof (
 
   assign single_state = {single_wheel.state, single_wheel.entry_count, single_wheel.expected_alignment,
                          single_wheel.missed_syncs, single_wheel.previous_id, single_wheel.previous_id_seen,
-                         single_wheel.frame_number, single_wheel.frame_number_valid, single_wheel.break_pending,
+                         single_wheel.frame_number, single_wheel.frame_number_valid, single_wheel.confirmations,
+                         single_wheel.break_pending,
                          single_wheel.break_while_locked, single_wheel.held_start, single_wheel.held_alignment,
                          single_wheel.held_frame_number, single_wheel.held_frame_number_valid};
 
@@ -213,7 +215,8 @@ module pair_proof (
       single_first_mark <= single_mark;
       pair_state <= {pair_wheel.state, pair_wheel.entry_count, pair_wheel.expected_alignment,
                      pair_wheel.missed_syncs, pair_wheel.previous_id, pair_wheel.previous_id_seen,
-                     pair_wheel.frame_number, pair_wheel.frame_number_valid, pair_wheel.break_pending,
+                     pair_wheel.frame_number, pair_wheel.frame_number_valid, pair_wheel.confirmations,
+                         pair_wheel.break_pending,
                      pair_wheel.break_while_locked, pair_wheel.held_start, pair_wheel.held_alignment,
                      pair_wheel.held_frame_number, pair_wheel.held_frame_number_valid};
       pair_last <= pair_wheel.last_pair;
