@@ -115,9 +115,11 @@ earlier.
   after FS5 is frame 30.
 
 When the previous sync was missed, or the pair does not occur in the sequence
-(a corrupted ID), the IDs name no frame. The decoder applies these rules
-only while it has no valid frame number, and then counts frames on from the
-first one named (specification, section "Decoder chain").
+(a corrupted ID), the IDs name no frame. Two bit errors turn one valid ID into
+another, so one pair can name a wrong frame, and so can the next pair, which
+shares its ID. The decoder therefore takes the number from the IDs until two
+pairs in a row have named the number that it predicts, and only then counts
+frames on without them (specification, section "Decoder chain").
 
 17PP modulation
 ---------------

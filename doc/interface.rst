@@ -304,8 +304,9 @@ the usual response.
      - ACCEPTED_HI
      - ro
      - 0
-     - [31:16] of the count of entries taken by the decoder, up to two a
-       core cycle
+     - [31:16] of the count of entries taken by the decoder from the FIFO,
+       up to two a core cycle; the pad entries of a read-channel break are
+       not counted
    * - 0x11
      - ACCEPTED_LO
      - ro

@@ -151,9 +151,10 @@ offered at least one entry, at the bench's core period. Only the sustained run
 at 87.5 MHz prints it.
 
 Counters and tables count entries and bytes in stream order, lane 0 before
-lane 1. ``ACCEPTED`` adds one for each valid lane, and ``OFFERED`` one for
-each cycle in which the read side offered at least one entry, as the
-throughput figure needs,
+lane 1. ``ACCEPTED`` adds one for each entry that the FIFO's read side delivers
+(the pad entries of a break are not counted), and ``OFFERED`` one for each
+cycle in which the read side offered at least one entry, as the throughput
+figure needs, so at 12 channel bits the two are equal,
 ``ILLEGAL_RUNS`` adds one for each flagged byte of either lane, and a frame
 boundary, sync, row end (155 is odd, so rows end in either lane), segment
 end, write-word boundary, cluster boundary or wobble wrap may fall in either
@@ -250,12 +251,24 @@ three pad entries and then the new entries, and lock is found as from a cold
 start.
 
 Every row carries its frame number within the address unit. The number is
-invalid after reset and whenever lock is lost. While it is invalid, the number
-is taken from the ID pair of each accepted sync (format notes, section "Frame
-number in the address unit"), starting with the second sync that gives lock,
-until a pair names a frame. Once the number is valid, the IDs are ignored and
-every row, coasted ones too, takes the predicted number, which is the previous
-frame's number plus one (30 wraps to 0).
+invalid after reset and whenever lock is lost or a new candidate is taken. The
+predicted number is the previous frame's number plus one (30 wraps to 0), and
+coasted rows take it. From the second sync that gives lock, each accepted
+sync's ID pair that names a frame (format notes, section "Frame number in the
+address unit") acts on the number until it is confirmed:
+
+* while the number is invalid, the pair's number is taken and made valid;
+* a pair that names the predicted number confirms it once more;
+* a pair that names another number replaces it and clears the confirmations.
+
+A pair that names no frame, and a coasted frame, neither confirm nor clear.
+After two confirming pairs in a row the number is trusted: while lock holds,
+the IDs are ignored and every row takes the predicted number, so one wrong ID
+in lock does not renumber the frames. The first confirming pair shares the
+second ID of the pair that set the number and may agree with it by chance; the
+second shares neither of its IDs. A wrong ID at the sync that gives lock
+therefore costs a few frames: the pair after the next one corrects the number,
+and two more confirm it.
 
 Every entry is marked one entry late, so that a coasted frame can be marked
 at its predicted entry. With two lanes, lane 0 marks the entry held from the
@@ -300,13 +313,14 @@ number is lower than that of the row before, and each new field is compared
 with the count. When lock is lost and regained, nothing is stored until the
 next good field. A field is complete when BIS byte 2 of its unit's row 2 (row
 byte 116) is decoded. Row 2 of that unit is therefore not stored after a
-relock, nor when its field ends the open cluster. If the field names the
-open cluster, storage resumes at the next row (``31 x unit + 3``), and the
-rows in between read out as erased. If it names another cluster, or its next
-row is lower than the last one stored, the open cluster ends there and the
-new one starts at its next row 0. A field that disagrees with the count while
-lock holds is treated as a relock from the next row on. A frame without
-a valid frame number is skipped but keeps the unit count.
+relock, nor when its field disagrees with the count, nor when its field ends
+the open cluster. A field that disagrees with the count while lock holds is
+treated as a relock: the row in progress is not stored, and the field decides
+as after a relock. If the field names the open cluster, storage resumes at the
+next row (``31 x unit + 3``), and the rows in between read out as erased. If
+it names another cluster, or its next row is lower than the last one stored,
+the open cluster ends at the field, and the new one starts at its next row 0.
+A frame without a valid frame number is skipped but keeps the unit count.
 
 Cluster buffer
 ~~~~~~~~~~~~~~
@@ -803,8 +817,8 @@ and ``done_in_reset`` checks that.
 Outline and RTL freeze
 ----------------------
 
-The RTL at 24 channel bits was frozen at commit 9f26a9b and reopened twice,
-each time for a report (table below). The freeze at 12 bits (commit e50d59b) was reopened for the
+The RTL at 24 channel bits was frozen at commit 9f26a9b and reopened three
+times, each time for a report (table below). The freeze at 12 bits (commit e50d59b) was reopened for the
 move to 24 bits, for the reason given in the design review (section "Change
 to 24 channel bits per cycle"). After the freeze an RTL change needs a reason
 from a report, a review or a failing test. At the freeze the bench passes all
@@ -857,6 +871,14 @@ Changes after the freeze at 24 bits:
      - simulation at the ports: a wrong but valid sync ID, a slip at frame 0
        of a unit, one wrong AUN byte with legal code and a long read-channel
        flush each lost or misplaced rows
+   * - 8d2d044
+     - ``flywheel``, ``row_splitter``, ``wfd_core``: the frame number is
+       trusted only after two confirming ID pairs, ``ACCEPTED`` counts the
+       FIFO's entries, and a field that disagrees with the count leaves its
+       unit's row 2 unstored
+     - simulation at the ports: a wrong valid ID at the sync that gives lock
+       stopped all storage, ``ACCEPTED`` counted the pad entries, and a jump
+       in lock to another unit of the open cluster stored that unit's row 2
 
 The outline follows from the routed cell area and the 52% utilization
 target, with the L, the macro slots and the corridors as at 12 bits. Only the
