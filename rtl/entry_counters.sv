@@ -16,16 +16,23 @@ module entry_counters #(
     $error("entry_counters: LANES must be 1 or 2");
   end
 
+  // The accepted entries are counted one cycle late, from a register of their own, so
+  // that the count's carry chain starts next to it and not on the FIFO's valid nets,
+  // which reach most of the core.
+  logic [LANES-1:0] accepted_taken;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       offered_count  <= '0;
       accepted_count <= '0;
+      accepted_taken <= '0;
       adip_word_seen <= 1'b0;
     end else begin
       if (|entry_valid) begin
         offered_count <= offered_count + 32'd1;
       end
-      accepted_count <= accepted_count + 32'($countones(entry_accepted));
+      accepted_taken <= entry_accepted;
+      accepted_count <= accepted_count + 32'($countones(accepted_taken));
       if (adip_word_valid) begin
         adip_word_seen <= 1'b1;
       end

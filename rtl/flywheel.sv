@@ -438,7 +438,8 @@ module flywheel #(
       end
     end
 
-    assign confirm[1] = number_valid_after[0] && lookup_number[1] == predicted_number[1];
+    // Lane 1 accepts only behind a quiet lane 0, which leaves the number as it was
+    assign confirm[1] = frame_number_valid && lookup_number[1] == predicted_number[0];
 
     assign next_start[1] = accept[1];
 
@@ -465,7 +466,7 @@ module flywheel #(
         number_after[1]        = next_number[1];
         number_valid_after[1]  = next_number_valid[1];
         if (lookup_valid[1] && !trust_prediction) begin
-          confirmations_after[1] = confirm[1] ? confirmations_after[0] + 2'd1 : 2'd0;
+          confirmations_after[1] = confirm[1] ? confirmations + 2'd1 : 2'd0;
         end
       end else if (coast[1]) begin
         count_after[1]         = 8'd2;

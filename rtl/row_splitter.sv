@@ -227,6 +227,17 @@ module row_splitter #(
     end
   end
 
+  // A field against the count and against the last row stored. Its last byte never
+  // shares a pair with a row start, a row end or a byte that moves the field number,
+  // so the registered values are those that its lane finds.
+  logic [8:0] field_next_row;
+  logic       field_disagrees;
+  logic       field_behind;
+
+  assign field_next_row  = {field_number[3:0], 5'd0} - {5'd0, field_number[3:0]} + 9'd3;
+  assign field_disagrees = field_number != unit_number;
+  assign field_behind    = field_next_row < last_row;
+
   // Row number of a row start for either unit number, worked out per lane
   // ahead of the chain
   logic [LANES-1:0][8:0] row_stay;
@@ -252,9 +263,6 @@ module row_splitter #(
     logic [31:0] unit_next;
     logic [8:0]  row_next;
     logic        field_done;
-    logic        field_disagrees;
-    logic        field_behind;
-    logic [8:0]  field_next_row;
     logic [3:0][7:0] syndrome_after;
     logic        start_placed;
     logic        start_begin;
@@ -291,10 +299,6 @@ module row_splitter #(
       syndrome_after = syndrome_step(field_syndrome_next, in_data[lane]);
       field_done    = field_last[lane] && field_count_next == 4'd8 && field_clean_next
                       && syndrome_after == '0;
-      // The field's own next row, row 3 of its unit, against the last row stored
-      field_next_row  = {field_number_next[3:0], 5'd0} - {5'd0, field_number_next[3:0]} + 9'd3;
-      field_behind    = field_next_row < start_last_row[lane];
-      field_disagrees = field_number_next != unit_number_next;
       start_placed  = start_known[lane] && in_frame_valid[lane];
       start_begin   = start_placed && (unit_advance ? step_zero[lane] : stay_zero[lane]);
       start_wrap    = start_placed && start_storing[lane] && !start_begin
