@@ -5,7 +5,8 @@
 // every address unit and counts on by itself between two fields. A field counts only
 // when its nine bytes are clean and a codeword of its RS(9,5) code. A cluster opens
 // at the next true row 0 and closes after row 495, when the row number steps back,
-// or when the cluster number changes. Row and cluster state pass from lane 0 to
+// or at a field that names another cluster or a unit whose next row lies behind the
+// last row stored. Row and cluster state pass from lane 0 to
 // lane 1 within the cycle, and the LDC bytes leave compacted, lane 0 first.
 module row_splitter #(
   parameter int LANES = 2
@@ -226,6 +227,17 @@ module row_splitter #(
     end
   end
 
+  // A field against the count and against the last row stored. Its last byte never
+  // shares a pair with a row start, a row end or a byte that moves the field number,
+  // so the registered values are those that its lane finds.
+  logic [8:0] field_next_row;
+  logic       field_disagrees;
+  logic       field_behind;
+
+  assign field_next_row  = {field_number[3:0], 5'd0} - {5'd0, field_number[3:0]} + 9'd3;
+  assign field_disagrees = field_number != unit_number;
+  assign field_behind    = field_next_row < last_row;
+
   // Row number of a row start for either unit number, worked out per lane
   // ahead of the chain
   logic [LANES-1:0][8:0] row_stay;
@@ -313,11 +325,16 @@ module row_splitter #(
         flags_next = row_flags;
 
         // The unit number is taken only from a whole field of nine clean bytes
-        // that is a codeword
+        // that is a codeword. A field that disagrees with the count leaves the row in
+        // progress, its unit's row 2, unstored. It ends the open cluster when it names
+        // another cluster or when its next row lies behind the last row stored.
         if (field_done) begin
           unit_known_next  = 1'b1;
           unit_number_next = field_number_next;
-          if (start_storing[lane] && field_number_next[31:4] != open_cluster) begin
+          if (field_disagrees) begin
+            row_usable_next = 1'b0;
+          end
+          if (start_storing[lane] && (field_number_next[31:4] != open_cluster || field_behind)) begin
             lane_end[lane]  = 1'b1;
             storing_next    = 1'b0;
             row_usable_next = 1'b0;
