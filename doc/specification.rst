@@ -657,12 +657,18 @@ run has a watchdog, and its last line is ``BENCH PASS`` or ``BENCH FAIL``.
        read out erased, and at 25.25 ns a break right after row 5's lookahead
    * - ``faults``
      - 87.5 MHz and 39.6 MHz
-     - ``sync_id``, ``fields`` and ``flush`` (see Test cases)
+     - ``sync_id``, ``fields``, ``flush``, ``lock_id``, ``unit_jump`` and
+       ``counts`` (see Test cases)
      - FS0 read in place of FS3 at unit 12, frame 23 of a stored cluster,
        with no row stored under a wrong number; an AUN byte changed before
        coding and a 6-bit slip at frame 0 of unit 9, with the fields refused;
        three read-channel flushes of 52 to 56 us with STATUS read throughout,
-       frame_locked and cluster_aligned clear and ILLEGAL_RUNS at 0
+       frame_locked and cluster_aligned clear and ILLEGAL_RUNS at 0; FS0 for
+       FS3 at the sync that gives lock and FS1 for FS3 at a relock, with the
+       next cluster stored whole; jumps in lock from unit 2 to unit 5 and from
+       unit 8 back to unit 7, with rows 95 and 281 erased and the cluster ended
+       at the second field; ACCEPTED equal to OFFERED at 87.5 MHz across two
+       read-channel resets
 
 The workload run alone prints ``FIGURE channel_mbps`` (section "Lanes"),
 12 x ACCEPTED / (OFFERED x core period), which must be at least
