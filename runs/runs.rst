@@ -224,6 +224,16 @@ standard-cell area without macros and pads.
      - 0
      - 0 router markers, lvs clean, drc pass
      - 0.543
+   * - 021 second decoder mends
+     - 8a0cb6f
+     - routed and merged in the working tree; ``signoff run --only
+       slack,electrical`` only; utilization 52.50%, over the target
+     - +0.591
+     - 0
+     - +0.089
+     - 1 track on 1 gcell edge
+     - not run
+     - 0.549
 
 ``signoff.csv`` is generated: ``signoff run signoff/altaya_wfd.toml --record``
 wrote it in run 006 (so_all, every check but drc), again with the same

@@ -18,13 +18,19 @@ three mends (see What changed from release 1.0.1). `make signoff` from a
 clean checkout of 8b48156 gave SIGNOFF PASS with 29 checks, the
 die-area goal included, and every one of the project's own checks passed on
 that build (run 020; three of them ran in a second make command, see the
-run record). The commits after it add the bench run `faults`,
-with a case for each mend, and change unit benches and documents; the RTL,
-the constraints and the layout scripts are those of 8b48156. On the same
-layout, the bench (12 of 12 runs), coverage, mutants and gate simulation
-passed again on commit c16b9d3 (run 020, second part). It is not yet
-declared a release: release 1.1 waits for one whole `make signoff` of the
-commit that carries the new bench run.
+run record). On the same layout, the bench with the new run `faults`,
+coverage, mutants and gate simulation passed again on commit c16b9d3 (run
+020, second part).
+
+**The RTL at the head of the tree is not signed off.** Commits 8d2d044 and
+8a0cb6f mend three more decoder faults (see What changed from release
+1.0.1), and the `faults` run gained a case for each. The bench, coverage,
+mutants and unit checks pass on it, and its layout, built in the working
+tree, meets timing (`signoff run --only slack,electrical`: setup +0.591 ns,
+hold +0.089 ns), but it fills 52.50% of the free area, over the 52% target,
+and no whole `make signoff` has been made of it (run 021). `make signoff`
+at the head therefore builds a layout that is not signed off; check out
+8b48156 to rebuild the signed-off one. Release 1.1 is not declared.
 
 **Release 1.0.1 is commit 346e0eb.** `make signoff` from a clean checkout
 of its layout (commit 833a6cb, whose design files 346e0eb keeps unchanged)
@@ -74,10 +80,16 @@ the row names another part of it.
 
 Open:
 
-* Release 1.1 is not declared yet. The whole `make signoff` ran on 8b48156,
-  and the `faults` bench run that came after it has passed only in a run of
-  the bench-side checks on the same layout.
-* Mutant 107 survives with no unit bench or proof.
+* Release 1.1 is not declared. The RTL after 8b48156 (commits 8d2d044 and
+  8a0cb6f) needs a layout under 52% utilization and one whole `make
+  signoff` from a clean checkout; its working layout fills 52.50% (run 021),
+  with the die at its area goal, and the clock tree came out 0.7 ns later
+  than run 020's for a reason not found yet.
+* Mutants 107 and 110 survive with no unit bench or proof (110, in the RTL
+  after 8b48156, moves the end of a cluster by one row only).
+* The rtl check rests 50 of 15,988 points on random cycles; the `faults`
+  cases compare the first 5,000 output bytes; the `counts` case paces the
+  read channel so that no pair comes at 24 bits.
 
 ## ECO 1 (not released)
 
@@ -92,7 +104,7 @@ and run at commit fd35ea2 (`make eco` there).
 
 ## What changed from release 1.0.1
 
-The RTL changed in four ways, each called for by a report (specification,
+The RTL of 8b48156 changed in four ways, each called for by a report (specification,
 section "Outline and RTL freeze"):
 
 * `ring_irq` is low while an enabled STATUS bit is set and high otherwise,
@@ -113,6 +125,18 @@ order and scripts. The repair on extracted wires stops after two rounds
 (`tools/`). The logic grew by 367 cells from synthesis, and the routed
 layout fills 51.89% of the free area, under the 52% target that 1.0.1 missed
 by 0.05 points. `make signoff` judges one configuration again.
+
+After 8b48156, not yet signed off:
+
+* A frame number taken from the sync ID pairs is trusted only once two
+  pairs in a row have named the predicted number; one wrong ID at the sync
+  that gives lock no longer stops all storage (commit 8d2d044).
+* `ACCEPTED` counts only the entries that the FIFO delivers, not the pad
+  entries of a break, so at 12 channel bits it equals `OFFERED` (commits
+  8d2d044 and 8a0cb6f).
+* An address field that disagrees with the unit count leaves its unit's
+  row 2 unstored, and ends the open cluster when its next row lies behind
+  the last row stored (commit 8d2d044).
 
 ## What changed from release 1.0 to 1.0.1
 
