@@ -93,6 +93,11 @@ VARIANTS = {
         "      if (in_lost[lane]) begin\n        unit_known_next  = 1'b0;",
         "      if (in_lost[lane] && lane != 0) begin\n        unit_known_next  = 1'b0;",
     )]),
+    # the field ends the open cluster only when it names another one
+    "m110": ("row_splitter.sv", [(
+        "  assign field_behind    = field_next_row < last_row;\n",
+        "  assign field_behind    = 1'b0;\n",
+    )]),
     # clearing cut to one word, so that the buffer controls reach a
     # filling half within their BMC depth
     "short_clear": ("cluster_buffer.sv", [

@@ -113,6 +113,10 @@ run_checks() {
         bench snapshot_tb m13 fail $ring_files
         bench snapshot_tb m94 fail $ring_files
         ;;
+      cluster_jump)
+        bench cluster_jump_tb original pass "$root/rtl/row_splitter.sv"
+        bench cluster_jump_tb m110 fail "$root/rtl/row_splitter.sv"
+        ;;
       bis_fault)
         bench bis_fault_tb original pass $bist_files
         bench bis_fault_tb m19 fail $bist_files
@@ -185,7 +189,7 @@ fi
 start_all=$(date +%s)
 run_checks snapshot byte_data row_number bis_lane macro_address done_in_reset > "$build/queue_1.log" 2>&1 &
 first=$!
-run_checks bis_fault splitter_byte number_valid unit_known byte_order buffer_row > "$build/queue_2.log" 2>&1 &
+run_checks bis_fault splitter_byte number_valid unit_known byte_order buffer_row cluster_jump > "$build/queue_2.log" 2>&1 &
 second=$!
 wait $first
 first_status=$?
