@@ -127,6 +127,21 @@ for lane in (0, 1):
         "        end\n"
         "        if (field_byte[lane]) begin\n",
     )])
+    # the syndrome takes a field byte out of order, and the count and clean
+    # flag still drop
+    VARIANTS[f"m107_lane{lane}"] = ("row_splitter.sv", [(
+        "          end else begin\n            field_count_next = '0;\n",
+        "          end else begin\n"
+        f"            if (lane == {lane}) begin\n"
+        "              field_syndrome_next = field_position[lane] == 4'd0 ? {4{in_data[lane]}} : syndrome_after;\n"
+        "            end\n"
+        "            field_count_next = '0;\n",
+    )])
+    # the whole position test held true, so a field with a gap can count
+    VARIANTS[f"m107_lane{lane}_control"] = ("row_splitter.sv", [(
+        "          if (field_position[lane] == 4'd0 || field_position[lane] == field_count_next) begin\n",
+        f"          if (lane == {lane} || field_position[lane] == 4'd0 || field_position[lane] == field_count_next) begin\n",
+    )])
     VARIANTS[f"m104_lane{lane}"] = ("decoder_17pp.sv", [(
         "          number_valid   = pending_number_valid_next;\n        end\n",
         "          number_valid   = pending_number_valid_next;\n        end\n"

@@ -136,6 +136,11 @@ run_checks() {
           --skip row_number_valid,aligned_number_valid,held_number_valid,group_number_valid,payload_number_valid
         proof number_valid
         ;;
+      field_syndrome)
+        mutant m107_lane0 m107_lane1 m107_lane0_control m107_lane1_control
+        state field_syndrome row_splitter.sv --skip field_syndrome
+        proof field_syndrome
+        ;;
       row_number)
         mutant m100 m100_control
         state row_number row_splitter.sv --skip row
@@ -187,7 +192,7 @@ if [ $# -gt 0 ]; then
 fi
 
 start_all=$(date +%s)
-run_checks snapshot byte_data row_number bis_lane macro_address done_in_reset > "$build/queue_1.log" 2>&1 &
+run_checks snapshot byte_data row_number bis_lane macro_address done_in_reset field_syndrome > "$build/queue_1.log" 2>&1 &
 first=$!
 run_checks bis_fault splitter_byte number_valid unit_known byte_order buffer_row cluster_jump > "$build/queue_2.log" 2>&1 &
 second=$!
