@@ -755,13 +755,13 @@ Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control
-logic, and the draw is fixed by the RTL. The eight mutants below survive the
-chip testbench. ``tests/unit/mutants`` (run by ``make units``) catches three
+logic, and the draw is fixed by the RTL. The nine mutants below survive the
+chip testbench. ``tests/unit/mutants`` (run by ``make units``) catches four
 of them with unit benches and proves the other five equivalent, by
 k-induction, at the ports of the units that read what they change. Each proof has a control copy
 with a real difference, which must fail. The sign-off check runs only the
-chip testbench, so it still counts all eight as survivors. Numbers are those
-of the sign-off's mutant table.
+chip testbench, so it still counts all nine as survivors. Numbers are those
+of the sign-off's mutant table for the RTL of commit 8a0cb6f.
 
 .. list-table::
    :header-rows: 1
@@ -771,7 +771,7 @@ of the sign-off's mutant table.
      - change
      - check
    * - 0
-     - ``decoder_17pp.sv:778``, bit 7 of lane 1's byte stuck at 0 in the
+     - ``decoder_17pp.sv:787``, bit 7 of lane 1's byte stuck at 0 in the
        compaction mux
      - Proved: the decoder differs only in a slot byte whose valid bit is
        low, and the row splitter's outputs do not depend on such a byte.
@@ -789,7 +789,7 @@ of the sign-off's mutant table.
      - Proved: every read-side output equals the RTL's with ``bis_lane`` free
        at power-up and during reset.
    * - 91
-     - ``row_splitter.sv:268``, field count ignored for ``unit_known``
+     - ``row_splitter.sv:300``, field count ignored for ``unit_known``
      - Proved in either lane while bytes arrive in row order, and the decoder
        is proved to deliver them in that order.
    * - 94
@@ -798,19 +798,31 @@ of the sign-off's mutant table.
        The first ring edge after a change of the hold register sees a mix of
        old and new bits, so an unsynchronized copy returns values that the
        counter never held.
-   * - 100
-     - ``row_splitter.sv:285``, a loss in lane 0 ignored for the row number
-     - Proved in three steps. The splitter changes only the row number of a
+   * - 100 (earlier draw)
+     - ``row_splitter.sv``, a loss in lane 0 ignored for the row number
+     - No longer drawn, and its proof is kept. Proved in three steps. The
+       splitter changes only the row number of a
        lane that carries no byte, row or BIS valid. Two cluster buffers fed
        such rows drive equal outputs and equal macro inputs, except a BIS
        macro's address while its A_MEN is low, and the kit's 512x32 model
        ignores that address. The buffer proof assumes that the BIST done
        pulse never comes while the buffer is out of reset, and that is
        proved on the core with test mode off.
-   * - 104
-     - ``decoder_17pp.sv:240``, frame-number valid flag taken early
+   * - 105
+     - ``decoder_17pp.sv:241``, frame-number valid flag taken early
      - Proved: every decoder output equals the RTL's, with the change in
        either lane.
+   * - 107
+     - ``row_splitter.sv:344``, a field byte's position test held true where
+       it feeds the field syndrome
+     - Proved in either lane: every splitter output equals the RTL's. The
+       syndromes differ only while the field count is zero, and the next
+       field that counts starts at position 0, which reloads the syndrome.
+   * - 110
+     - ``row_splitter.sv:239``, ``field_behind`` stuck at 0
+     - Caught by the cluster jump bench: a field that jumps back within the
+       open cluster must end it at the field, in lock in either lane and
+       after a relock, and not again at the next row start.
 
 The proof for mutant 100 also showed a weakness in the cluster buffer. Its
 restart on the BIST done pulse is never taken in normal operation, because the
