@@ -432,6 +432,18 @@ With 80 um channels the rows lie up to 980 um apart across a macro row, so
 the trunk needs more levels than it did with 180 um channels (13 levels,
 about 2.1 ns).
 
+The SRAM clock pins (``A_CLK`` and ``A_BIST_CLK`` of all 13 macros) are
+built 0.3 ns ahead of the registers at the slow corner. A macro input needs
+0.3 to 0.4 ns of hold at the fast corner, against 0.15 ns of clock-to-output
+from the flop that drives it, so on a balanced tree almost every
+flop-driven macro input took delay cells. The read path, which binds setup,
+gains the same 0.3 ns, and write data, address and enables keep several ns
+to spare. The tree stage gives those pins a clock latency of -0.3 ns, which
+the tree builder builds into the tree as skew and then drops from the SDC.
+That saves about 200 hold cells, and 0.6 points of utilization after
+routing (run 022). Larger advances saved more hold cells but made the tree
+itself larger.
+
 Sign-off's clocks check holds the registers on port paths to a spread
 around their mean clock arrival, at every corner. Because the design has
 macros, the bar for each clock is 3% of its period or 500 ps, whichever is

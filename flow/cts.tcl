@@ -6,7 +6,15 @@ load_timing
 estimate_parasitics -placement
 
 # Trees for core_clk, rc_clk and ring_clk behind their test muxes, with the
-# SRAM clock pins among the sinks of core_clk
+# SRAM clock pins among the sinks of core_clk, built early by their latency
+set sram_clock_pins {}
+foreach master $sram_masters {
+    foreach macro [get_cells -hierarchical -filter "ref_name == $master"] {
+        lappend sram_clock_pins {*}[get_pins -of_objects $macro -filter "name == A_CLK || name == A_BIST_CLK"]
+    }
+}
+puts "SRAM clock pins advanced by $sram_clock_advance ns: [llength $sram_clock_pins]"
+set_clock_latency -$sram_clock_advance $sram_clock_pins
 run_hook cts_clock_tree
 
 # Port budgets

@@ -176,6 +176,11 @@ set cts_cluster_size 8
 set cts_buffer_distance 150
 set cts_max_skew 0.25
 
+# The SRAM clock pins are built 0.3 ns ahead of the registers, so that the
+# flops that drive the macro inputs need fewer hold cells and the read path
+# gains as much. Write data, address and enables have several ns to spare.
+set sram_clock_advance 0.3
+
 # Repair
 # Wire and via RC are scaled by 1.12 in every stage, as sign-off does for
 # its slow corner. Setup is repaired to 0.1 ns after the tree, to 0.3 ns on
