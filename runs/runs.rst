@@ -234,6 +234,16 @@ standard-cell area without macros and pads.
      - 1 track on 1 gcell edge
      - not run
      - 0.549
+   * - 022 whole sign-off of the second decoder mends
+     - 9ab9e2f
+     - whole ``make signoff`` from a clean checkout, SIGNOFF PASS with 29
+       checks, own checks pass; SRAM clocks 0.3 ns ahead, utilization 51.90%
+     - +0.779
+     - 0
+     - +0.088
+     - 0 edges short of tracks (2 tracks over the adjusted capacity)
+     - 0 router markers, lvs clean, drc pass
+     - 0.543
 
 ``signoff.csv`` is generated: ``signoff run signoff/altaya_wfd.toml --record``
 wrote it in run 006 (so_all, every check but drc), again with the same
@@ -244,4 +254,5 @@ it. Run 013 wrote the same 14 figures again, and run 015, with the release
 bars, found each of them equal to the record. Run 017 wrote the figures of
 the layout of run 016, whose excepted endpoints, slack, power, cell area and
 wire differ from release 1.0's. Run 020 wrote the figures of the layout of
-commit 8b48156, whose RTL differs from release 1.0.1's.
+commit 8b48156, whose RTL differs from release 1.0.1's, and run 022 those of
+commit 9ab9e2f.

@@ -10,27 +10,19 @@ controller receives the LDC bytes of a finished cluster in codeword order on a
 source-synchronous output bus, followed by the BIS bytes. Control and status
 go through a serial register ring. The core runs at 87.5 MHz.
 
-![routed layout of commit 8b48156](runs/layout.png)
+![routed layout of commit 9ab9e2f](runs/layout.png)
 
-**The current layout is that of commit 8b48156, signed off by run 020.** It
-drives the interrupt pin `ring_irq` active low, and its decoder carries
-three mends (see What changed from release 1.0.1). `make signoff` from a
-clean checkout of 8b48156 gave SIGNOFF PASS with 29 checks, the
-die-area goal included, and every one of the project's own checks passed on
-that build (run 020; three of them ran in a second make command, see the
-run record). On the same layout, the bench with the new run `faults`,
-coverage, mutants and gate simulation passed again on commit c16b9d3 (run
-020, second part).
+**The current layout is that of commit 9ab9e2f, signed off by run 022.**
+It carries the decoder mends of commits 8d2d044 and 8a0cb6f (see What
+changed from release 1.0.1), and its SRAM clock pins are built 0.3 ns ahead
+of the registers. `make signoff` from a clean checkout of 9ab9e2f gave
+SIGNOFF PASS with 29 checks, the die-area goal included, and every one of
+the project's own checks passed in the same make command (run 022). The
+routed layout fills 51.90% of the free area. Release 1.1 is not declared,
+because the release bars have not been run on this layout.
 
-**The RTL at the head of the tree is not signed off.** Commits 8d2d044 and
-8a0cb6f mend three more decoder faults (see What changed from release
-1.0.1), and the `faults` run gained a case for each. The bench, coverage,
-mutants and unit checks pass on it, and its layout, built in the working
-tree, meets timing (`signoff run --only slack,electrical`: setup +0.591 ns,
-hold +0.089 ns), but it fills 52.50% of the free area, over the 52% target,
-and no whole `make signoff` has been made of it (run 021). `make signoff`
-at the head therefore builds a layout that is not signed off; check out
-8b48156 to rebuild the signed-off one. Release 1.1 is not declared.
+The layout of commit 8b48156 (run 020) is the one before the second decoder
+mends. Check it out and run `make signoff` to rebuild it.
 
 **Release 1.0.1 is commit 346e0eb.** `make signoff` from a clean checkout
 of its layout (commit 833a6cb, whose design files 346e0eb keeps unchanged)
@@ -47,49 +39,51 @@ f0e744d and run `make signoff` to rebuild it.
 
 ## Status
 
-The table gives the layout of commit 8b48156: the chip at 24 channel bits
-per cycle, with `ring_irq` active low and the decoder mends, laid out at the
-outline derived for 52% utilization. Every figure comes from run 020 unless
-the row names another part of it.
+The table gives the layout of commit 9ab9e2f: the chip at 24 channel bits
+per cycle, with the second decoder mends and the SRAM clock pins built
+ahead of the registers, laid out at the outline derived for 52%
+utilization. Every figure comes from run 022, the whole `make signoff` from
+a clean checkout of that commit, unless the row says otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| decode rate, sustained 12x | at least 1050 Mbit/s | 1050.06 | bench run `test=workload`, sign-off goals |
-| testbench, RTL and routed netlist | every run passes | 11 of 11 with the bench of 8b48156, gate simulation 22 of 22; with the `faults` run 12 of 12 and 24 of 24 (second part) | sign-off bench and gatesim |
-| coverage, lines and branches | 90% | 98.70% and 97.71%, the same with the `faults` run | sign-off coverage |
-| mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 15 of 20; 27 of 30 and 15 of 20 with the `faults` run. Of its eight survivors, unit benches catch three and proofs show four equivalent where they are read (`tests/unit/mutants`); mutant 107 has no check yet | sign-off mutants, `make units` |
-| logic cells at 24 channel bits | the count that synthesis gives, 22,694 (the first estimate was about 32,000) | 21,309 routed, 22,694 from synthesis | sign-off size, synthesis |
-| equivalence and RTL match of the routed netlist | proved | pass; the rtl check rests 50 of 15,988 points on 20,000 random cycles, and the equivalence checker proves the whole routed netlist | sign-off equiv and rtl, `make equiv-routed` |
-| setup, every mode, slow corner, extracted | no negative slack | +0.745 ns | sign-off slack |
-| hold, every mode and corner | no negative slack | +0.092 ns | sign-off slack |
-| clock-domain crossings, constraints, exceptions | every one listed and bounded | pass; 1,152 excepted endpoints | sign-off crossings, sdc, constrained, exceptions |
-| port-register clock arrival, every corner | 3% or 500 ps of the mean (with macros) | pass; largest spread 0.054 ns (output-bus registers, slow corner) | sign-off clocks |
+| decode rate, sustained 12x | at least 1050 Mbit/s | 1050 | bench run `test=workload`, sign-off goals |
+| testbench, RTL and routed netlist | every run passes | 12 of 12 runs with the `faults` run, 17 of 17 items; gate simulation 24 of 24 | sign-off bench and gatesim |
+| coverage, lines and branches | 90% | 98.71% and 97.86% | sign-off coverage |
+| mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 14 of 20. Of the nine survivors, unit benches catch four and proofs show five equivalent where they are read (`tests/unit/mutants`, `make units`) | sign-off mutants, `make units` |
+| logic cells at 24 channel bits | the count that synthesis gives, 22,873 (the first estimate was about 32,000) | 21,459 routed, buffers and ties aside; 22,873 from synthesis | sign-off size, synthesis |
+| equivalence and RTL match of the routed netlist | proved | pass; the rtl check rests 49 of 16,000 points on 20,000 random cycles, and the equivalence checker proves the whole routed netlist | sign-off equiv and rtl, `make equiv-routed` |
+| setup, every mode, slow corner, extracted | no negative slack | +0.779 ns | sign-off slack |
+| hold, every mode and corner | no negative slack | +0.088 ns | sign-off slack |
+| clock-domain crossings, constraints, exceptions | every one listed and bounded | pass; 1,148 excepted endpoints | sign-off crossings, sdc, constrained, exceptions |
+| port-register clock arrival, every corner | 3% or 500 ps of the mean (with macros) | pass; largest spread 0.127 ns in the functional mode (`out_valid`, slow corner), 0.182 ns in capture | sign-off clocks |
 | die and core | derived for 52%; die area at most 11,779,000 um2 | die 4100.16 x 2872.80 um (11,778,940 um2), core 3380.16 x 2147.04 um (568 rows) with a 845.28 x 551.88 um notch | sign-off size and goals |
-| utilization of the area free of macros, halos and notch | 52% | 51.89% routed, 46.27% placed | `scripts/utilization.py` |
-| static IR drop at 1.25 x peak, BIST on all 13 macros | at most 24 mV per rail | VDD 18.39, VSS 9.20 mV, with all 13 macros accessing in each of the window's 481 cycles | `make check-ir` |
-| static IR drop at 1.25 x peak, sustained read | at most 24 mV per rail | VDD 2.74, VSS 1.71 mV | `make check-ir` |
-| supply current density at 1.25 x peak | under 70% of the DC limit | BIST 28.3%, read 6.0% of that limit, every solved segment checked | `make check-em` |
+| utilization of the area free of macros, halos and notch | 52% | 51.90% routed, 46.44% placed | `scripts/utilization.py` |
+| static IR drop at 1.25 x peak, BIST on all 13 macros | at most 24 mV per rail | VDD 18.53, VSS 9.30 mV, with all 13 macros accessing in each of the window's 481 cycles | `make check-ir` |
+| static IR drop at 1.25 x peak, sustained read | at most 24 mV per rail | VDD 2.87, VSS 1.87 mV | `make check-ir` |
+| supply current density at 1.25 x peak | under 70% of the DC limit | BIST 28.3%, read 5.9% of that limit, every solved segment checked | `make check-em` |
 | signal layers | Metal1 to Metal5 (sign-off's routing limit is TopMetal2, since it counts the ports, which are TopMetal2 bond pads) | pass | `make check-layers` |
-| scan chains | 8, balanced, shift through each | 8 of 530 to 531 flops, grouped by clock; shift and 4 capture patterns of 4,240 to 4,241 bits pass | `make check-scan` |
+| scan chains | 8, balanced, shift through each | 8 of 530 to 531 flops, grouped by clock; shift and 4 capture patterns of 4,242 to 4,245 bits pass | `make check-scan` |
 | memory BIST through the ring | runs and reports | fail flags 0x0000 clean, 0x1080 with two faulty macros | `make check-bist` |
-| outputs known after reset (four-state) | none unknown | pass on RTL and netlist, `ring_irq` high | `make check-reset` |
-| global route overflow, router markers, antennas | none | 0, 0, 0 | flow logs, sign-off routing and antenna |
+| outputs known after reset (four-state) | none unknown | pass on RTL and netlist | `make check-reset` |
+| global route overflow, router markers, antennas | none | no gcell edge short of tracks (2 tracks over the router's adjusted capacity on 2 edges that have free tracks), 0 router markers, 0 antenna faults | flow log, sign-off routing and antenna |
 | LVS | clean | 25 of 25 | sign-off lvs |
 | DRC with density | clean | pass (the kit's 974 bond-pad Pad.fR markers inside the pad cells not counted; extra rules off above 10,000 cells) | sign-off drc |
-| hand-off views | every view, pin order as the pad table | 15 views, pin order pass | `make views check-views pin-order` |
+| hand-off views | every view, pin order as the pad table | 15 views, pin order pass (on the build of run 022, after the make command) | `make views check-views pin-order` |
 
 Open:
 
-* Release 1.1 is not declared. The RTL after 8b48156 (commits 8d2d044 and
-  8a0cb6f) needs a layout under 52% utilization and one whole `make
-  signoff` from a clean checkout; its working layout fills 52.50% (run 021),
-  with the die at its area goal, and the clock tree came out 0.7 ns later
-  than run 020's for a reason not found yet.
-* Mutants 107 and 110 survive with no unit bench or proof (110, in the RTL
-  after 8b48156, moves the end of a cluster by one row only).
-* The rtl check rests 50 of 15,988 points on random cycles; the `faults`
+* Release 1.1 is not declared: the release bars need a run of their own on
+  this layout.
+* The rtl check rests 49 of 16,000 points on random cycles; the `faults`
   cases compare the first 5,000 output bytes; the `counts` case paces the
-  read channel so that no pair comes at 24 bits.
+  read channel so that no pair comes at 24 bits, and the model does not
+  model the counters. No case replaces a frame number while the unit count
+  is known, and the `lock_id` relock variant is masked by the first fault
+  on the RTL before 8d2d044.
+* The sign-off mutant check runs only the chip testbench, so it still counts
+  nine survivors; the unit checks in `tests/unit/mutants` catch four and
+  prove five equivalent where they are read.
 
 ## ECO 1 (not released)
 
@@ -126,7 +120,7 @@ order and scripts. The repair on extracted wires stops after two rounds
 layout fills 51.89% of the free area, under the 52% target that 1.0.1 missed
 by 0.05 points. `make signoff` judges one configuration again.
 
-After 8b48156, not yet signed off:
+The RTL of the current layout adds three more mends:
 
 * A frame number taken from the sync ID pairs is trusted only once two
   pairs in a row have named the predicted number; one wrong ID at the sync
@@ -137,6 +131,12 @@ After 8b48156, not yet signed off:
 * An address field that disagrees with the unit count leaves its unit's
   row 2 unstored, and ends the open cluster when its next row lies behind
   the last row stored (commit 8d2d044).
+
+The layout of these mends was built with the same floorplan and scripts,
+except that the SRAM clock pins are now built 0.3 ns ahead of the
+registers, which saves about 200 hold cells at the macro inputs (commit
+9ab9e2f, run 022). The logic grew by 179 cells from synthesis, and the
+routed layout fills 51.90% of the free area.
 
 ## What changed from release 1.0 to 1.0.1
 
@@ -181,11 +181,11 @@ the floorplan and scan checks and the scan shift simulation.
 `build/` may be a link to a cache folder; a clean checkout starts empty.
 Each layout stage, synthesis and the GDS merge is redone when the content of
 one of its inputs changes, not its date (checksums in `build/stamps/`).
-`make signoff` took about 3 h 20 min from a clean checkout (run 020), the
-layout 8 minutes of it and the sign-off run's drc about three hours, whose
+`make signoff` took about 3 h 31 min from a clean checkout (run 022), the
+layout 9 minutes of it and the sign-off run's drc about three hours, whose
 density deck runs on one core (`patience = 3` in the configuration). The
 sign-off command's own process holds 25 to 37 GB for most of the run (runs
-017, 018 and 020), so run one at a time on a 47 GB machine.
+017, 018, 020 and 022), so run one at a time on a 47 GB machine.
 
 ## Tools
 
